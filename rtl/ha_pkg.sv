@@ -10,6 +10,14 @@ package ha_pkg;
   parameter int FILL_CREDITS = 2;           // per slice fill queue
   parameter int CLUSTER_CREDITS = 4;        // recall, acknowledgment and fill queues per cluster
 
+  // RESET
+  // The pin reaches a slice unit's reset copy through five registers: two in
+  // the synchronizer, two in the top and one in the slice. Until the pin's
+  // reset has passed them the copy holds its power-up value, so every check
+  // also needs rst_n high RESET_DEPTH cycles earlier, which $past never
+  // shows in the first RESET_DEPTH cycles of a run.
+  parameter int RESET_DEPTH = 5;            // top units are one register nearer
+
   // WIDTHS
   parameter int LINE_W = 34;
   parameter int LOCAL_LINE_W = 31;          // la[33:3]

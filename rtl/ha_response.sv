@@ -236,7 +236,9 @@ module ha_response
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !rsp_grant || armed);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(grant_seen && fetch_first));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(rst_n, RESET_DEPTH) !== 1'b1 || !rsp_grant || armed);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(rst_n, RESET_DEPTH) !== 1'b1 || !(grant_seen && fetch_first));
 
 endmodule

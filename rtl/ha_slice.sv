@@ -644,6 +644,7 @@ module ha_slice
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (tracker_reset_n !== 1'b1) !host_alloc || result_index == alloc_index);
+  assert property (@(posedge clk) disable iff (tracker_reset_n !== 1'b1)
+    $past(tracker_reset_n, RESET_DEPTH) !== 1'b1 || !host_alloc || result_index == alloc_index);
 
 endmodule

@@ -32,6 +32,7 @@ module ha_top_credit_return #(
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(freed && !all_init));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(rst_n, ha_pkg::RESET_DEPTH) !== 1'b1 || !(freed && !all_init));
 
 endmodule

@@ -82,7 +82,9 @@ module ha_top_fifo #(
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && count == COUNT_W'(DEPTH)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && count == '0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(rst_n, ha_pkg::RESET_DEPTH) !== 1'b1 || !(push && !pop && count == COUNT_W'(DEPTH)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(rst_n, ha_pkg::RESET_DEPTH) !== 1'b1 || !(pop && count == '0));
 
 endmodule

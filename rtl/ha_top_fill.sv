@@ -125,7 +125,7 @@ module ha_top_fill
     end
 
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      !(fill_credit[slice] && credit == CREDIT_W'(FILL_CREDITS)));
+      $past(rst_n, RESET_DEPTH) !== 1'b1 || !(fill_credit[slice] && credit == CREDIT_W'(FILL_CREDITS)));
   end
 
 endmodule

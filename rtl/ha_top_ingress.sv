@@ -100,7 +100,7 @@ module ha_top_ingress
     end
 
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      !(req_credit[slice] && credit[slice] == CREDIT_W'(REQ_CREDITS)));
+      $past(rst_n, RESET_DEPTH) !== 1'b1 || !(req_credit[slice] && credit[slice] == CREDIT_W'(REQ_CREDITS)));
   end
 
   // A header waits for a credit of its slice and holds everything behind it.

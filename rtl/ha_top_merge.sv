@@ -184,7 +184,9 @@ module ha_top_merge
   assign link_rsp_hdr = {{(32 - HEADER_W){1'b0}}, link_header};
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (rsp_valid & (rsp_valid - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(half_valid[0] && half_valid[1]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(rst_n, RESET_DEPTH) !== 1'b1 || (rsp_valid & (rsp_valid - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(rst_n, RESET_DEPTH) !== 1'b1 || !(half_valid[0] && half_valid[1]));
 
 endmodule

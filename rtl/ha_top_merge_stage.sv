@@ -34,6 +34,7 @@ module ha_top_merge_stage #(
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(&in_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(rst_n, ha_pkg::RESET_DEPTH) !== 1'b1 || !(&in_valid));
 
 endmodule

@@ -229,7 +229,7 @@ module ha_top_recall
     end
 
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      !(credit_returned[cluster] && credit == CREDIT_W'(CLUSTER_CREDITS)));
+      $past(rst_n, RESET_DEPTH) !== 1'b1 || !(credit_returned[cluster] && credit == CREDIT_W'(CLUSTER_CREDITS)));
   end
 
 endmodule

@@ -959,9 +959,13 @@ module ha_tracker
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !ack_in_valid || state[ack_index] == ACK);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !response_valid || state[response_index] == FABRIC);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(result_valid && result_replay) || state[result_index_entry] == LOOKUP);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !take_fast || action_state == ISSUE);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(rst_n, RESET_DEPTH) !== 1'b1 || !ack_in_valid || state[ack_index] == ACK);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(rst_n, RESET_DEPTH) !== 1'b1 || !response_valid || state[response_index] == FABRIC);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(rst_n, RESET_DEPTH) !== 1'b1 || !(result_valid && result_replay) || state[result_index_entry] == LOOKUP);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(rst_n, RESET_DEPTH) !== 1'b1 || !take_fast || action_state == ISSUE);
 
 endmodule
