@@ -80,13 +80,11 @@ module ha_filter
   output logic result_hit,                  // good way holds the line
   output logic [1:0] result_hit_state,
   output logic [CLUSTERS-1:0] result_hit_presence,
-  output logic result_match,                // good or bad way holds the tag
-  output logic result_match_bad,
-  output logic [2:0] result_match_way,
+  output logic [2:0] result_hit_way,
   output logic result_any_bad,
   output logic [2:0] result_way,            // way a fill writes
   output logic result_free,                 // that way is invalid
-  output logic result_evict,
+  output logic result_evict,                // a good way is evicted
   output logic [TAG_W-1:0] result_victim_tag,
   output logic [CLUSTERS-1:0] result_victim_presence,
   output logic [2:0] result_bad_way,
@@ -355,25 +353,21 @@ module ha_filter
   logic [WAYS-1:0] way_valid;
   logic [WAYS-1:0] way_tag_equal;
   logic [WAYS-1:0] good_hit;
-  logic [WAYS-1:0] bad_hit;
   logic [WAYS-1:0] free_way;
   logic [WAYS-1:0] old_way;
   logic [WAYS-1:0] good_way;
   logic [2:0] hit_way;
-  logic [2:0] bad_hit_way;
   logic [2:0] free_way_number;
   logic [2:0] old_way_number;
   logic [2:0] good_way_number;
   logic [2:0] first_bad_way;
   logic any_hit;
-  logic any_bad_hit;
   logic any_free;
   logic any_old;
   logic any_good;
   logic any_bad;
   logic [2:0] victim_way;
   logic [2:0] fill_way;
-  logic match;
 
   assign line_tag = lookup_line[LOCAL_LINE_W-1:SET_W];
 
@@ -384,21 +378,21 @@ module ha_filter
                             || way_entry[way][ENTRY_STATE_LSB +: 2] == STATE_EXCLUSIVE;
     assign way_tag_equal[way] = way_entry[way][TAG_W-1:0] == line_tag;
     assign good_hit[way] = way_tag_equal[way] && way_valid[way] && !way_bad[way];
-    assign bad_hit[way] = way_tag_equal[way] && way_bad[way];
     assign free_way[way] = !way_valid[way] && !way_bad[way];
     assign good_way[way] = way_valid[way] && !way_bad[way];
     assign old_way[way] = good_way[way] && way_entry[way][ENTRY_NRU_BIT];
   end
 
   ha_first_one #(.WIDTH(WAYS)) u_hit_first (.request(good_hit), .found(any_hit), .index(hit_way));
-  ha_first_one #(.WIDTH(WAYS)) u_bad_hit_first (.request(bad_hit), .found(any_bad_hit), .index(bad_hit_way));
   ha_first_one #(.WIDTH(WAYS)) u_free_first (.request(free_way), .found(any_free), .index(free_way_number));
   ha_first_one #(.WIDTH(WAYS)) u_old_first (.request(old_way), .found(any_old), .index(old_way_number));
   ha_first_one #(.WIDTH(WAYS)) u_good_first (.request(good_way), .found(any_good), .index(good_way_number));
   ha_first_one #(.WIDTH(WAYS)) u_bad_first (.request(way_bad), .found(any_bad), .index(first_bad_way));
 
   // Victim order: invalid way, then a way not recently used, then any good
-  // way, and way 0 only when every way is bad.
+  // way. A bad way is never matched, chosen or written by a request, since
+  // its tag may be one that a flipped bit made; it stays until the ring
+  // rewrites it.
   always_comb begin
     if (any_free) begin
       victim_way = free_way_number;
@@ -411,8 +405,7 @@ module ha_filter
     end
   end
 
-  assign match = any_hit || any_bad_hit;
-  assign fill_way = any_hit ? hit_way : (any_bad_hit ? bad_hit_way : victim_way);
+  assign fill_way = any_hit ? hit_way : victim_way;
 
   // Fields of the hit and the victim are taken with one-hot selects, which
   // are shallower than the encoded way numbers.
@@ -456,7 +449,7 @@ module ha_filter
     end else if (any_good) begin
       victim_select = good_select;
     end else begin
-      victim_select = WAYS'(1);
+      victim_select = '0;
     end
   end
 
@@ -477,9 +470,9 @@ module ha_filter
     if (lookup_fill) begin
       writer = 1'b1;
     end else if (lookup_write) begin
-      writer = any_bad || any_hit;
+      writer = any_hit;
     end else begin
-      writer = any_bad || (any_hit && hit_state == STATE_EXCLUSIVE);
+      writer = any_hit && hit_state == STATE_EXCLUSIVE;
     end
   end
 
@@ -506,15 +499,13 @@ module ha_filter
       result_hit <= any_hit;
       result_hit_state <= hit_state;
       result_hit_presence <= hit_presence;
-      result_match <= match;
-      result_match_bad <= !any_hit;
-      result_match_way <= any_hit ? hit_way : bad_hit_way;
+      result_hit_way <= hit_way;
       result_any_bad <= any_bad;
       result_way <= fill_way;
-      result_free <= !match && any_free;
-      result_evict <= !match && !any_free;
+      result_free <= !any_hit && any_free;
+      result_evict <= !any_hit && !any_free && any_good;
       result_victim_tag <= victim_tag;
-      result_victim_presence <= any_good ? victim_presence : '1;
+      result_victim_presence <= victim_presence;
       result_bad_way <= first_bad_way;
       result_writer <= writer;
     end

@@ -239,9 +239,7 @@ module ha_slice
   logic result_hit;
   logic [1:0] result_hit_state;
   logic [CLUSTERS-1:0] result_hit_presence;
-  logic result_match;
-  logic result_match_bad;
-  logic [2:0] result_match_way;
+  logic [2:0] result_hit_way;
   logic result_any_bad;
   logic [2:0] result_way;
   logic result_free;
@@ -315,9 +313,7 @@ module ha_slice
     .result_hit(result_hit),
     .result_hit_state(result_hit_state),
     .result_hit_presence(result_hit_presence),
-    .result_match(result_match),
-    .result_match_bad(result_match_bad),
-    .result_match_way(result_match_way),
+    .result_hit_way(result_hit_way),
     .result_any_bad(result_any_bad),
     .result_way(result_way),
     .result_free(result_free),
@@ -383,9 +379,7 @@ module ha_slice
     .result_hit(result_hit),
     .result_hit_state(result_hit_state),
     .result_hit_presence(result_hit_presence),
-    .result_match(result_match),
-    .result_match_bad(result_match_bad),
-    .result_match_way(result_match_way),
+    .result_hit_way(result_hit_way),
     .result_any_bad(result_any_bad),
     .result_way(result_way),
     .result_free(result_free),

@@ -24,9 +24,7 @@ module ha_tracker
   input  logic result_hit,
   input  logic [1:0] result_hit_state,
   input  logic [CLUSTERS-1:0] result_hit_presence,
-  input  logic result_match,
-  input  logic result_match_bad,
-  input  logic [2:0] result_match_way,
+  input  logic [2:0] result_hit_way,
   input  logic result_any_bad,
   input  logic [2:0] result_way,
   input  logic result_free,
@@ -290,13 +288,16 @@ module ha_tracker
     action_update = 1'b0;
     action_update_state = STATE_INVALID;
     action_update_presence = '0;
-    action_update_way = result_match_way;
+    action_update_way = result_hit_way;
     action_expect_invalid = 1'b0;
     action_expect_victim = 1'b0;
     action_snoop = SNOOP_NONE;
 
+    // A fill that finds all eight ways bad is granted without an entry. The
+    // line stays safe, because every request to a set with a bad way recalls
+    // from all four clusters.
     if (result_fill) begin
-      action_update = 1'b1;
+      action_update = result_hit || result_free || result_evict;
       action_update_way = result_way;
       action_expect_invalid = result_free;
       action_expect_victim = result_evict;
@@ -332,7 +333,7 @@ module ha_tracker
       if (result_any_bad) begin
         action_own = 1'b1;
         action_own_dest = '1;
-        action_update = result_match;
+        action_update = result_hit;
         action_snoop = SNOOP_RECALLED;
       end else if (result_hit) begin
         action_own = 1'b1;
@@ -346,8 +347,8 @@ module ha_tracker
       if (result_any_bad) begin
         action_own = 1'b1;
         action_own_dest = '1;
-        action_update = result_match && (result_match_bad || result_hit_state == STATE_EXCLUSIVE);
-        action_update_presence = result_match_bad ? '1 : result_hit_presence;
+        action_update = result_hit && result_hit_state == STATE_EXCLUSIVE;
+        action_update_presence = result_hit_presence;
         action_snoop = SNOOP_RECALLED;
       end else if (result_hit && result_hit_state == STATE_EXCLUSIVE) begin
         action_own = 1'b1;
