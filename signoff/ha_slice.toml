@@ -1,10 +1,14 @@
 include = "signoff/ha_slice.limits.toml"
 design = "designs/ha_slice.json"
 
+# Layout folder, so that a trial layout can be judged with -D layout=FOLDER
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/ha_slice/ha_slice.v"
-def = "build/layout/ha_slice/final.def"
-gds = "build/layout/ha_slice/final.gds"
+def = "$layout/ha_slice/final.def"
+gds = "$layout/ha_slice/final.gds"
 
 [[mode]]
 name = "func"

@@ -2,10 +2,14 @@ include = "signoff/home_agent.limits.toml"
 design = "designs/home_agent.json"
 patience = 4
 
+# Layout folder, so that a trial layout can be judged with -D layout=FOLDER
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/home_agent/home_agent.v"
-def = "build/layout/home_agent/final.def"
-gds = "build/layout/home_agent/final.gds"
+def = "$layout/home_agent/final.def"
+gds = "$layout/home_agent/final.gds"
 
 [[mode]]
 name = "func"
@@ -48,9 +52,9 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "ha_slice"
-lef = "build/layout/ha_slice/views/ha_slice.lef"
-gds = "build/layout/ha_slice/final.gds"
-lib = { slow = "build/layout/ha_slice/views/ha_slice_SS.lib", typical = "build/layout/ha_slice/views/ha_slice_TT.lib", fast = "build/layout/ha_slice/views/ha_slice_FF.lib" }
+lef = "$layout/ha_slice/views/ha_slice.lef"
+gds = "$layout/ha_slice/final.gds"
+lib = { slow = "$layout/ha_slice/views/ha_slice_SS.lib", typical = "$layout/ha_slice/views/ha_slice_TT.lib", fast = "$layout/ha_slice/views/ha_slice_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
