@@ -9,6 +9,7 @@ Two instances
 The two instances are identical and share nothing inside the block. Each has its own ``clk``, ``rst_n``, ring, scan ports and supply pins, and the parent may place them anywhere that its clock and power plans allow.
 
 - Every line of device memory must have exactly one home instance. A snoop filter only knows the fills and recalls that pass through it, so a line reached through both instances could be granted to a cluster by one while the other writes it without a recall. The parent must give each instance its own part of the device memory, route every host request to the instance that homes its line, and route every cluster fill to that instance as well.
+- The two instances, the memory fabric and the clusters must be reset together. A core reset of one instance clears its filter, so the clusters must give up every line that it homes, and resetting the clusters for that also loses the recalls, acknowledgments and fills that they had in flight with the other instance, whose tracker entries would then never be released.
 - Each cluster has its three credit channels (recall, acknowledgment, fill) to each instance, with separate queues and credits per instance. Its recall queue for each instance must hold 4 messages.
 - The 16 fabric ports (8 per instance) are separate ports of the memory fabric. On each port the fabric must accept any identifier that is not outstanding on that port, and its responses have no ready.
 - The fabric may answer a write only once the write is visible to every reader, the clusters' own memory paths included. A host read that follows a write to one line is issued after the write's answer, and relies on this.
@@ -20,7 +21,7 @@ Resets
 
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are active low and separate. Each may be asserted and released at any time, asynchronously to its clock. The block passes both edges of each pin through its own two-flop synchronizer, so a reset pulse must last at least four cycles of its clock with the clock running.
 
-A core reset drops every request in flight. The home agent forgets what it has issued to its peers, so the link's transaction layer, the memory fabric ports of that instance and the clusters' channels to that instance must be reset together with the core. A core reset applied alone in the middle of a fabric write burst would let the fabric take the next request as the old write's remaining beats, and let late read responses match reused identifiers.
+A core reset drops every request in flight. The home agent forgets what it has issued to its peers, so the link's transaction layer, the memory fabric ports of that instance and the clusters' channels to that instance must be reset together with the core, and with them the other instance (section "Two instances"). A core reset applied alone in the middle of a fabric write burst would let the fabric take the next request as the old write's remaining beats, and let late read responses match reused identifiers.
 
 After a core reset every slice clears its filter. The clear walk ended 266 cycles after the release in the reset check of run checks-01 (record *Project checks on the placed levels*). Until all slices have finished, ``link_req_ready`` stays low, no credit is sent to the clusters and no fabric request is issued. The first request offered in the cycle after ``link_req_ready`` rises is accepted.
 

@@ -177,6 +177,8 @@ The slice that owns a line is ``la[2:0]`` exclusive-ORed with the fold of ``la[3
 
 The fabric takes line addresses (``mf_req_addr`` is ``la``). The clusters also name lines by ``la``.
 
+The block is the home of every line that reaches it, and it does not check an address against a range. Where a system has more than one home agent, each line must have exactly one home, and both the host's requests and the clusters' fills for that line must be sent to it (*Home agent integration*, section "Two instances").
+
 Host link
 ---------
 
@@ -303,7 +305,7 @@ Credits
      - 0; the home agent sends 4 credits on ``cl_fill_credit`` once the clear walk has finished
      - ``cl_fill_credit``
 
-A cluster sends an acknowledgment or a fill only while it holds a credit for that channel. Acknowledgments and fills have separate queues, and every slice accepts an acknowledgment in every cycle, so a fill that waits can never hold back the acknowledgment that would release it.
+No credit pulse is sent in either direction at reset. The home agent's recall counters start at 4 without any pulse from the clusters, and a cluster pulses ``cl_rcl_credit`` only when it takes a recall-channel message from its queue. A pulse that the home agent sees while its core is in reset is lost. A cluster sends an acknowledgment or a fill only while it holds a credit for that channel. Acknowledgments and fills have separate queues, and every slice accepts an acknowledgment in every cycle, so a fill that waits can never hold back the acknowledgment that would release it.
 
 Host accesses
 -------------
@@ -403,9 +405,13 @@ Each filter entry is 32 bits.
    * - 31
      - parity: even parity over bits 30:0, so the exclusive OR of all 32 bits is 0
 
-When any way of the set that a request reads has a parity error, the request treats its line as held by all four clusters. A host read sends ``RECALL_SHR`` to all four, a host write ``RECALL_INV`` to all four, a shared fill ``RECALL_SHR`` and an exclusive fill ``RECALL_INV`` to the three other clusters, and ``snoop`` is 2. A bad way whose tag matches the request's is then rewritten with good parity as the request leaves it: invalid after a host write, and shared with all four presence bits after a host read or a shared fill. An exclusive fill writes it as its own entry. Any other bad way stays as it is, is never chosen as a victim while another way is eligible, and is reported in ``PARITY_LOG``.
+When any way of the set that a request reads has a parity error, the request treats its line as held by all four clusters. A host read sends ``RECALL_SHR`` to all four, a host write ``RECALL_INV`` to all four, a shared fill ``RECALL_SHR`` and an exclusive fill ``RECALL_INV`` to the three other clusters, and ``snoop`` is 2.
 
-A fill that finds all eight ways bad evicts way 0 with ``RECALL_INV`` to all four clusters for the line that way's stored tag names. This can only happen after the ring has written eight bad entries into one set.
+A bad way never matches a request's tag, is never chosen as a victim and is never written by a request, because its stored tag may have been made by the flipped bit and may name another line than the one it records. It stays as it is, and is reported in ``PARITY_LOG``, until the ring rewrites it. After the recall only a good way is changed, as in the tables above: a host write frees a good way that holds its line, a host read makes an exclusive good way shared with the same presence, and a fill takes its good way, a free way or a good victim. A shared fill then writes presence 1111, and an exclusive fill writes its own cluster alone.
+
+A fill that finds all eight ways bad recalls from the other three clusters as above and is granted without writing the filter. The line it grants stays safe, because every request to that set recalls from all four clusters for as long as a bad way is left in it.
+
+Before the ring rewrites a bad way, every cluster must have given up the lines of that set (for example by flushing its cache), since the lines that the bad way recorded are then no longer known to any request.
 
 Configuration ring
 ------------------
@@ -519,7 +525,7 @@ Reset
 Core reset
 ~~~~~~~~~~
 
-A core reset drops every request in flight, empties every queue, and resets the tracker, the credit counters and ``CONTROL.STOP`` on the core side. The link's transaction layer, the memory fabric and the clusters must be reset together with the core, because the home agent forgets what it had issued to them. After reset each slice clears its filter by writing all 256 sets invalid, which takes about 260 cycles. Until every slice has finished, ``link_req_ready`` is low, no credit is returned to the clusters and no fabric request is issued. The first request offered in the cycle after ``link_req_ready`` rises is accepted. The ring side keeps its register values through a core reset, so ``CONTROL`` may read 1 while the core runs with ``STOP`` at 0 until ``CONTROL`` is written again.
+A core reset drops every request in flight, empties every queue, and resets the tracker, the credit counters and ``CONTROL.STOP`` on the core side. The link's transaction layer, the memory fabric and the clusters must be reset together with the core, because the home agent forgets what it had issued to them. The clusters must also give up every line that this block homes, because the cleared filter no longer records them. Since a cluster reset also drops the messages of any other home agent that shares the clusters, every home agent on those clusters is reset with them. After reset each slice clears its filter by writing all 256 sets invalid, which takes about 260 cycles. Until every slice has finished, ``link_req_ready`` is low, no credit is returned to the clusters and no fabric request is issued. The first request offered in the cycle after ``link_req_ready`` rises is accepted. The ring side keeps its register values through a core reset, so ``CONTROL`` may read 1 while the core runs with ``STOP`` at 0 until ``CONTROL`` is written again.
 
 Ring reset
 ~~~~~~~~~~
