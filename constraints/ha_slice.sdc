@@ -34,11 +34,11 @@ if {$test_controls ni {held free}} {
   error "unknown SDC_TEST_CONTROLS $test_controls"
 }
 if {$test_controls eq "held"} {
-  # Scan enable and test mode are low in the functional mode and high while shifting
+  # Scan enable is low in the functional mode and high while shifting
   if {$mode eq "func"} {
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    set_case_analysis 0 [get_ports scan_en]
   } else {
-    set_case_analysis 1 [get_ports {scan_en test_mode}]
+    set_case_analysis 1 [get_ports scan_en]
   }
 }
 
@@ -129,7 +129,7 @@ set_output_delay {*}$core_outside -min 0 $outputs
 
 # CLK: TEST CONTROLS
 if {$test_controls eq "free"} {
-  set inputs [get_ports {scan_en test_mode}]
+  set inputs [get_ports scan_en]
   set_input_delay {*}$core_outside -max $top_register $inputs
   set_input_delay {*}$core_outside -min 0 $inputs
 }

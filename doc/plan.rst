@@ -58,10 +58,10 @@ The resets, the slice number and ``mf_req_ready`` needed more care than the firs
      - in
      - 3
      - slice number, a constant set by the top
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
      - in
-     - 1, 1
-     - test controls
+     - 1
+     - scan enable
    * - ``scan_in``, ``scan_out``
      - in, out
      - 9, 9

@@ -9,7 +9,6 @@ module ha_slice
   input  logic [2:0] slice_id,
   input  logic scan_en,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic test_mode,
   input  logic [8:0] scan_in,
   // verilator lint_on UNUSEDSIGNAL
   output logic [8:0] scan_out,
@@ -69,8 +68,7 @@ module ha_slice
   output logic [7:0] ring_out_data
 );
 
-  // Chains are stitched in layout, and test_mode acts on the reset
-  // synchronizers in the top.
+  // Chains are stitched in layout
   assign scan_out = '0;
 
   // RESETS AND SLICE NUMBER

@@ -60,7 +60,7 @@ array set target_chains {
 }
 array set target_sides {
   ha_slice {
-    left {req_* rsp_* rcl_* ack_* fill_* ring_* scan_* test_mode clk rst_n slice_id* init_done}
+    left {req_* rsp_* rcl_* ack_* fill_* ring_* scan_* clk rst_n slice_id* init_done}
     right {mf_*}
   }
   home_agent {

@@ -90,7 +90,31 @@ name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# CLOCK CROSSINGS
+# The ring node and the core's configuration unit meet through two request
+# and acknowledge handshakes (ring commands, core status), each bit into a
+# two-flop synchronizer, with the data held still on the sending side.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.command_request", "u_ring_node.status_acknowledge", "u_config.command_acknowledge", "u_config.status_request"]
+reason = "request and acknowledge of the two handshakes between the ring node and the configuration unit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.command_data", "u_ring_node.command_index", "u_ring_node.command_op", "u_ring_node.command_stop"]
+reason = "a ring command is held from its request until the acknowledgment, and the core takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.command_result", "u_config.command_refused", "u_config.status_data"]
+reason = "a command's result and the status are held from the acknowledgment or status request until the ring node has taken them on the synchronized edge"
+
+[[crossing]]
+scheme = "static"
+from = ["slice_id"]
+reason = "slice number tied per instance at the top, constant after reset"

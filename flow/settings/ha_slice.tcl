@@ -24,7 +24,7 @@ set pin_corner_keepout 1.0
 # Groups from south to north along each edge
 set west_pin_groups {
   {ring_clk ring_rst_n ring_in_* ring_out_*}
-  {scan_in* scan_out* scan_en test_mode}
+  {scan_in* scan_out* scan_en}
   {req_*}
   {ack_* fill_*}
   {clk rst_n slice_id* init_done}
