@@ -50,7 +50,7 @@ SLICE_ENV := LAYOUT_SETTINGS=flow/settings/ha_slice.tcl LAYOUT_NETLIST=$(SLICE_N
 TOP_ENV := LAYOUT_SETTINGS=flow/settings/home_agent.tcl LAYOUT_NETLIST=$(TOP_NETLIST) LAYOUT_SDC=$(TOP_SDC) \
   SIGNOFF_MODE=func LAYOUT_SLICE_VIEWS=$(SLICE_VIEWS)
 
-.PHONY: layout layout-slice layout-slice-final layout-slice-views layout-top layout-top-final layout-check \
+.PHONY: layout layout-slice layout-slice-final layout-slice-views layout-top layout-top-final layout-top-views layout-check \
   layout-check-slice layout-check-top layout-check-cases layout-images
 
 layout: layout-slice-final layout-slice-views layout-top-final layout-check
@@ -88,7 +88,7 @@ $(SLICE_DIR)/8_route.odb: flow/route.tcl $(SLICE_DIR)/7_grt.odb
 $(SLICE_DIR)/8_eco.odb: flow/eco.tcl $(SLICE_DIR)/8_route.odb
 	$(call run_stage,$(SLICE_DIR),flow/eco.tcl,$(SLICE_ENV),8_eco)
 
-$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.spef &: flow/final.tcl $(SLICE_DIR)/8_eco.odb
+$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef &: flow/final.tcl $(SLICE_DIR)/8_eco.odb
 	$(call run_stage,$(SLICE_DIR),flow/final.tcl,$(SLICE_ENV),9_final)
 
 $(SLICE_DIR)/final.gds: flow/merge_gds.py $(SLICE_DIR)/final.def
@@ -97,13 +97,15 @@ $(SLICE_DIR)/final.gds: flow/merge_gds.py $(SLICE_DIR)/final.def
 # SLICE VIEWS
 # From the routed slice, written without the SDC's port drivers, one corner
 # a session
-layout-slice-views: $(SLICE_VIEWS)/ha_slice.lef $(SLICE_VIEWS)/ha_slice_FF.lib $(SLICE_VIEWS)/ha_slice_TT.lib
+VIEW_CORNERS := SS FF TT
 
-$(SLICE_VIEWS)/ha_slice.lef $(SLICE_VIEWS)/ha_slice_SS.lib &: flow/views_slice.tcl $(SLICE_DIR)/final.odb
-	$(call run_stage,$(SLICE_DIR),flow/views_slice.tcl,$(SLICE_ENV) SDC_PORT_DRIVERS=0 LAYOUT_CORNER=SS,11_views_SS)
+layout-slice-views: $(SLICE_VIEWS)/ha_slice.lef $(VIEW_CORNERS:%=$(SLICE_VIEWS)/ha_slice_%.lib)
 
-$(SLICE_VIEWS)/ha_slice_%.lib: flow/views_slice.tcl $(SLICE_DIR)/final.odb
-	$(call run_stage,$(SLICE_DIR),flow/views_slice.tcl,$(SLICE_ENV) SDC_PORT_DRIVERS=0 LAYOUT_CORNER=$*,11_views_$*)
+$(SLICE_VIEWS)/ha_slice.lef $(SLICE_VIEWS)/ha_slice_SS.lib &: flow/views.tcl $(SLICE_DIR)/final.odb $(SLICE_SDC)
+	$(call run_stage,$(SLICE_DIR),flow/views.tcl,$(SLICE_ENV) SDC_PORT_DRIVERS=0 LAYOUT_CORNER=SS,11_views_SS)
+
+$(SLICE_VIEWS)/ha_slice_%.lib: flow/views.tcl $(SLICE_DIR)/final.odb $(SLICE_SDC)
+	$(call run_stage,$(SLICE_DIR),flow/views.tcl,$(SLICE_ENV) SDC_PORT_DRIVERS=0 LAYOUT_CORNER=$*,11_views_$*)
 
 # TOP
 layout-top: $(TOP_DIR)/5_place.odb
@@ -141,11 +143,24 @@ $(TOP_DIR)/8_route.odb: flow/route.tcl $(TOP_DIR)/7_grt.odb
 $(TOP_DIR)/8_eco.odb: flow/eco.tcl $(TOP_DIR)/8_route.odb
 	$(call run_stage,$(TOP_DIR),flow/eco.tcl,$(TOP_ENV),8_eco)
 
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.spef &: flow/final.tcl $(TOP_DIR)/8_eco.odb
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: flow/final.tcl $(TOP_DIR)/8_eco.odb
 	$(call run_stage,$(TOP_DIR),flow/final.tcl,$(TOP_ENV),9_final)
 
 $(TOP_DIR)/final.gds: flow/merge_gds.py $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds
 	$(call merge_gds,$(TOP_DIR)/final.def,$@,$(SLICE_VIEWS)/ha_slice.lef,$(SLICE_DIR)/final.gds,$(TOP_DIR)/logs/10_gds.log)
+
+# TOP VIEWS
+# As the slice's, each corner over the slice's view of that corner
+TOP_OWN_VIEWS := $(TOP_DIR)/views
+
+layout-top-views: $(TOP_OWN_VIEWS)/home_agent.lef $(VIEW_CORNERS:%=$(TOP_OWN_VIEWS)/home_agent_%.lib)
+
+$(TOP_OWN_VIEWS)/home_agent.lef $(TOP_OWN_VIEWS)/home_agent_SS.lib &: flow/views.tcl $(TOP_DIR)/final.odb $(TOP_SDC) \
+    $(SLICE_VIEWS)/ha_slice_SS.lib
+	$(call run_stage,$(TOP_DIR),flow/views.tcl,$(TOP_ENV) SDC_PORT_DRIVERS=0 LAYOUT_CORNER=SS,11_views_SS)
+
+$(TOP_OWN_VIEWS)/home_agent_%.lib: flow/views.tcl $(TOP_DIR)/final.odb $(TOP_SDC) $(SLICE_VIEWS)/ha_slice_%.lib
+	$(call run_stage,$(TOP_DIR),flow/views.tcl,$(TOP_ENV) SDC_PORT_DRIVERS=0 LAYOUT_CORNER=$*,11_views_$*)
 
 # FLOORPLAN CHECK
 # Holds the layouts and the settings to the floorplan and scan targets; the

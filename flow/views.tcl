@@ -4,6 +4,9 @@ source $::env(LAYOUT_SETTINGS)
 # One corner a session, or every view takes the slow clock-to-output
 set corner $::env(LAYOUT_CORNER)
 read_kit_liberty $corner
+if {[info exists slice_master]} {
+  read_liberty $::env(LAYOUT_SLICE_VIEWS)/${slice_master}_$corner.lib
+}
 read_db $::env(LAYOUT_OUT)/final.odb
 set ::clock_tree_built 1
 read_flow_sdc
