@@ -162,6 +162,48 @@ $(TOP_OWN_VIEWS)/home_agent.lef $(TOP_OWN_VIEWS)/home_agent_SS.lib &: flow/views
 $(TOP_OWN_VIEWS)/home_agent_%.lib: flow/views.tcl $(TOP_DIR)/final.odb $(TOP_SDC) $(SLICE_VIEWS)/ha_slice_%.lib
 	$(call run_stage,$(TOP_DIR),flow/views.tcl,$(TOP_ENV) SDC_PORT_DRIVERS=0 LAYOUT_CORNER=$*,11_views_$*)
 
+# HAND-OFF
+# GDS, abstract, Liberty per corner, netlist with its physical cells, the
+# extracted parasitics and the constraints of each level, copied into a
+# folder a level. Every Liberty view is then read back by the timer, so that
+# a view it cannot parse fails here.
+HANDOFF_DIR ?= build/handoff
+STA ?= sta
+
+# $(call handoff_files,LEVEL) names a level's files in the hand-off folder
+handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).gds $(1).lef $(VIEW_CORNERS:%=$(1)_%.lib) $(1).v $(1).spef $(1).sdc)
+HANDOFF_FILES := $(call handoff_files,ha_slice) $(call handoff_files,home_agent)
+
+define copy_view
+	@mkdir -p $(dir $@)
+	cp $< $@
+endef
+
+# $(call handoff_level,LEVEL,LAYOUT FOLDER,SDC)
+define handoff_level
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(2)/final.gds
+	$$(copy_view)
+$(HANDOFF_DIR)/$(1)/$(1).lef: $(2)/views/$(1).lef
+	$$(copy_view)
+$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(2)/views/$(1)_%.lib
+	$$(copy_view)
+$(HANDOFF_DIR)/$(1)/$(1).v: $(2)/final.v
+	$$(copy_view)
+$(HANDOFF_DIR)/$(1)/$(1).spef: $(2)/final.spef
+	$$(copy_view)
+$(HANDOFF_DIR)/$(1)/$(1).sdc: $(3)
+	$$(copy_view)
+endef
+$(eval $(call handoff_level,ha_slice,$(SLICE_DIR),$(SLICE_SDC)))
+$(eval $(call handoff_level,home_agent,$(TOP_DIR),$(TOP_SDC)))
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES)
+	@printf 'read_liberty %s\n' $(filter %.lib,$^) > $(HANDOFF_DIR)/read_liberty.tcl
+	@$(STA) -no_init -no_splash -exit $(HANDOFF_DIR)/read_liberty.tcl > $(HANDOFF_DIR)/read_liberty.log 2>&1 \
+	  || { cat $(HANDOFF_DIR)/read_liberty.log; echo "handoff FAIL: a Liberty view does not read"; exit 1; }
+	@echo "handoff PASS: $(words $^) files in $(HANDOFF_DIR), $(words $(filter %.lib,$^)) Liberty views read"
+
 # FLOORPLAN CHECK
 # Holds the layouts and the settings to the floorplan and scan targets; the
 # case under tests/cases must fail it.
