@@ -141,3 +141,42 @@ ci-early-slice: layout-slice
 ci-early-top: synth-top
 	signoff run signoff/home_agent.toml --early build/synth/home_agent/home_agent.v --out $(CI_DIR)/early_home_agent
 	@touch $(CI_DIR)/passed/$@
+
+# SIGN-OFF
+# Both levels to GDS with their views and the hand-off set, then the
+# sign-off command on the slice and on the top, one after the other, then
+# the project's checks. Every step runs whatever the steps before it gave.
+# The verdict lines are listed at the end, and a failed step fails make.
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_STEPS_DIR := $(SIGNOFF_OUT)/steps
+
+# Another layout folder is passed to the configurations, and another output
+# folder gets a folder for each level
+signoff_words = -j $(SIGNOFF_JOBS) $(if $(filter-out build/layout,$(LAYOUT_DIR)),-D layout=$(LAYOUT_DIR)) \
+  $(if $(filter-out build/signoff,$(SIGNOFF_OUT)),--out $(SIGNOFF_OUT)/$(1))
+
+# $(call signoff_step,NAME,COMMAND,VERDICT PATTERN) runs one step into its
+# log and lists its verdict lines. A step that ends without one has failed.
+# With make -n the step is only shown, since a recursive make would run.
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+define signoff_step
+	$(if $(DRY_RUN),$(2),@mkdir -p $(SIGNOFF_STEPS_DIR); echo "signoff: $(1)"; \
+	status=0; $(2) 2>&1 | tee $(SIGNOFF_STEPS_DIR)/$(1).log || status=$$?; \
+	lines=$$(grep -E '$(3)' $(SIGNOFF_STEPS_DIR)/$(1).log); \
+	if [ $$status -eq 0 ] && [ -n "$$lines" ]; then result=passed; else result=failed; fi; \
+	{ echo "$(1) $$result (status $$status)"; \
+	  echo "$${lines:-no verdict line in $(SIGNOFF_STEPS_DIR)/$(1).log}" | sed 's/^/  /'; } >> $(SIGNOFF_STEPS_DIR)/verdicts.txt)
+endef
+
+.PHONY: signoff
+signoff:
+	@rm -f $(SIGNOFF_STEPS_DIR)/verdicts.txt
+	$(call signoff_step,build,$(MAKE) --no-print-directory handoff,^handoff (PASS|FAIL))
+	$(call signoff_step,ha_slice,signoff run signoff/ha_slice.toml $(call signoff_words,ha_slice),^SIGNOFF [A-Z]+)
+	$(call signoff_step,home_agent,signoff run signoff/home_agent.toml $(call signoff_words,home_agent),^SIGNOFF [A-Z]+)
+	$(call signoff_step,checks,$(MAKE) --no-print-directory checks,^([a-z_]+ (PASS|FAIL)|checks: |[0-9]+ passed, [0-9]+ failed))
+	@cat $(SIGNOFF_STEPS_DIR)/verdicts.txt
+	@failed=$$(grep -c '^[a-z_]* failed' $(SIGNOFF_STEPS_DIR)/verdicts.txt); \
+	echo "signoff: $$((4 - failed)) steps passed, $$failed failed"; \
+	test $$failed -eq 0
