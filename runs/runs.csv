@@ -60,3 +60,9 @@ layout-33,2026-12-20,32b4a99,home_agent,eco,,,,0,7311,,,"test controls freed for
 layout-34,2026-12-20,32b4a99,home_agent,final,1.0,0.0,9.1,0,0,5977.4,41717,"ECO on layout-30's routes with the views of layout-31: 5,567 hold and 1,239 port buffers; extracted"
 layout-31,2026-12-20,32b4a99,ha_slice,signoff,13.6,,7.6,,,,,"sign-off slack, electrical and clocks pass; only the pending rows for electrical and clocks are left to remove"
 layout-32,2026-12-20,32b4a99,home_agent,signoff,4.9,,9.2,,,,,"sign-off slack and clocks pass; electrical fails on 1.1 ns of slew at the slices' scan_en and test_mode pins"
+layout-35,2026-12-20,51fe693,ha_slice,final,13.9,0.0,8.6,0,0,5394.3,33364,"whole slice flow after the parity-rule RTL change, 7 min on 8 threads; sign-off groups logic, layout, decks and timing in run signoff-slice-35"
+layout-35,2026-12-20,51fe693,home_agent,place,75.5,0.0,-7.0,0,,4823.9,26189,"around the slice of layout-35; 17.6 min to GDS on 8 threads"
+layout-35,2026-12-20,51fe693,home_agent,cts,46.0,0.0,9.8,0,,5186.3,32854,""
+layout-35,2026-12-20,51fe693,home_agent,grt,-40.2,-147.2,-71.8,0,,5186.3,32854,"estimate before repair; -14.7 ps after"
+layout-35,2026-12-20,51fe693,home_agent,route,46.0,0.0,9.3,0,0,5186.3,32854,"placement estimate"
+layout-35,2026-12-20,51fe693,home_agent,final,2.6,0.0,8.4,0,0,5920.3,39987,"1,645 port buffers in the ECO; its script was being changed in the working copy, so the ECO figures are indicative only"
