@@ -172,7 +172,7 @@ endef
 .PHONY: signoff
 signoff:
 	@rm -f $(SIGNOFF_STEPS_DIR)/verdicts.txt
-	$(call signoff_step,build,$(MAKE) --no-print-directory handoff,^handoff (PASS|FAIL))
+	$(call signoff_step,build,$(MAKE) --no-print-directory -k handoff,^(handoff (PASS|FAIL)|make.*\*\*\* ))
 	$(call signoff_step,ha_slice,signoff run signoff/ha_slice.toml $(call signoff_words,ha_slice),^SIGNOFF [A-Z]+)
 	$(call signoff_step,home_agent,signoff run signoff/home_agent.toml $(call signoff_words,home_agent),^SIGNOFF [A-Z]+)
 	$(call signoff_step,checks,$(MAKE) --no-print-directory checks,^([a-z_]+ (PASS|FAIL)|checks: |[0-9]+ passed, [0-9]+ failed))
