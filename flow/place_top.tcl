@@ -12,6 +12,176 @@ apply_cell_list
 global_placement -timing_driven -incremental -keep_resize_below_overflow $place_resize \
   -density $place_density
 
+# TEST CONTROLS
+# Sign-off holds scan_en and test_mode in every mode, so no repair ever
+# buffers them. Each gets a trunk up the west column with a buffer beside
+# every slice's pin, and the top's own pins hang on small trees by location
+# from the nearest trunk buffer. The trees are built on the final global
+# placement, since registers move far from where the chains were ordered.
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {from to} {
+  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+# A buffer at a location, with a new net on its output
+proc control_buffer {name master location} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+  [$buffer findITerm Y] connect [odb::dbNet_create $block $name]
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Groups of at most fanout points whose box spans at most span, split at the
+# median of the longer side. A point is {x y payload}.
+proc split_by_location {points fanout span} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] == 1 || ([llength $points] <= $fanout && $width + $height <= $span)} {
+    return [list $points]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $fanout $span] \
+    [split_by_location [lrange $sorted $half end] $fanout $span]]
+}
+
+# Connects a pin to a driver's net, with repeaters on the straight line
+# between them wherever it is longer than reach
+proc attach_pin {net from pin to reach master name} {
+  set steps [expr {int(ceil(double([distance $from $to]) / $reach))}]
+  lassign $from x0 y0
+  lassign $to x1 y1
+  for {set step 1} {$step < $steps} {incr step} {
+    set location [list [expr {$x0 + ($x1 - $x0) * $step / $steps}] [expr {$y0 + ($y1 - $y0) * $step / $steps}]]
+    set repeater [control_buffer ${name}_repeater_$step $master $location]
+    [$repeater findITerm A] connect $net
+    set net [[$repeater findITerm Y] getNet]
+  }
+  $pin disconnect
+  $pin connect $net
+  return [expr {max($steps - 1, 0)}]
+}
+
+proc build_control_tree {port trunk_pins master trunk_master fanout span reach} {
+  set block [ord::get_db_block]
+  set port_term [$block findBTerm $port]
+  set root [$port_term getNet]
+  set sinks {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set buffers 0
+
+  # TRUNK
+  # From a buffer at the pin, north along the column past each slice's pin
+  set core [$block getCoreArea]
+  lassign [pin_location $port_term] x y
+  set location [list $x [expr {max($y, [$core yMin])}]]
+  set tap [control_buffer ${port}_trunk_0 $trunk_master $location]
+  [$tap findITerm A] connect $root
+  set taps [list [list {*}$location $tap]]
+  incr buffers
+  set ordered [lsort -integer -index 1 [lmap pin $trunk_pins {concat [pin_location $pin] $pin}]]
+  foreach entry $ordered {
+    lassign $entry x y pin
+    set location [list [expr {$x - [dbu 2.0]}] $y]
+    set previous [lindex $taps end]
+    set name ${port}_trunk_[llength $taps]
+    set tap [control_buffer $name $trunk_master $location]
+    incr buffers [attach_pin [[[lindex $previous 2] findITerm Y] getNet] [lrange $previous 0 1] \
+      [$tap findITerm A] $location $reach $trunk_master $name]
+    incr buffers
+    $pin disconnect
+    $pin connect [[$tap findITerm Y] getNet]
+    lappend taps [list {*}$location $tap]
+  }
+
+  # BRANCHES
+  # Every other pin joins its nearest trunk buffer, through levels of
+  # location groups whose span doubles at each level
+  set groups {}
+  foreach sink $sinks {
+    if {$sink in $trunk_pins} {
+      continue
+    }
+    set location [pin_location $sink]
+    set best 0
+    for {set index 1} {$index < [llength $taps]} {incr index} {
+      if {[distance $location [lindex $taps $index]] < [distance $location [lindex $taps $best]]} {
+        set best $index
+      }
+    }
+    dict lappend groups $best [list {*}$location $sink]
+  }
+  dict for {index points} $groups {
+    set level 0
+    set level_span $span
+    set level_master $master
+    while {[llength $points] > $fanout} {
+      incr level
+      set next {}
+      set count 0
+      foreach cluster [split_by_location $points $fanout $level_span] {
+        if {[llength $cluster] == 1} {
+          lappend next [lindex $cluster 0]
+          continue
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach point $cluster {
+          incr sum_x [lindex $point 0]
+          incr sum_y [lindex $point 1]
+        }
+        set location [list [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]]
+        set buffer [control_buffer ${port}_branch_${index}_${level}_$count $level_master $location]
+        foreach point $cluster {
+          [lindex $point 2] disconnect
+          [lindex $point 2] connect [[$buffer findITerm Y] getNet]
+        }
+        lappend next [list {*}$location [$buffer findITerm A]]
+        incr count
+        incr buffers
+      }
+      set points $next
+      set level_span [expr {2 * $level_span}]
+      set level_master $trunk_master
+    }
+    set tap [lindex $taps $index]
+    set tap_net [[[lindex $tap 2] findITerm Y] getNet]
+    set count 0
+    foreach point $points {
+      incr buffers [attach_pin $tap_net [lrange $tap 0 1] [lindex $point 2] [lrange $point 0 1] $reach \
+        $trunk_master ${port}_branch_${index}_top_$count]
+      incr count
+    }
+  }
+  return $buffers
+}
+
+set block [ord::get_db_block]
+set slice_insts [instances_of_master $slice_master]
+set control_trunk_buffer BUFx8_ASAP7_75t_R
+set report [open $::env(LAYOUT_OUT)/reports/5_place_controls.rpt w]
+foreach port [list $scan_enable_port test_mode] {
+  set net [[$block findBTerm $port] getNet]
+  set pins [lmap slice $slice_insts {$slice findITerm $port}]
+  set sinks [llength [$net getITerms]]
+  set buffers [build_control_tree $port $pins $scan_enable_buffer $control_trunk_buffer $scan_enable_fanout \
+    [dbu 30.0] [dbu 80.0]]
+  puts $report "$port: $sinks pins under $buffers buffers"
+}
+close $report
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

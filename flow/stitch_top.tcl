@@ -65,7 +65,6 @@ dict for {clock bits} $clocks {
 set slice_insts [instances_of_master $slice_master]
 set report [open $::env(LAYOUT_OUT)/reports/4_stitch.rpt w]
 puts $report [format "%-4s %-10s %-8s %6s %6s" bit clock slices top latches]
-set chain_order {}
 foreach {bit clock slices slice_bit} $scan_chains {
   set clock_net [[$block findBTerm $clock] getNet]
   set chain {}
@@ -84,31 +83,9 @@ foreach {bit clock slices slice_bit} $scan_chains {
     lappend chain [list flop $flop]
   }
   connect_chain $chain "$scan_in_port\[$bit\]" "$scan_out_port\[$bit\]"
-  lappend chain_order {*}$top_flops
   puts $report [format "%-4s %-10s %-8s %6d %6d" $bit $clock "$from..$to" [llength $top_flops] [expr {$to - $from + 1}]]
 }
 
-# SCAN ENABLE
-# The slices' own enable pins hang on the same tree as the top's registers
-set scan_enable [[$block findBTerm $scan_enable_port] getNet]
-set sinks {}
-set chained {}
-foreach flop $chain_order {
-  lappend sinks [$flop findITerm SE]
-  dict set chained [$flop findITerm SE] 1
-}
-set others {}
-foreach iterm [$scan_enable getITerms] {
-  if {[$iterm isInputSignal] && ![dict exists $chained $iterm]} {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend others [list $y $x $iterm]
-  }
-}
-foreach entry [lsort -integer -index 0 $others] {
-  lappend sinks [lindex $entry 2]
-}
-set levels [build_enable_tree $scan_enable_port $sinks $scan_enable_buffer $scan_enable_fanout]
-puts $report "scan enable: [llength $sinks] pins under $levels levels of $scan_enable_buffer"
 close $report
 global_connect
 
