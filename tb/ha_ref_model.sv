@@ -355,9 +355,13 @@ package ha_ref;
       return out;
     endfunction
 
+    // A bad way never matches, is never written by a request and stays until
+    // the ring rewrites it. Any bad way in the set makes the request treat
+    // its line as held by all four clusters, and only a good way that
+    // matches is then changed.
     function outcome_t host(bit write, logic [33:0] line);
       outcome_t out;
-      int slice, set, hit, match_bad;
+      int slice, set, hit;
       bit any_bad;
       logic [31:0] value;
       logic [3:0] holders;
@@ -365,30 +369,20 @@ package ha_ref;
       slice = slice_of(line);
       set = set_of(line);
       hit = -1;
-      match_bad = -1;
       any_bad = 0;
       for (int way = 0; way < 8; way++) begin
         value = get(slice, set, way);
-        if (bad(value)) begin
-          any_bad = 1;
-          if (value[22:0] == tag_of(line) && match_bad < 0) match_bad = way;
-        end else if (value[28:27] != 0 && value[22:0] == tag_of(line)) begin
-          hit = way;
-        end
+        if (bad(value)) any_bad = 1;
+        else if (value[28:27] != 0 && value[22:0] == tag_of(line)) hit = way;
       end
 
       if (any_bad) begin
         out.snoop = SNOOP_RECALLED;
         for (int cluster = 0; cluster < CLUSTERS; cluster++) out.recall[cluster] = write ? RECALL_INV : RECALL_SHR;
-        if (match_bad >= 0) begin
-          value = get(slice, set, match_bad);
-          if (write) put(slice, set, match_bad, make(value[22:0], 4'b0000, STATE_INVALID, value[29]), 0);
-          else put(slice, set, match_bad, make(value[22:0], 4'b1111, STATE_SHARED, value[29]), 0);
-        end
         if (hit >= 0) begin
           value = get(slice, set, hit);
           if (write) put(slice, set, hit, make(value[22:0], 4'b0000, STATE_INVALID, value[29]), 0);
-          else put(slice, set, hit, make(value[22:0], value[26:23], STATE_SHARED, value[29]), 1);
+          else put(slice, set, hit, make(value[22:0], value[26:23], STATE_SHARED, value[29]), is_unsure(slice, set, hit));
         end
         return out;
       end
@@ -420,22 +414,20 @@ package ha_ref;
 
     function outcome_t fill(int requester, bit excl, logic [33:0] line);
       outcome_t out;
-      int slice, set, hit, match_bad, way, victim;
-      bit any_bad, all_bad, new_unsure;
+      int slice, set, hit, way, victim;
+      bit any_bad, all_bad;
       logic [31:0] value;
       logic [3:0] holders;
       out = blank();
       slice = slice_of(line);
       set = set_of(line);
       hit = -1;
-      match_bad = -1;
       any_bad = 0;
       all_bad = 1;
       for (int index = 0; index < 8; index++) begin
         value = get(slice, set, index);
         if (bad(value)) begin
           any_bad = 1;
-          if (value[22:0] == tag_of(line) && match_bad < 0) match_bad = index;
         end else begin
           all_bad = 0;
           if (value[28:27] != 0 && value[22:0] == tag_of(line)) hit = index;
@@ -443,23 +435,18 @@ package ha_ref;
       end
       out.grant = excl ? GRANT_E : GRANT_S;
       way = -1;
-      new_unsure = 0;
 
+      // With a bad way in the set the other three clusters are recalled, and
+      // a shared fill then records all four as holders.
       if (any_bad) begin
         for (int cluster = 0; cluster < CLUSTERS; cluster++)
           if (cluster != requester) out.recall[cluster] = excl ? RECALL_INV : RECALL_SHR;
-        if (match_bad >= 0) begin
-          way = match_bad;
-          value = get(slice, set, way);
-          if (excl) put(slice, set, way, make(tag_of(line), 4'b0001 << requester, STATE_EXCLUSIVE, value[29]), 0);
-          else put(slice, set, way, make(tag_of(line), 4'b1111, STATE_SHARED, value[29]), 0);
-        end else if (hit >= 0) begin
+        if (all_bad) return out;
+        if (hit >= 0) begin
           way = hit;
           value = get(slice, set, way);
           if (excl) put(slice, set, way, make(tag_of(line), 4'b0001 << requester, STATE_EXCLUSIVE, value[29]), 0);
-          else put(slice, set, way, make(tag_of(line), value[26:23] | (4'b0001 << requester), STATE_SHARED, value[29]), 1);
-        end else begin
-          new_unsure = !excl;
+          else put(slice, set, way, make(tag_of(line), 4'b1111, STATE_SHARED, value[29]), 0);
         end
       end else if (hit >= 0) begin
         way = hit;
@@ -488,7 +475,7 @@ package ha_ref;
         end
       end
 
-      // Allocation on a miss
+      // Allocation on a miss: a free good way, else a good victim
       if (way < 0) begin
         for (int index = 0; index < 8 && way < 0; index++) begin
           value = get(slice, set, index);
@@ -496,38 +483,31 @@ package ha_ref;
         end
         if (way < 0) begin
           victim = -1;
-          if (all_bad) begin
-            victim = 0;
-          end else begin
-            for (int index = 0; index < 8 && victim < 0; index++) begin
-              value = get(slice, set, index);
-              if (!bad(value) && value[29]) victim = index;
-            end
-            for (int index = 0; index < 8 && victim < 0; index++) begin
-              value = get(slice, set, index);
-              if (!bad(value)) victim = index;
-            end
+          for (int index = 0; index < 8 && victim < 0; index++) begin
+            value = get(slice, set, index);
+            if (!bad(value) && value[29]) victim = index;
+          end
+          for (int index = 0; index < 8 && victim < 0; index++) begin
+            value = get(slice, set, index);
+            if (!bad(value)) victim = index;
           end
           value = get(slice, set, victim);
           out.evict = 1;
           out.victim = line_at(slice, set, value[22:0]);
-          out.victim_holders = all_bad ? 4'b1111 : value[26:23];
+          out.victim_holders = value[26:23];
           if (is_unsure(slice, set, victim)) out.certain = 0;
           way = victim;
         end
         if (excl) put(slice, set, way, make(tag_of(line), 4'b0001 << requester, STATE_EXCLUSIVE, 1'b0), 0);
-        else put(slice, set, way, make(tag_of(line), 4'b0001 << requester, STATE_SHARED, 1'b0), new_unsure);
+        else put(slice, set, way, make(tag_of(line), any_bad ? 4'b1111 : 4'b0001 << requester, STATE_SHARED, 1'b0), 0);
       end
 
-      // Not-recently-used bits of the macro's two ways
+      // Not-recently-used bits of the macro's two ways; a bad partner is left as it is
       value = get(slice, set, way);
       value[29] = 1'b0;
       put(slice, set, way, with_parity(value), is_unsure(slice, set, way));
       value = get(slice, set, way ^ 1);
-      if (bad(value)) begin
-        // Whether the partner keeps its bad parity is not stated.
-        put(slice, set, way ^ 1, value, 1);
-      end else begin
+      if (!bad(value)) begin
         value[29] = 1'b1;
         put(slice, set, way ^ 1, with_parity(value), is_unsure(slice, set, way ^ 1));
       end

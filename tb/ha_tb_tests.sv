@@ -366,43 +366,63 @@ package ha_tb_tests;
       if (!check(0)) error($sformatf("%s: node %0d register %h reads %h, expected %h under mask %h", what, node, address, value, want, mask));
     endtask
 
-    static task automatic debug_wait(int slice, output bit refused);
-      logic [31:0] value;
-      for (int attempt = 0; attempt < 20; attempt++) begin
-        ring_read(slice, REG_DEBUG_COMMAND, value);
-        if (!value[0]) begin
-          refused = value[1];
-          return;
-        end
-      end
-      error($sformatf("slice %0d DEBUG_COMMAND stayed busy", slice));
-      refused = 1;
-    endtask
-
     static task automatic debug_write(int slice, int set, int way, logic [31:0] entry, bit want_refused = 0);
-      bit refused;
+      logic [31:0] command;
       frame_t frames[$];
       logic [31:0] values[$];
       frames.push_back(frame_of(slice, 1, REG_DEBUG_INDEX, {21'd0, way[2:0], set[7:0]}));
       frames.push_back(frame_of(slice, 1, REG_DEBUG_DATA, entry));
       frames.push_back(frame_of(slice, 1, REG_DEBUG_COMMAND, 32'd2));
+      frames.push_back(frame_of(slice, 0, REG_ID, 32'd0));
+      frames.push_back(frame_of(slice, 0, REG_DEBUG_COMMAND, 32'd0));
       ring_batch(frames, values);
-      debug_wait(slice, refused);
-      if (!check(refused == want_refused))
-        error($sformatf("slice %0d debug write of set %0d way %0d: refused %0d, expected %0d", slice, set, way, refused, want_refused));
+      command = values.size() == 5 ? values[4] : 32'd1;
+      for (int attempt = 0; attempt < 20 && command[0]; attempt++) ring_read(slice, REG_DEBUG_COMMAND, command);
+      if (!check(!command[0])) error($sformatf("slice %0d DEBUG_COMMAND stayed busy", slice));
+      if (!check(command[1] == want_refused))
+        error($sformatf("slice %0d debug write of set %0d way %0d: refused %0d, expected %0d", slice, set, way, command[1], want_refused));
       if (!want_refused) filter.debug_write(slice, set, way, entry);
     endtask
 
+    // The command and data registers are read behind the command in one
+    // batch, and again until the command shows done.
     static task automatic debug_read(int slice, int set, int way, output logic [31:0] entry);
-      bit refused;
       frame_t frames[$];
       logic [31:0] values[$];
+      bit done;
       frames.push_back(frame_of(slice, 1, REG_DEBUG_INDEX, {21'd0, way[2:0], set[7:0]}));
       frames.push_back(frame_of(slice, 1, REG_DEBUG_COMMAND, 32'd1));
+      frames.push_back(frame_of(slice, 0, REG_ID, 32'd0));
+      frames.push_back(frame_of(slice, 0, REG_DEBUG_COMMAND, 32'd0));
+      frames.push_back(frame_of(slice, 0, REG_DEBUG_DATA, 32'd0));
       ring_batch(frames, values);
-      debug_wait(slice, refused);
-      if (!check(!refused)) error($sformatf("slice %0d debug read of set %0d way %0d refused", slice, set, way));
-      ring_read(slice, REG_DEBUG_DATA, entry);
+      done = values.size() == 5 && !values[3][0];
+      if (done) values = values[3:4];
+      for (int attempt = 0; attempt < 20 && !done; attempt++) begin
+        frames.delete();
+        frames.push_back(frame_of(slice, 0, REG_DEBUG_COMMAND, 32'd0));
+        frames.push_back(frame_of(slice, 0, REG_DEBUG_DATA, 32'd0));
+        ring_batch(frames, values);
+        done = values.size() == 2 && !values[0][0];
+      end
+      if (!check(done && !values[0][1])) begin
+        error($sformatf("slice %0d debug read of set %0d way %0d not done or refused", slice, set, way));
+        entry = 'x;
+      end else begin
+        entry = values[1];
+      end
+    endtask
+
+    static task automatic expect_entry(int slice, int set, int way, logic [31:0] want, string what);
+      logic [31:0] value;
+      debug_read(slice, set, way, value);
+      if (!check(value == want))
+        error($sformatf("slice %0d set %0d way %0d %s reads %h, expected %h", slice, set, way, what, value, want));
+    endtask
+
+    // Every way of a set against the filter model
+    static task automatic compare_set(int slice, int set, string what);
+      for (int way = 0; way < 8; way++) expect_entry(slice, set, way, filter.get(slice, set, way), what);
     endtask
 
     static task automatic stop_slice(int slice, bit stop);
@@ -1643,6 +1663,78 @@ package ha_tb_tests;
       end
     endtask
 
+    // A flipped tag bit makes way W of a set name line X, while it held line V
+    // exclusive for a cluster that has written its copy. A host write of X
+    // must not take the bad way as its own, and a later host read of V must
+    // still recall that cluster and return its data.
+    static task automatic tag_bit_error();
+      int slice;
+      int set;
+      int way;
+      int holder;
+      int flipped;
+      logic [33:0] line_v;
+      logic [33:0] line_x;
+      logic [31:0] good;
+      logic [31:0] bad;
+      outcome_t out;
+      message_t expected[CLUSTERS][$];
+      host_request request;
+      slice = 2;
+      set = 50;
+      holder = 1;
+      flipped = 6;
+      line_v = line_at(slice, set, 23'h2468);
+      line_x = line_at(slice, set, 23'h2468 ^ (23'd1 << flipped));
+      step_fill(3, 0, line_at(slice, set, 23'h1357));
+      step_fill(3, 0, line_at(slice, set, 23'h1358));
+      out = filter.fill(holder, 1, line_v);
+      way = out.way;
+      push_fill(holder, line_v, 1, 0);
+      wait_granted(holder, line_v);
+      action(holder, line_v, 0);
+      wait_cluster_work();
+
+      // Way W rewritten with the tag bit flipped, nothing else changed
+      stop_slice(slice, 1);
+      debug_read(slice, set, way, good);
+      if (!check(good == filter.get(slice, set, way) && good[28:27] == STATE_EXCLUSIVE && good[22:0] == tag_of(line_v)))
+        error($sformatf("tag bit error: way %0d of set %0d holds %h, the fill of line %h should have written %h", way, set,
+                        good, line_v, filter.get(slice, set, way)));
+      bad = good ^ (32'd1 << flipped);
+      if (!check(ha_filter::bad(bad) && bad[22:0] == tag_of(line_x)))
+        error("tag bit error: the flipped entry is not a bad way naming line X");
+      debug_write(slice, set, way, bad);
+      stop_slice(slice, 0);
+
+      // Host write of X: every cluster recalled, snoop 2, the bad way kept
+      request = predicted(1, line_x);
+      if (!check(request.expected_snoop == SNOOP_RECALLED)) error("tag bit error: the filter model does not predict snoop 2 for X");
+      mark_messages();
+      issue(request, 0, 0);
+      wait_answer(request);
+      for (int cluster = 0; cluster < CLUSTERS; cluster++) expected[cluster].push_back(message(RECALL_INV, line_x));
+      compare_messages(expected, "tag bit error: host write of X", -1);
+      ring_poll(slice, REG_PARITY_LOG, 32'hfff, {20'd0, set[7:0], way[2:0], 1'b1}, 10, "tag bit error: PARITY_LOG");
+      expect_entry(slice, set, way, bad, "tag bit error: bad way after the host write of X");
+
+      // Host read of V: every cluster recalled, the holder's data returned
+      request = predicted(0, line_v);
+      mark_messages();
+      issue(request, 0, 0);
+      wait_answer(request);
+      for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+        expected[cluster].delete();
+        expected[cluster].push_back(message(RECALL_SHR, line_v));
+      end
+      compare_messages(expected, "tag bit error: host read of V", -1);
+      if (!check(received[holder].size() > marks[holder] && request.fabric_cycle > received[holder][marks[holder]].cycle))
+        error("tag bit error: host read of V reached the fabric before its holder was recalled");
+      expect_entry(slice, set, way, bad, "tag bit error: bad way after the host read of V");
+      compare_set(slice, set, "tag bit error");
+      note($sformatf("parity: way %0d with a flipped tag bit kept through a host write of X and a host read of V", way));
+    endtask
+
     static task automatic test_parity();
       int slice;
       logic [33:0] line_a1;
@@ -1660,11 +1752,12 @@ package ha_tb_tests;
       line_a2 = line_at(slice, 33, 23'h502);
       line_a3 = line_at(slice, 33, 23'h503);
       line_b = line_at(slice, 34, 23'h601);
-      line_c = line_at(slice, 36, 23'h950);
+      line_c = line_at(4, 36, 23'h950);
       bad_a = ha_filter::make(23'h7777, 4'b0010, STATE_SHARED, 1'b0) ^ 32'h8000_0000;
       bad_b = ha_filter::make(tag_of(line_b), 4'b0001, STATE_EXCLUSIVE, 1'b1) ^ 32'h8000_0000;
 
       parity_every_slice();
+      tag_bit_error();
 
       // A debug write is refused while the slice runs
       debug_write(slice, 33, 5, bad_a, 1);
@@ -1697,14 +1790,18 @@ package ha_tb_tests;
       host(0, line_a2);
       step_fill(3, 0, line_a3);
 
-      // A bad way whose tag matches is rewritten as the request leaves it
+      // A bad way whose tag matches is never written by a request to that tag
       host(0, line_b);
-      debug_read(slice, 34, 2, value);
-      if (!check(value == ha_filter::make(tag_of(line_b), 4'b1111, STATE_SHARED, 1'b1)))
-        error($sformatf("set 34 way 2 after a host read reads %h, expected %h", value, ha_filter::make(tag_of(line_b), 4'b1111, STATE_SHARED, 1'b1)));
+      expect_entry(slice, 34, 2, bad_b, "after a host read of its tag");
+      host(1, line_b);
+      expect_entry(slice, 34, 2, bad_b, "after a host write of its tag");
+      step_fill(1, 0, line_b);
+      expect_entry(slice, 34, 2, bad_b, "after a shared fill of its tag");
+      step_fill(2, 1, line_b);
       host(0, line_b);
       host(1, line_b);
-      host(0, line_b);
+      compare_set(slice, 34, "after fills and host requests to the tag of its bad way");
+      note("parity: a bad way with a request's tag kept through host reads, host writes and fills of that tag");
       ring_poll(slice, REG_PARITY_LOG, 32'hfff, {20'd0, 8'd33, 3'd5, 1'b1}, 4, "PARITY_LOG keeps the first bad way");
 
       // Rewriting the logged way clears the log
@@ -1730,14 +1827,20 @@ package ha_tb_tests;
       debug_read(slice, 35, 0, value);
       if (!check(value == bad_a)) error($sformatf("bad way 0 of set 35 reads %h after two evictions, written %h", value, bad_a));
 
-      // Eight bad ways: a fill evicts way 0
-      stop_slice(slice, 1);
+      // Eight bad ways: a fill recalls the three other clusters and is
+      // granted without a filter write, and host requests still recall all four
+      stop_slice(4, 1);
       for (int way = 0; way < 8; way++)
-        debug_write(slice, 36, way, ha_filter::make(23'(23'h900 + way), 4'b0100, STATE_SHARED, 1'b0) ^ 32'h8000_0000);
-      stop_slice(slice, 0);
+        debug_write(4, 36, way, ha_filter::make(23'(23'h900 + way), 4'b0100, STATE_SHARED, 1'b0) ^ 32'h8000_0000);
+      stop_slice(4, 0);
+      ring_poll(4, REG_PARITY_LOG, 32'h1, 32'h0, 4, "slice 4 PARITY_LOG before its set of eight bad ways is read");
       step_fill(0, 1, line_c);
-      ring_poll(slice, REG_PARITY_LOG, 32'h1, 32'h1, 10, "PARITY_LOG after eight bad ways");
+      ring_poll(4, REG_PARITY_LOG, 32'hff1, {20'd0, 8'd36, 4'd1}, 10, "PARITY_LOG after eight bad ways");
+      step_fill(2, 0, line_c);
+      compare_set(4, 36, "eight bad ways after two fills");
       host(0, line_c);
+      host(1, line_c);
+      note("parity: a set of eight bad ways kept through fills and host requests, each recalling every other cluster");
       filter_known = 0;
 
       // Host and fill traffic on the first set
