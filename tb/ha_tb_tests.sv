@@ -1395,6 +1395,131 @@ package ha_tb_tests;
       compare_messages(expected, "fill behind an older host write of its line", -1);
     endtask
 
+    // Lines X and Y of one set in every slice. Entry A is a host write of X
+    // that missed, held 150 cycles at the fabric; entry B is a fill of Y, into
+    // a free way or, with evict set, over a victim V whose holder answers
+    // after 200 cycles in even slices and 60 in odd ones, so that B ends
+    // last in some slices and A in others. A fill of X sent 1 to 8 cycles
+    // after the fill of Y meets A on its line and B on its set, and must
+    // wait for both.
+    static task automatic fill_behind_write_and_set_writer(bit evict);
+      logic [33:0] line_x[SLICES];
+      logic [33:0] line_y[SLICES];
+      logic [33:0] victim[SLICES];
+      host_request writes[SLICES];
+      outcome_t fill_y;
+      outcome_t fill_x;
+      message_t expected[CLUSTERS][$];
+      int set[SLICES];
+      int way[SLICES];
+      logic [31:0] entries[$];
+      longint start;
+      longint granted_x;
+      longint granted_y;
+      operation_t operation;
+      operation_t operations[$];
+      int overlapped;
+      int b_last;
+      int found_x;
+      int found_y;
+      string what;
+      what = evict ? "fill behind a write and an eviction" : "fill behind a write and a set writer";
+      for (int slice = 0; slice < SLICES; slice++) begin
+        set[slice] = evict ? 27 : 26;
+        line_x[slice] = line_at(slice, set[slice], 23'h2f8);
+        line_y[slice] = line_at(slice, set[slice], 23'h2f9);
+        if (evict)
+          for (int index = 0; index < 8; index++) begin
+            void'(filter.fill(2 + slice % 2, 0, line_at(slice, set[slice], 23'(23'h2e8 + index))));
+            push_fill(2 + slice % 2, line_at(slice, set[slice], 23'(23'h2e8 + index)), 0, 0);
+          end
+      end
+      wait_cluster_work();
+
+      mark_messages();
+      for (int slice = 0; slice < SLICES; slice++) begin
+        fabric_write_delay[line_x[slice]] = 150;
+        writes[slice] = predicted(1, line_x[slice]);
+        issue(writes[slice], 0, 0);
+        fill_y = filter.fill(1, 0, line_y[slice]);
+        fill_x = filter.fill(0, 0, line_x[slice]);
+        if (!check(fill_y.evict == evict))
+          error($sformatf("%s: the filter model %s for the fill of Y", what, fill_y.evict ? "evicts" : "does not evict"));
+        victim[slice] = fill_y.victim;
+        if (evict) recall_delay_line[victim[slice]] = slice % 2 ? 60 : 200;
+        expected[1].push_back(message(GRANT_S, line_y[slice]));
+        expected[0].push_back(message(GRANT_S, line_x[slice]));
+        for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+          if (fill_y.evict && fill_y.victim_holders[cluster]) expected[cluster].push_back(message(RECALL_INV, fill_y.victim));
+          if (fill_x.evict && fill_x.victim_holders[cluster]) expected[cluster].push_back(message(RECALL_INV, fill_x.victim));
+        end
+      end
+      for (int slice = 0; slice < SLICES; slice++) wait_accepted(writes[slice]);
+      start = writes[SLICES - 1].accept_cycle + 4;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        push_fill(1, line_y[slice], 0, start + 12 * slice);
+        push_fill(0, line_x[slice], 0, start + 12 * slice + 1 + slice);
+      end
+      wait_cluster_work();
+
+      overlapped = 0;
+      b_last = 0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        wait_answer(writes[slice]);
+        granted_x = grant_cycle(0, line_x[slice], marks[0]);
+        granted_y = grant_cycle(1, line_y[slice], marks[1]);
+        if (fill_sent_cycle[{2'd0, line_x[slice]}] < granted_y) overlapped++;
+        if (granted_y > writes[slice].fabric_end_cycle) b_last++;
+        if (!check(granted_x > writes[slice].fabric_end_cycle))
+          error($sformatf("%s: slice %0d granted X in cycle %0d, its write was answered by the fabric in cycle %0d", what, slice,
+                          granted_x, writes[slice].fabric_end_cycle));
+        if (!check(granted_y > 0 && granted_x > granted_y))
+          error($sformatf("%s: slice %0d granted X in cycle %0d and Y in cycle %0d", what, slice, granted_x, granted_y));
+        fabric_write_delay.delete(line_x[slice]);
+        if (evict) recall_delay_line.delete(victim[slice]);
+      end
+      compare_messages(expected, what, -1);
+
+      // Fills of X that reached the port before B had sent its grant
+      if (!check(overlapped >= SLICES / 2))
+        error($sformatf("%s: only %0d of %0d fills of X were sent before the grant of Y", what, overlapped, SLICES));
+
+      // X and Y in the two ways that the filter model gives, and host writes
+      // that then find X and Y held and V free
+      for (int index = 0; index < 2; index++) begin
+        for (int slice = 0; slice < SLICES; slice++) way[slice] = index;
+        debug_read_all(set, way, entries);
+        foreach (entries[slice])
+          if (!check(entries[slice] == filter.get(slice, set[slice], index)))
+            error($sformatf("%s: slice %0d set %0d way %0d holds %h, expected %h", what, slice, set[slice], index,
+                            entries[slice], filter.get(slice, set[slice], index)));
+      end
+      operations.delete();
+      for (int slice = 0; slice < SLICES; slice++) begin
+        found_x = -1;
+        found_y = -1;
+        for (int index = 0; index < 8; index++) begin
+          if (filter.get(slice, set[slice], index)[22:0] == tag_of(line_x[slice])) found_x = index;
+          if (filter.get(slice, set[slice], index)[22:0] == tag_of(line_y[slice])) found_y = index;
+        end
+        if (!check(found_x >= 0 && found_x < 2 && found_y >= 0 && found_y < 2 && found_x != found_y))
+          error($sformatf("%s: the filter model holds X in way %0d and Y in way %0d of slice %0d", what, found_x, found_y, slice));
+        operation.kind = HOST_WRITE;
+        operation.cluster = 0;
+        operation.line = line_x[slice];
+        operations.push_back(operation);
+        operation.line = line_y[slice];
+        operations.push_back(operation);
+        if (evict) begin
+          operation.line = victim[slice];
+          operations.push_back(operation);
+        end
+      end
+      batch(operations);
+      note($sformatf("%s: %0d of %0d fills of X sent before the grant of Y, Y granted after the write's end in %0d, each grant of X checked against both",
+                     what, overlapped, SLICES, b_last));
+    endtask
+
     // R1, W2 and R3 of a line that a cluster holds exclusive and has written,
     // with its acknowledgment 1 to 20 cycles after the recall
     static task automatic read_write_read_of_owned_line();
@@ -1597,6 +1722,8 @@ package ha_tb_tests;
       two_fills_into_empty_set();
       eviction_of_waiting_write();
       read_of_line_being_evicted();
+      fill_behind_write_and_set_writer(0);
+      fill_behind_write_and_set_writer(1);
       drain(4000);
 
       // Fills, evictions and host traffic on the set together
@@ -2293,7 +2420,7 @@ package ha_tb_tests;
         "random": max_cycles = 80000;
         "same_line": max_cycles = 60000;
         "hot_line": max_cycles = 60000;
-        "fill_evict": max_cycles = 60000;
+        "fill_evict": max_cycles = 80000;
         "parity": max_cycles = 120000;
         "credits": max_cycles = 120000;
         "core_reset": max_cycles = 80000;
