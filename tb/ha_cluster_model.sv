@@ -22,6 +22,7 @@ module ha_cluster_model #(
   import ha_pkg::*;
   import ha_tb_pkg::*;
   import ha_ref::*;
+  import ha_tb_tests::link_ready_mid;
 
   localparam int QUEUE_DEPTH = CLUSTER_CREDITS;
 
@@ -40,6 +41,13 @@ module ha_cluster_model #(
   longint first_credit_cycle;
   longint first_fill_cycle;
   int fills_outstanding;
+  int ack_credit_pulses;
+  int fill_credit_pulses;
+  int acks_sent;
+  int fills_sent;
+  int messages_taken;                       // recall channel places freed since reset
+  int credits_returned;
+  bit ports_open;                           // link_req_ready has been high since reset
 
   // COPIES
   // What the cluster holds, with its data, read from memory when the grant
@@ -58,6 +66,14 @@ module ha_cluster_model #(
     first_credit_cycle = -1;
     first_fill_cycle = -1;
     fills_outstanding = 0;
+    ack_credit_pulses = 0;
+    fill_credit_pulses = 0;
+    acks_sent = 0;
+    fills_sent = 0;
+    messages_taken = 0;
+    credits_returned = 0;
+    ports_open = 0;
+    cluster_rcl_credit_cycles[CLUSTER].delete();
     holding.delete();
     copy.delete();
     dirty.delete();
@@ -129,13 +145,21 @@ module ha_cluster_model #(
       fill_valid <= 0;
     end else begin
       // CREDITS FROM THE HOME AGENT
+      // None may come before the clear walk has finished, which the link
+      // shows by raising link_req_ready.
+      if (link_ready_mid) ports_open = 1;
+      if (ack_credit || fill_credit)
+        if (!check(ports_open))
+          error($sformatf("cluster %0d: %s credit before link_req_ready rose after the core reset", CLUSTER, ack_credit ? "acknowledgment" : "fill"));
       if (ack_credit) begin
         ack_credits++;
+        ack_credit_pulses++;
         if (!check(ack_credits <= CLUSTER_CREDITS))
           error($sformatf("cluster %0d holds %0d acknowledgment credits, limit %0d", CLUSTER, ack_credits, CLUSTER_CREDITS));
       end
       if (fill_credit) begin
         fill_credits++;
+        fill_credit_pulses++;
         if (first_credit_cycle < 0) first_credit_cycle = now;
         if (!check(fill_credits <= CLUSTER_CREDITS))
           error($sformatf("cluster %0d holds %0d fill credits, limit %0d", CLUSTER, fill_credits, CLUSTER_CREDITS));
@@ -184,10 +208,11 @@ module ha_cluster_model #(
       // Handled in arrival order: a grant frees its place, a recall writes
       // back, drops or downgrades the copy and is acknowledged once an
       // acknowledgment credit is held.
-      if (queue.size() > 0 && queue[0].due <= now) begin
+      if (queue.size() > 0 && queue[0].due <= now && !recall_queue_hold[CLUSTER]) begin
         head = queue[0];
         if (head.kind == GRANT_S || head.kind == GRANT_E) begin
           void'(queue.pop_front());
+          messages_taken++;
           credits_to_return++;
         end else if (ack_credits > 0) begin
           write_back(head.line);
@@ -202,8 +227,10 @@ module ha_cluster_model #(
           ack_slice <= head.slice;
           ack_entry <= head.entry;
           ack_credits--;
+          acks_sent++;
           sent_ack = 1;
           void'(queue.pop_front());
+          messages_taken++;
           credits_to_return++;
           if (head.kind == RECALL_INV && refill_after_ack.exists({CLUSTER[1:0], head.line})) begin
             command.line = head.line;
@@ -220,9 +247,15 @@ module ha_cluster_model #(
         ack_entry <= $urandom;
       end
 
+      // A credit only for a message taken from the queue
       if (credits_to_return > 0) begin
         rcl_credit <= 1;
         credits_to_return--;
+        credits_returned++;
+        cluster_rcl_credit_cycles[CLUSTER].push_back(now + 1);
+        if (!check(credits_returned <= messages_taken))
+          error($sformatf("cluster %0d: recall credit %0d returned with %0d messages taken from its queue", CLUSTER,
+                          credits_returned, messages_taken));
       end else begin
         rcl_credit <= 0;
       end
@@ -268,6 +301,7 @@ module ha_cluster_model #(
       if (sent_fill) begin
         coherence.fill_sent(CLUSTER, line, excl);
         fills_outstanding++;
+        fills_sent++;
         fill_credits--;
         fill_valid <= 1;
         fill_excl <= excl;
@@ -288,6 +322,10 @@ module ha_cluster_model #(
     cluster_fill_credits[CLUSTER] = fill_credits;
     cluster_first_credit_cycle[CLUSTER] = first_credit_cycle;
     cluster_first_fill_cycle[CLUSTER] = first_fill_cycle;
+    cluster_ack_credit_pulses[CLUSTER] = ack_credit_pulses;
+    cluster_fill_credit_pulses[CLUSTER] = fill_credit_pulses;
+    cluster_acks_sent[CLUSTER] = acks_sent;
+    cluster_fills_sent[CLUSTER] = fills_sent;
   end
 
 endmodule

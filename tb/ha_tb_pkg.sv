@@ -122,6 +122,7 @@ package ha_tb_pkg;
   int write_percent = 0;                    // chance per cycle of writing an exclusive copy
   int max_fills_outstanding = 4;
   int cluster_slow[4] = '{default: 0};     // extra cycles before each cluster handles a message
+  bit recall_queue_hold[4] = '{default: 0}; // the cluster takes nothing from its recall queue, so returns no credit
   int recall_delay_line[logic [33:0]];
   bit strict_recalls = 0;                   // with no silent drops, a recall must find its line held      // cycles from a recall of a listed line to its acknowledgment
   logic [33:0] fill_pool[$];                // lines for random fills
@@ -150,6 +151,11 @@ package ha_tb_pkg;
   int cluster_fill_credits[4];
   longint cluster_first_credit_cycle[4];    // first fill credit since the last core reset
   longint cluster_first_fill_cycle[4];      // first fill on the port since the last core reset
+  int cluster_ack_credit_pulses[4];         // credit pulses and messages since the last core reset
+  int cluster_fill_credit_pulses[4];
+  int cluster_acks_sent[4];
+  int cluster_fills_sent[4];
+  longint cluster_rcl_credit_cycles[4][$];  // cycles with cl_rcl_credit high
   bit fabric_idle[8];
   int fabric_write_beats[8];                // beats of the write in progress
   longint recall_queue_full_cycles = 0;     // cluster cycles with a full recall queue

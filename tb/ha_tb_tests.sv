@@ -68,6 +68,7 @@ package ha_tb_tests;
   bit traffic_halt = 0;
   int marks[CLUSTERS];
   int offset_seen[int];
+  logic [33:0] reset_fill_line;             // fill queued before a core reset ends
 
   class bench;
 
@@ -2063,6 +2064,60 @@ package ha_tb_tests;
       cluster_slow[0] = 0;
     endtask
 
+    // Credits after a core reset: four of each kind to every cluster and one
+    // more for each place used since, and a fill queued before the reset
+    // ends goes out in the first cycle its cluster holds a credit.
+    static task automatic credits_after_reset(int cluster, logic [33:0] line, string which);
+      wait_granted(cluster, line);
+      if (!check(cluster_first_credit_cycle[cluster] >= 0 && cluster_first_fill_cycle[cluster] == cluster_first_credit_cycle[cluster] + 1))
+        error($sformatf("%s: cluster %0d sent its first fill in cycle %0d, its first fill credit came in cycle %0d", which, cluster,
+                        cluster_first_fill_cycle[cluster], cluster_first_credit_cycle[cluster]));
+      repeat (40) @(posedge core_clock);
+      for (int index = 0; index < CLUSTERS; index++) begin
+        if (!check(cluster_ack_credit_pulses[index] == CLUSTER_CREDITS + cluster_acks_sent[index]))
+          error($sformatf("%s: cluster %0d got %0d acknowledgment credits and sent %0d acknowledgments", which, index,
+                          cluster_ack_credit_pulses[index], cluster_acks_sent[index]));
+        if (!check(cluster_fill_credit_pulses[index] == CLUSTER_CREDITS + cluster_fills_sent[index]))
+          error($sformatf("%s: cluster %0d got %0d fill credits and sent %0d fills", which, index,
+                          cluster_fill_credit_pulses[index], cluster_fills_sent[index]));
+      end
+      note($sformatf("%s: credits counted at every cluster, none before link_req_ready rose, the first %0d cycles after it, and cluster %0d's first fill %0d cycle after its credit",
+                     which, cluster_first_credit_cycle[cluster] - ready_rise_cycle, cluster,
+                     cluster_first_fill_cycle[cluster] - cluster_first_credit_cycle[cluster]));
+    endtask
+
+    // A cluster that takes nothing from its recall queue after a core reset:
+    // the home agent sends it exactly four messages, and the fifth only
+    // after the cluster's first credit.
+    static task automatic recall_credits_after_reset(int cluster, int tag_base, string which);
+      logic [33:0] lines[5];
+      int mark;
+      int sent;
+      longint released;
+      longint credit;
+      mark = received[cluster].size();
+      recall_queue_hold[cluster] = 1;
+      for (int index = 0; index < 5; index++) begin
+        lines[index] = line_at(3 + index, 141, 23'(tag_base + index));
+        void'(filter.fill(cluster, 0, lines[index]));
+        push_fill(cluster, lines[index], 0, 0);
+      end
+      for (int waited = 0; waited < 400 && received[cluster].size() - mark < 5; waited++) @(posedge core_clock);
+      sent = received[cluster].size() - mark;
+      if (!check(sent == CLUSTER_CREDITS && cluster_rcl_credit_cycles[cluster].size() == 0))
+        error($sformatf("%s: %0d recall channel messages reached cluster %0d while it returned %0d credits, expected %0d and none",
+                        which, sent, cluster, cluster_rcl_credit_cycles[cluster].size(), CLUSTER_CREDITS));
+      released = cycle;
+      recall_queue_hold[cluster] = 0;
+      for (int index = 0; index < 5; index++) wait_granted(cluster, lines[index]);
+      credit = cluster_rcl_credit_cycles[cluster].size() > 0 ? cluster_rcl_credit_cycles[cluster][0] : -1;
+      if (!check(received[cluster].size() - mark == 5 && credit > released && received[cluster][mark + 4].cycle > credit))
+        error($sformatf("%s: the fifth message to cluster %0d came in cycle %0d, its first credit in cycle %0d", which, cluster,
+                        received[cluster].size() - mark == 5 ? received[cluster][mark + 4].cycle : -1, credit));
+      note($sformatf("%s: cluster %0d took %0d recall channel messages without a credit, the fifth %0d cycles after its first credit",
+                     which, cluster, sent, received[cluster][received[cluster].size() - 1].cycle - credit));
+    endtask
+
     static task automatic test_core_reset();
       logic [33:0] pool[$];
       logic [33:0] held_line;
@@ -2070,6 +2125,9 @@ package ha_tb_tests;
       host_request request;
       longint start;
       bit mid_write;
+      traffic_settings(0);
+      credits_after_reset(1, reset_fill_line, "power-up reset");
+      recall_credits_after_reset(3, 23'h4400, "power-up reset");
       traffic_settings(1);
       fabric_error_percent = 0;
 
@@ -2105,6 +2163,9 @@ package ha_tb_tests;
       // The ring runs on through the core reset
       ring_poll(TOP_NODE, REG_STATUS, 32'h1ff, 32'h0, 6, "top STATUS during the core reset");
       ring_write(2, REG_CONTROL, 32'd1);
+      reset_fill_line = line_at(5, 140, 23'h4410);
+      void'(filter.fill(1, 0, reset_fill_line));
+      push_fill(1, reset_fill_line, 0, 0);
       core_reset_release();
       wait_ready(2000);
 
@@ -2117,6 +2178,8 @@ package ha_tb_tests;
         error($sformatf("core_reset: request offered after link_req_ready rose in cycle %0d was taken in cycle %0d",
                         ready_rise_cycle, request.accept_cycle));
       wait_answer(request);
+      credits_after_reset(1, reset_fill_line, "core reset in traffic");
+      recall_credits_after_reset(3, 23'h4420, "core reset in traffic");
 
       // Ring side kept, core side reset
       ring_read(1, REG_DEBUG_INDEX, value);
@@ -2441,6 +2504,11 @@ package ha_tb_tests;
       repeat (3) @(posedge ring_clock);
       #1.7;
       ring_reset_n = 1;
+      if (test == "core_reset") begin
+        reset_fill_line = line_at(6, 140, 23'h4401);
+        void'(filter.fill(1, 0, reset_fill_line));
+        push_fill(1, reset_fill_line, 0, 0);
+      end
       if (test != "first_cycle") wait_ready(2000);
 
       case (test)
