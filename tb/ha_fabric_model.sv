@@ -150,6 +150,10 @@ module ha_fabric_model #(
             line_data = fabric_line(req_addr);
             error_flag = take_error(req_addr);
             error_beat = error_flag ? random_range(0, 3) : -1;
+            if (error_flag && fabric_error_beat.exists(req_addr)) begin
+              error_beat = fabric_error_beat[req_addr];
+              fabric_error_beat.delete(req_addr);
+            end
             mask = error_flag ? error_mask(req_addr) : '0;
             last = now + ROUND_TRIP;
             for (int index = 0; index < 4; index++) begin

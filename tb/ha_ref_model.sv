@@ -19,6 +19,7 @@ package ha_ref;
     bit fabric_error;
     bit holder_at_fabric;                   // a cluster held the line when the fabric access started
     int beats;                              // response beats seen
+    int status = -1;                        // status of the last response beat
     bit accepted;
     bit answered;
   endclass
@@ -146,6 +147,7 @@ package ha_ref;
         error($sformatf("tag %h: write bit %0d for a %s", tag, header[20], request.write ? "write" : "read"));
       if (!check(request.fabric_done))
         error($sformatf("tag %h: response before the fabric answered the access", tag));
+      request.status = header[17:16];
       if (!check(header[17:16] == (request.fabric_error ? STATUS_FABRIC_ERROR : STATUS_DONE)))
         error($sformatf("tag %h: status %0d, expected %0d", tag, header[17:16], request.fabric_error));
       if (!check(header[19:18] != 2'd3)) error($sformatf("tag %h: snoop 3", tag));

@@ -108,6 +108,7 @@ package ha_tb_pkg;
   int fabric_write_latency_min = 30;
   int fabric_write_latency_max = 30;
   bit fabric_error_line[logic [33:0]];      // the next access to each listed line gets an error
+  int fabric_error_beat[logic [33:0]];      // read beat that carries it, random where not listed
   int fabric_write_delay[logic [33:0]];     // write response latency for listed lines
 
   // Clusters

@@ -782,6 +782,7 @@ package ha_tb_tests;
       host(1, line_e);
       host(0, line_e);
 
+      error_among_reads();
       recall_after_silent_drop();
       configure_every_slice();
       filter_address_sweep();
@@ -1637,6 +1638,35 @@ package ha_tb_tests;
         if (!check(grant_cycle(0, lines[item], marks[0]) > writes[item].fabric_end_cycle))
           error($sformatf("fill beside its acknowledgment: line %h granted before its write was answered", lines[item]));
       compare_messages(expected, "fill beside its acknowledgment", -1);
+    endtask
+
+    // Eight reads outstanding in slice 0 at once, with a fabric error on one
+    // of them, in turn on each and on each beat. Only that read may carry
+    // the error status.
+    static task automatic error_among_reads();
+      host_request reads[8];
+      logic [33:0] line;
+      int errors_seen;
+      errors_seen = 0;
+      for (int round = 0; round < 8; round++) begin
+        for (int index = 0; index < 8; index++) begin
+          line = line_at(0, 8 * round + index, 23'h3300);
+          if (index == round) begin
+            fabric_error_line[line] = 1;
+            fabric_error_beat[line] = (round + round / 4) % 4;
+          end
+          reads[index] = make_request(0, line);
+          issue(reads[index], 0, 0);
+        end
+        for (int index = 0; index < 8; index++) begin
+          wait_answer(reads[index]);
+          if (!check(reads[index].status == (index == round ? STATUS_FABRIC_ERROR : STATUS_DONE)))
+            error($sformatf("fabric error on read %0d of 8 in slice 0: read %0d (tag %h) answered with status %0d",
+                            round, index, reads[index].tag, reads[index].status));
+          if (reads[index].status == STATUS_FABRIC_ERROR) errors_seen++;
+        end
+      end
+      note($sformatf("fabric error on one of eight reads in slice 0: %0d of 8 rounds answered with status 1", errors_seen));
     endtask
 
     // A recall to a cluster that wrote its exclusive copy back and dropped it
