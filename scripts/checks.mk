@@ -27,21 +27,25 @@ CHECK_DB_ha_slice := $(call check_database,ha_slice)
 CHECK_DB_home_agent := $(call check_database,home_agent)
 check_routed = $(filter final.odb,$(notdir $(CHECK_DB_$(1))))
 
-# Extracted parasitics of a routed level, estimates from the placement before
-check_spef = $(if $(call check_routed,$(1)),$(LAYOUT_DIR)/$(1)/final.spef,$(CHECKS_DIR)/levels/$(1)/$(1).spef)
+# Parasitics of a level as its netlist names its nets: the extracted ones of
+# a routed level, estimates from the placement before
+check_extracted = $(if $(call check_routed,$(1)),$(LAYOUT_DIR)/$(1)/final.spef,none)
+check_spef = $(CHECKS_DIR)/levels/$(1)/$(1).spef
 CHECK_ESTIMATE := $(if $(and $(call check_routed,ha_slice),$(call check_routed,home_agent)),0,1)
 CHECK_SOURCES := $(foreach level,ha_slice home_agent,$(level) $(notdir $(CHECK_DB_$(level))))
 
 define check_level
 $(CHECKS_DIR)/levels/$(1)/inputs.sha256: FORCE
 	@test -n "$(CHECK_DB_$(1))" || { echo "checks: $(LAYOUT_DIR)/$(1) holds none of $(CHECK_STAGES:=.odb)"; exit 1; }
-	$$(call stamp,$$@,$(CHECK_DB_$(1)) scripts/export_level.tcl scripts/timing_setup.tcl,$(CHECK_DB_$(1)))
+	$$(call stamp,$$@,$(CHECK_DB_$(1)) $(filter-out none,$(call check_extracted,$(1))) scripts/export_level.tcl \
+	  scripts/timing_setup.tcl,$(CHECK_DB_$(1)) $(call check_extracted,$(1)))
 
 $(CHECKS_DIR)/levels/$(1)/$(1).v: $(CHECKS_DIR)/levels/$(1)/inputs.sha256
 	@echo "checks: netlist of $(1) from $(CHECK_DB_$(1))"
 	@$$(call check_pnr,scripts/export_level.tcl,CHECK_DB=$(CHECK_DB_$(1)) CHECK_NETLIST=$$@ \
-	  CHECK_SPEF=$(if $(call check_routed,$(1)),none,$(call check_spef,$(1))),$(CHECKS_DIR)/levels/$(1)/export.log) \
+	  CHECK_SPEF=$(call check_spef,$(1)) CHECK_EXTRACTED=$(call check_extracted,$(1)),$(CHECKS_DIR)/levels/$(1)/export.log) \
 	  || { tail -n 20 $(CHECKS_DIR)/levels/$(1)/export.log; exit 1; }
+	@grep -h '^export: ' $(CHECKS_DIR)/levels/$(1)/export.log
 endef
 $(foreach level,ha_slice home_agent,$(eval $(call check_level,$(level))))
 
