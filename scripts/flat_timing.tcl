@@ -53,6 +53,13 @@ proc failing_ends {side corner slices} {
   return [join $words ", "]
 }
 
+# Routed levels have their trees, so the port delays of the constraints
+# count from the mean clock arrival as sign-off's do. Before the tree they
+# count from the ideal edge.
+if {!$estimate} {
+  set ::clock_tree_built 1
+}
+
 set results {}
 set failures {}
 foreach mode $modes {
