@@ -179,6 +179,11 @@ foreach port [list $scan_enable_port test_mode] {
   set buffers [build_control_tree $port $pins $scan_enable_buffer $control_trunk_buffer $scan_enable_fanout \
     [dbu 30.0] [dbu 80.0]]
   puts $report "$port: $sinks pins under $buffers buffers"
+
+  # Repairs and area recovery resize or rebuild buffers on a held net, so
+  # the trees are kept as built
+  set_dont_touch [get_cells [list ${port}_trunk_* ${port}_branch_*]]
+  set_dont_touch [get_nets [list $port ${port}_trunk_* ${port}_branch_*]]
 }
 close $report
 
