@@ -43,6 +43,29 @@ read_mode_sdc func
 # meets.
 set port_buffers [buffer_bare_ports $port_buffer]
 
+# PORT NET NAMES
+# An output's buffer leaves the port's name on its inner net, and a reader
+# that joins nets to ports by name then shorts the buffer. Every port's own
+# net therefore takes the port's name, and the net holding it gets a new one.
+set renamed_port_nets 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getName] eq $name || [llength [$net getBTerms]] > 1} {
+    continue
+  }
+  set holder [$block findNet $name]
+  if {$holder ne "NULL"} {
+    set new_name [$net getName]_in
+    while {[$block findNet $new_name] ne "NULL"} {
+      append new_name _
+    }
+    $holder rename $new_name
+  }
+  $net rename $name
+  incr renamed_port_nets
+}
+
 # CLOCK SLEW
 # A register far out on a long leaf wire can see more clock slew at TT than
 # sign-off allows. Such registers get a copy of their leaf buffer beside
@@ -74,7 +97,7 @@ dict for {net iterms} $slow_sinks {
     [microns [expr {$x / $count}]] [microns [expr {$y / $count}]]
   incr clock_buffers
 }
-puts "ECO: $port_buffers port buffers, $clock_buffers clock buffers"
+puts "ECO: $port_buffers port buffers, $renamed_port_nets port nets renamed, $clock_buffers clock buffers"
 
 # LEGALIZE AND ROUTE
 # Only the new cells move: the rest are locked while they are legalized.
