@@ -13,12 +13,24 @@ module ha_tb;
   logic ring_clk;
   logic rst_n;
   logic ring_rst_n;
+  bit ring_powered_up = 0;                  // the ring pin's power-up hold is over
   string test;
 
   assign clk = core_clock;
   assign ring_clk = ring_clock;
   assign rst_n = core_reset_n;
-  assign ring_rst_n = ring_reset_n;
+  assign ring_rst_n = ring_reset_n && ring_powered_up;
+
+  // RING RESET AT POWER-UP
+  // From an unknown start the ring exit register keeps its power-up value
+  // until the pin's reset has passed the synchronizer and the distribution
+  // registers (RESET_DEPTH of them) and acted once. The pin is therefore held
+  // low that long after time zero, however early the test releases it.
+  initial begin
+    repeat (RESET_DEPTH + 1) @(posedge ring_clk);
+    #1;
+    ring_powered_up = 1;
+  end
 
   initial begin
     realtime high;
