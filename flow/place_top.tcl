@@ -172,7 +172,9 @@ set block [ord::get_db_block]
 set slice_insts [instances_of_master $slice_master]
 set control_trunk_buffer BUFx8_ASAP7_75t_R
 set report [open $::env(LAYOUT_OUT)/reports/5_place_controls.rpt w]
-foreach port [list $scan_enable_port test_mode] {
+# test_mode reaches only the reset synchronizers in the south strip, three
+# pins, so it needs no tree
+foreach port [list $scan_enable_port] {
   set net [[$block findBTerm $port] getNet]
   set pins [lmap slice $slice_insts {$slice findITerm $port}]
   set sinks [llength [$net getITerms]]
