@@ -1990,6 +1990,7 @@ package ha_tb_tests;
       stop_slice(4, 1);
       for (int way = 0; way < 8; way++)
         debug_write(4, 36, way, ha_filter::make(23'(23'h900 + way), 4'b0100, STATE_SHARED, 1'b0) ^ 32'h8000_0000);
+      debug_write(4, 37, 0, ha_filter::make(23'h9a0, 4'b0000, STATE_INVALID, 1'b0) ^ 32'h8000_0000);
       stop_slice(4, 0);
       ring_poll(4, REG_PARITY_LOG, 32'h1, 32'h0, 4, "slice 4 PARITY_LOG before its set of eight bad ways is read");
       step_fill(0, 1, line_c);
@@ -1999,6 +2000,12 @@ package ha_tb_tests;
       host(0, line_c);
       host(1, line_c);
       note("parity: a set of eight bad ways kept through fills and host requests, each recalling every other cluster");
+
+      // A bad way whose state reads invalid is not a free way for a fill
+      step_fill(3, 0, line_at(4, 37, 23'h9a1));
+      expect_entry(4, 37, 0, filter.get(4, 37, 0), "bad way in the invalid state after a fill");
+      expect_entry(4, 37, 1, filter.get(4, 37, 1), "after a fill beside a bad invalid way");
+      note("parity: a fill passed over a bad way whose state reads invalid");
       filter_known = 0;
 
       // Host and fill traffic on the first set
