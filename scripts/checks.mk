@@ -84,7 +84,8 @@ check-scan-top: $(CHECK_NETLISTS) $(CELL_MODELS)
 # RESET
 # The RTL top in four states, both reset pins low from the start and then
 # released, with the bench's fabric and cluster models idle
-RESET_BENCH := tb/ha_tb_pkg.sv tb/ha_ref_model.sv tb/ha_fabric_model.sv tb/ha_cluster_model.sv tb/ha_reset_tb.sv
+RESET_BENCH := tb/ha_tb_pkg.sv tb/ha_ref_model.sv tb/ha_tb_tests.sv tb/ha_fabric_model.sv tb/ha_cluster_model.sv \
+  tb/ha_reset_tb.sv
 
 # $(call reset_run,FOLDER,RTL FILES) passes on the bench's verdict, which
 # counts only if the simulator also ended cleanly

@@ -167,8 +167,12 @@ module ha_reset_tb;
 
   always @(posedge ring_clk) ring_in_data <= $urandom;
 
-  // The models time their work by the bench's cycle count
-  always @(negedge clk) cycle++;
+  // The models time their work by the bench's cycle count, and the cluster
+  // models take no credit before they have seen link_req_ready high
+  always @(negedge clk) begin
+    cycle++;
+    ha_tb_tests::link_ready_mid = rst_n && link_req_ready;
+  end
 
   // CONTROL OUTPUTS
   // Valids, readies, credits, the scan outputs and the slices' clear-walk
