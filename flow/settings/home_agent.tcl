@@ -10,6 +10,7 @@ set east_strip 6.5
 set max_channel 12.0
 set core_margin 1.08                ;# room for edge pins clear of the straps
 set slice_halo {1.08 0.54}          ;# rows kept off the slices, x and y
+set slice_pin_channel 2.16          ;# cell-free strip west of each slice's halo
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set macro_halo $slice_halo
