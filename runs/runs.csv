@@ -66,3 +66,13 @@ layout-35,2026-12-20,51fe693,home_agent,cts,46.0,0.0,9.8,0,,5186.3,32854,""
 layout-35,2026-12-20,51fe693,home_agent,grt,-40.2,-147.2,-71.8,0,,5186.3,32854,"estimate before repair; -14.7 ps after"
 layout-35,2026-12-20,51fe693,home_agent,route,46.0,0.0,9.3,0,0,5186.3,32854,"placement estimate"
 layout-35,2026-12-20,51fe693,home_agent,final,2.6,0.0,8.4,0,0,5920.3,39987,"1,645 port buffers in the ECO; its script was being changed in the working copy, so the ECO figures are indicative only"
+flowc-01,2026-12-20,084bc1c,home_agent,place,60.3,0.0,-6.9,0,,4685.5,26545,"test-control trees built at the scan stitch (not kept): the later global placement spread their leaf nets over up to 190 um, worst control slew 391.5 ps at SS with the controls free"
+flowc-02,2026-12-20,e404005,home_agent,place,95.5,0.0,-7.3,0,,4727.3,25606,"test-control trees built on the final global placement: worst control slew 127.0 ps, slice pins at most 99.5 ps"
+flowc-02,2026-12-20,e404005,home_agent,grt,-56.7,-131.8,-21.8,0,,5175.2,33093,"repairs resized tree buffers to x2 and rebuilt some of their nets: worst control slew 277.1 ps; stopped in detailed route"
+flowc-03,2026-12-20,f26e255,home_agent,place,50.9,0.0,-7.2,0,,4704.1,25607,"test-control trees kept as built: 385 buffers on scan_en, 9 on test_mode"
+flowc-03,2026-12-20,f26e255,home_agent,cts,43.6,0.0,6.7,0,,5157.6,32728,
+flowc-03,2026-12-20,f26e255,home_agent,grt,-134.2,-1061.3,-47.0,0,,5157.6,32728,"no repair rounds; worst control slew 183.5 ps on scan_en and 91.0 ps on test_mode, slice pins at most 106.7 ps"
+flowc-03,2026-12-20,f26e255,home_agent,route,47.6,0.0,6.7,0,0,5157.6,32728,"placement estimate"
+flowc-03,2026-12-20,f26e255,home_agent,final,-7.3,-14.9,8.7,0,0,5705.3,38122,"ECO with 1,176 port buffers and 474 port nets renamed, none left on a net of another name; extracted; three recall outputs miss by up to 7.3 ps"
+flowc-03,2026-12-20,f26e255,home_agent,signoff,,,,,,,,"electrical: no scan_en or test_mode pin over; 11 pins over on the nets from the slices' rsp_hdr[1], worst 0.397 ns (at most 0.32)"
+flowc-04,2026-12-20,f26e255,ha_slice,final,13.5,0.0,7.8,0,0,5493.2,34570,"ECO and final on layout-31's routes: 24 port buffers and 23 port nets renamed, none left on a net of another name"
