@@ -385,11 +385,11 @@ module ha_tracker
 
   // A host request with nothing to wait for goes to the fabric in the next
   // cycle, its write data straight from the input queue. A host request
-  // that will not write the filter needs no recall, and it parks only
-  // behind an entry for its own line.
+  // that will not write the filter parks only behind an entry for its own
+  // line, and needs no recall unless a bad way is in its set.
   logic take_fast;
 
-  assign take_fast = alloc && !result_fill && !result_writer && !(|same_line)
+  assign take_fast = alloc && !result_fill && !result_writer && !result_any_bad && !(|same_line)
                      && (!result_write || second_beat_valid[result_index]);
 
   assign host_alloc = alloc && !result_fill;
