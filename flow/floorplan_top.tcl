@@ -93,21 +93,23 @@ if {[llength $problems] > 0} {
   error "illegal slices: $problems"
 }
 
-# PIN ACCESS
-# About 650 slice pins on M4 and M6 line each slice's west edge at two
-# tracks. Cells placed right up to the halo left no room to jog into them,
-# and global routing overflowed on M6 in the gcells beside the edge, so a
-# strip west of each slice is kept free of cells.
-foreach inst $slices {
-  set box [$inst getBBox]
-  set x_high [expr {[$box xMin] - [dbu [lindex $slice_halo 0]]}]
-  odb::dbBlockage_create $block [expr {$x_high - [dbu $slice_pin_channel]}] [$box yMin] $x_high [$box yMax]
-}
-
 # TAPS
 lassign $slice_halo halo_x halo_y
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $halo_x -halo_width_y $halo_y
+
+# PIN ACCESS
+# About 650 slice pins on M4 and M6 line each slice's west edge at two
+# tracks. Cells placed right up to the halo left no room to jog into them,
+# and global routing overflowed on M6 in the gcells beside the edge, so a
+# strip west of each slice is kept free of cells. The row-end caps that
+# the tap step puts against the halo stay outside the strip.
+set cap_width [[[ord::get_db] findMaster $tap_master] getWidth]
+foreach inst $slices {
+  set box [$inst getBBox]
+  set x_high [expr {[$box xMin] - [dbu [lindex $slice_halo 0]] - $cap_width}]
+  odb::dbBlockage_create $block [expr {$x_high - [dbu $slice_pin_channel]}] [$box yMin] $x_high [$box yMax]
+}
 
 # PINS
 proc ports_of_group {patterns} {
