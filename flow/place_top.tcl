@@ -176,7 +176,13 @@ set report [open $::env(LAYOUT_OUT)/reports/5_place_controls.rpt w]
 # pins, so it needs no tree
 foreach port [list $scan_enable_port] {
   set net [[$block findBTerm $port] getNet]
-  set pins [lmap slice $slice_insts {$slice findITerm $port}]
+  set pins {}
+  foreach slice $slice_insts {
+    set pin [$slice findITerm $port]
+    if {$pin ne "NULL" && [$pin getNet] eq $net} {
+      lappend pins $pin
+    }
+  }
   set sinks [llength [$net getITerms]]
   set buffers [build_control_tree $port $pins $scan_enable_buffer $control_trunk_buffer $scan_enable_fanout \
     [dbu 30.0] [dbu 80.0]]
