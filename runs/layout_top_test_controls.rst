@@ -75,7 +75,7 @@ Slew at SS, placement estimates timed with the controls free and global-route es
      - no pin over
      -
 
-``scan_en`` has 385 buffers and ``test_mode`` 9 in run flowc-03. The top routed with no violation, and its final database has 38,122 cells.
+``scan_en`` has 385 buffers and ``test_mode`` 9 in run flowc-03. The slice has since lost its ``test_mode`` pin, which it never read. ``test_mode`` then reaches only the three pins of the reset bypass in the south strip, beside its port, and the placement stage builds the tree for ``scan_en`` alone. The ``scan_en`` trunk takes only the slice pins that are on the port's net. The top routed with no violation, and its final database has 38,122 cells.
 
 What is still open
 ------------------
