@@ -26,7 +26,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 file mkdir $::env(LAYOUT_OUT)/reports
 set overflow [global_route_overflow -congestion_iterations $grt_iterations -allow_congestion -verbose \
-  -congestion_report_file $::env(LAYOUT_OUT)/reports/7_grt_congestion.rpt]
+  -critical_nets_percentage $grt_critical_nets -congestion_report_file $::env(LAYOUT_OUT)/reports/7_grt_congestion.rpt]
 if {$overflow > 0} {
   write_db $::env(LAYOUT_OUT)/7_grt_failed.odb
   error "global route leaves $overflow tracks of overflow"
@@ -67,7 +67,8 @@ if {$repaired_worst < $grt_worst_slack_limit} {
 # the same placement routed clean. The fresh route is therefore the one kept.
 # Its estimate of the port nets' wires is pessimistic, so slack is judged
 # above, on the repaired routes, and again after extraction.
-set overflow [global_route_overflow -congestion_iterations $grt_iterations -allow_congestion -verbose]
+set overflow [global_route_overflow -congestion_iterations $grt_iterations -allow_congestion -verbose \
+  -critical_nets_percentage $grt_critical_nets]
 if {$overflow > 0} {
   write_db $::env(LAYOUT_OUT)/7_grt_failed.odb
   error "the fresh global route leaves $overflow tracks of overflow"

@@ -97,6 +97,7 @@ set cts_hold_margin 10
 set grt_adjustments {M2 0.0 M3 0.0 M4 0.0 M5 0.0 M6 0.0}
 set grt_macro_adjustments {}      ;# layer and share kept back over every macro
 set grt_iterations 100
+set grt_critical_nets 10           ;# share of nets routed by their slack first, in percent
 set grt_setup_margin 15
 set grt_hold_margin 5
 set grt_repair_rounds 2

@@ -109,6 +109,10 @@ set clock_sink_blocks {
 set grt_adjustments {M2 0.0 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
 set grt_macro_adjustments {}      ;# layer and share kept back over every macro
 set grt_iterations 100
+# Weighted by slack, the router kept a passing ring net in the gcell beside
+# slice 5's densest request pins and left that edge one track short; by
+# congestion alone the same placement routes with no overflow.
+set grt_critical_nets 0
 set grt_setup_margin 15
 set grt_hold_margin 5
 # Repairs on global routes added 14,910 hold buffers at the slice inputs,
