@@ -6,7 +6,7 @@ Before design work began, the plan was checked against the requirements by worki
 Severity is high for a wrong outcome, a deadlock or a layout that cannot close, medium for a wrong outcome in a rarer case or a budget whose margin is used up, and low for a budget error that still leaves margin. A finding counts as covered only once every run named for it has passed. The state column says what has run so far.
 
 - Tests are named by their testbench run (``+test=NAME``). All eleven runs passed on the RTL in the landing checks at both levels, with ``TRACKER_ENTRIES`` at 15. No testbench run on a netlist has been made yet.
-- The two protocol models (one of the messages, one of the slice pipeline) are planned and not yet in the repository.
+- The two protocol models (one of the messages, one of the slice pipeline) are in ``model/``. Their four runs of ``make model`` passed at commit 014dd79 (*Protocol models*).
 - Layout checks are named by their run in ``runs/runs.csv``. Both levels have been placed, and no routing run of either level is recorded yet.
 
 .. list-table::
@@ -24,19 +24,19 @@ Severity is high for a wrong outcome, a deadlock or a layout that cannot close, 
      - high
      - C parks every filter writer behind a live entry that will write the same set, so writers of one set run one at a time. An evicting fill carries the victim's line into the C compare. Every filter write re-reads the set in the port cycle before it and checks the tag. A ring debug write is refused unless ``STATUS.STOPPED`` is set.
      - ``+test=fill_evict`` (fills, evictions and host traffic on one set), pipeline model
-     - testbench run passed, model planned
+     - testbench run and models passed
    * - 2
      - Lost wake-up. The holder of line X completes in the cycle in which a new request for X is in C, C still sees the holder and parks the request behind it, and nothing wakes it. Replay deadlock. R1, W2 and R3 to X chain up, and W2's replay parks behind R3, which waits for W2.
      - high
      - C decides on the tracker's next state, so an entry released in that cycle is free and is no holder. A parked entry waits for every older live entry of its line and every older writer of its set, and a replay keeps its entry and never waits behind a younger one.
      - ``+test=same_line`` (same-line bursts with completions at every cycle offset), pipeline model
-     - testbench run passed, model planned
+     - testbench run and models passed
    * - 3
      - Full tracker. At 16 entries the holder of one line and 15 requests parked behind it fill the tracker. A new request holds C while it waits for an entry, and the woken entry cannot pass C to replay.
      - high
      - A new request enters C only when an entry is free, and otherwise waits in I. Replays take the macro port and C ahead of new requests.
      - ``+test=hot_line`` at the built 15 entries and at 12, the smallest count, pipeline model
-     - passed at 15 entries, the run at 12 and the model planned
+     - passed at 15 entries and at 12 and 24 (``check-entries`` in the landing checks), model passed
    * - 4
      - A core reset alone in the middle of a four-beat fabric write. The fabric takes the next request after the reset as the old write's remaining beats, and late read responses match reused identifiers.
      - high
@@ -46,7 +46,7 @@ Severity is high for a wrong outcome, a deadlock or a layout that cannot close, 
    * - 5
      - A parity error on a filter read had no defined outcome. If the error clears a presence bit, a host write skips the recall and the fabric is written while a cluster holds the line.
      - medium
-     - A parity error in any way of the set makes the line count as held by all four clusters. A bad way whose tag matched is rewritten after the recall. Other bad ways stay out of the victim choice and are logged in ``PARITY_LOG`` (*Home agent interface*, section "Filter parity").
+     - A parity error in any way of the set makes the line count as held by all four clusters. Bad ways stay out of the victim choice and are logged in ``PARITY_LOG`` (*Home agent interface*, section "Filter parity"). The first fix also rewrote a bad way whose tag matched, which finding 14 showed unsafe, and bad ways are now never matched or written by a request.
      - ``+test=parity`` (bad entries written through the ring debug path)
      - passed
    * - 6
@@ -66,7 +66,7 @@ Severity is high for a wrong outcome, a deadlock or a layout that cannot close, 
      - medium
      - The host has only read and write. *Home agent interface*, section "Request", states that the host does not cache these lines.
      - ``+test=smoke`` and ``+test=random`` (every opcode against the reference model), message model
-     - testbench runs passed, model planned
+     - testbench runs and models passed
    * - 9
      - At 35 um the west column cannot carry the roughly 1,300 vertical wires south of slice 7, the outline height left no room for channels, and M7 over the slices cannot be reached from the column.
      - high
@@ -98,7 +98,7 @@ Checked and found sound
 These items were worked through in the same way, by reading and arithmetic, and no fault was found.
 
 - A host read that misses the filter, followed through I, L, C, T and R to its response. ``+test=smoke`` passed.
-- Credit flow on the cluster channels, where no credit waits for a resource that in turn waits for that credit. ``+test=credits`` passed, and the message model is planned.
+- Credit flow on the cluster channels, where no credit waits for a resource that in turn waits for that credit. ``+test=credits`` and the message model passed.
 - The 7-cycle request latency against the 9-cycle limit. Every request checked in ``+test=smoke``, ``+test=first_cycle`` and ``+test=core_reset`` reached the fabric in 7 cycles.
 - The pin count of each edge against the outline. Pins are placed on every edge of both levels (layout-04, layout-08).
 - The tracker compare at 24 entries within the C cycle. The built tracker has 15 entries, and no run has timed 24.
@@ -106,6 +106,46 @@ These items were worked through in the same way, by reading and arithmetic, and 
 - Port budgets counted from the mean clock arrival at the port registers. They are checked once the levels have clock trees.
 
 Later work that changes the architecture gets the same check, and its findings join the table above.
+
+Second review of the plan
+-------------------------
+
+A second review read the plan and the requirements again, with the design already built, and worked four more cases through them. Each was then run as a directed check on the design as it stood (*Home agent verification plan*, section "Directed cases from the plan reviews").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 6 28 18 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - 13
+     - A fill of line X finds an older host write of X, whose fabric write is outstanding, and an older fill of Y in X's set. With one park link the fill waits for only one of them. Behind the fill of Y alone it is granted before the write ends, and behind the write alone it can pick the way that the fill of Y is evicting.
+     - high
+     - None needed. The built tracker keeps a wait mask of every older entry that conflicts by line, by victim or as a writer of the set, replays only when all have gone, and counts a parked request as a writer of its set.
+     - ``+test=fill_evict``, ``fill_behind_write_and_set_writer`` with the fill of Y into a free way and with a slow eviction
+     - passed on the RTL as built
+   * - 14
+     - A flipped tag bit makes the way that records line V, exclusive in one cluster, name line X of the same set. A host write of X sees the bad way match, recalls X from all clusters, none of which gives up V, and rewrites the way for X. The record of V is lost, and a later host read of V misses the filter and returns stale data.
+     - high
+     - A bad way never matches a tag, is never a victim and is never written by a request, and stays until the ring rewrites it. Every request to its set recalls from all four clusters, and a fill that finds all eight ways bad is granted without an entry. Before the ring rewrites a bad way, the clusters must give up the set's lines (*Home agent interface*, section "Filter parity").
+     - ``+test=parity``, ``tag_bit_error``
+     - failed on the RTL before the fix, passes after it
+   * - 15
+     - The accelerator carries two home agents on the same HBM and clusters. If a line can reach both, one grants it to a cluster while the other reads or writes it without a recall. A core reset of one agent forces a reset of the clusters, which loses the other agent's recalls and acknowledgments and leaves its tracker entries busy for good.
+     - high
+     - Every line has exactly one home agent, for host requests and fills alike, and both agents are reset with the fabric and the clusters (*Home agent integration*, section "Two instances"). The block itself cannot see the other agent.
+     - a bench with two agents, not built (*Home agent verification plan*, section "System cases not built")
+     - rule in the specification, not tested
+   * - 16
+     - The starting credits of the cluster channels were not stated. If clusters start with full credits, a fill sent while the filter is still being cleared is lost. If they send their first credits as pulses, pulses sent while the agent is still in reset are lost and the first recall never leaves.
+     - medium
+     - None needed in the design, which already matched the specification's credit table. The specification now also states that no credit pulse is sent at reset in either direction (*Home agent interface*, section "Credits").
+     - ``+test=core_reset``, ``credits_after_reset`` and ``recall_credits_after_reset``, after power-up and after a core reset
+     - passed on the RTL as built
 
 Changes after the review
 ------------------------

@@ -520,7 +520,7 @@ A register write that the core must see, and every status value that the ring re
 Reset
 -----
 
-``rst_n`` and ``ring_rst_n`` are separate. Each may be asserted and released at any time, asynchronously to its clock. The block synchronizes both edges to its own clock, so a reset pulse must last at least four cycles of that clock while the clock runs. Every slice enters and leaves reset in the same cycle.
+``rst_n`` and ``ring_rst_n`` are separate. Each may be asserted and released at any time, asynchronously to its clock. The block synchronizes both edges to its own clock, so a reset pulse must last at least four cycles of that clock while the clock runs. Every slice enters and leaves reset in the same cycle. A reset reaches the logic through five registers after the pin (two in the synchronizer, two in the top and one in the slice), so the outputs of a domain hold their reset values from the sixth edge of its clock after the pin is asserted. At power-up they may hold any value until then.
 
 Core reset
 ~~~~~~~~~~
