@@ -1,4 +1,4 @@
-include = "signoff/home_agent.limits.toml"
+include = ["signoff/home_agent.limits.toml", "signoff/home_agent_power.toml"]
 design = "designs/home_agent.json"
 patience = 4
 
@@ -61,3 +61,4 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
