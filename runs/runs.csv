@@ -76,3 +76,6 @@ flowc-03,2026-12-20,f26e255,home_agent,route,47.6,0.0,6.7,0,0,5157.6,32728,"plac
 flowc-03,2026-12-20,f26e255,home_agent,final,-7.3,-14.9,8.7,0,0,5705.3,38122,"ECO with 1,176 port buffers and 474 port nets renamed, none left on a net of another name; extracted; three recall outputs miss by up to 7.3 ps"
 flowc-03,2026-12-20,f26e255,home_agent,signoff,,,,,,,,"electrical: no scan_en or test_mode pin over; 11 pins over on the nets from the slices' rsp_hdr[1], worst 0.397 ns (at most 0.32)"
 flowc-04,2026-12-20,f26e255,ha_slice,final,13.5,0.0,7.8,0,0,5493.2,34570,"ECO and final on layout-31's routes: 24 port buffers and 23 port nets renamed, none left on a net of another name"
+flowc-03,2026-12-20,f26e255,home_agent,signoff,,,,,,,,"lvs passes; power 9.58 mW for the top's own cells with the slices at their views' power only; ir at 594 feed points a rail under C4 pads: VDD 0.87%, VSS 0.77% (at most 2.5), worst at clkbuf_1_0__f_clk"
+flowc-04,2026-12-20,f26e255,ha_slice,signoff,,,,,,,,"lvs passes"
+layout-31,2026-12-20,32b4a99,ha_slice,signoff,,,,,,,,"power 63.5 mW on test=workload; ir over the M6 pins: VDD 1.85%, VSS 1.90% (at most 0.5) at the line-buffer macros, cells outside the macros 0.33% and 0.32%"
