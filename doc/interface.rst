@@ -356,7 +356,7 @@ A fill from cluster ``c`` is handled by the slice that owns its line.
 
 A fill that misses takes a way of its set. It takes the lowest-numbered invalid way whose parity is good. When there is none, it evicts a victim: the lowest-numbered valid way with its not-recently-used bit set, or the lowest-numbered valid way if no such bit is set. Ways with a parity error are never chosen while another way is eligible. Eviction sends ``RECALL_INV`` for the victim's line to every holder of the victim, and the new entry is written after all acknowledgments. A host request to the victim's line that arrives meanwhile waits for the eviction to finish.
 
-Every fill writes its entry's not-recently-used bit to 0 and the bit of the other way in the same filter macro to 1. Host requests do not change these bits.
+Every fill writes its entry's not-recently-used bit to 0 and the bit of the other way in the same filter macro to 1, unless that way is bad, which is left as it is. Host requests do not change these bits.
 
 The filter is written before the grant is sent, so a grant always describes the filter as it stands.
 
@@ -475,7 +475,7 @@ Slice registers
    * - 0x03
      - ``PARITY_LOG``
      - read
-     - 0 valid, 3:1 way, 11:4 set of the first bad way found; cleared when a debug write rewrites that set and way
+     - 0 valid, 3:1 way, 11:4 set of the lowest-numbered bad way in the first lookup that found one since the log was last cleared; cleared when a debug write rewrites that set and way
    * - 0x04
      - ``DEBUG_INDEX``
      - read, write
@@ -525,7 +525,7 @@ Reset
 Core reset
 ~~~~~~~~~~
 
-A core reset drops every request in flight, empties every queue, and resets the tracker, the credit counters and ``CONTROL.STOP`` on the core side. The link's transaction layer, the memory fabric and the clusters must be reset together with the core, because the home agent forgets what it had issued to them. The clusters must also give up every line that this block homes, because the cleared filter no longer records them. Since a cluster reset also drops the messages of any other home agent that shares the clusters, every home agent on those clusters is reset with them. After reset each slice clears its filter by writing all 256 sets invalid, which takes about 260 cycles. Until every slice has finished, ``link_req_ready`` is low, no credit is returned to the clusters and no fabric request is issued. The first request offered in the cycle after ``link_req_ready`` rises is accepted. The ring side keeps its register values through a core reset, so ``CONTROL`` may read 1 while the core runs with ``STOP`` at 0 until ``CONTROL`` is written again.
+A core reset drops every request in flight, empties every queue, and resets the tracker, the credit counters and ``CONTROL.STOP`` on the core side. The link's transaction layer, the memory fabric and the clusters must be reset together with the core, because the home agent forgets what it had issued to them. The clusters must also give up every line that this block homes, because the cleared filter no longer records them. Since a cluster reset also drops the messages of any other home agent that shares the clusters, every home agent on those clusters is reset with them. After reset each slice clears its filter by writing all 256 sets invalid, which takes about 260 cycles. Until every slice has finished, ``link_req_ready`` is low, no credit is returned to the clusters and no fabric request is issued. The first credits may be sent in the cycle in which ``link_req_ready`` rises, never earlier. The first request offered in the cycle after ``link_req_ready`` rises is accepted. The ring side keeps its register values through a core reset, so ``CONTROL`` may read 1 while the core runs with ``STOP`` at 0 until ``CONTROL`` is written again.
 
 Ring reset
 ~~~~~~~~~~
