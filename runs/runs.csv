@@ -79,3 +79,9 @@ flowc-04,2026-12-20,f26e255,ha_slice,final,13.5,0.0,7.8,0,0,5493.2,34570,"ECO an
 flowc-03,2026-12-20,f26e255,home_agent,signoff,,,,,,,,"lvs passes; power 9.58 mW for the top's own cells with the slices at their views' power only; ir at 594 feed points a rail under C4 pads: VDD 0.87%, VSS 0.77% (at most 2.5), worst at clkbuf_1_0__f_clk"
 flowc-04,2026-12-20,f26e255,ha_slice,signoff,,,,,,,,"lvs passes"
 layout-31,2026-12-20,32b4a99,ha_slice,signoff,,,,,,,,"power 63.5 mW on test=workload; ir over the M6 pins: VDD 1.85%, VSS 1.90% (at most 0.5) at the line-buffer macros, cells outside the macros 0.33% and 0.32%"
+layout-36,2026-12-20,474b9c6,ha_slice,final,3.2,0.0,8.8,0,0,5446.1,33845,"test_mode taken off the slice; port nets named after their ports in the ECO (f26e255)"
+layout-36,2026-12-20,474b9c6,home_agent,grt,,,,1,,,,"stopped: one track of overflow on M6 beside slice 5's west pins (119% in the tightest gcell)"
+layout-37,2026-12-20,e1102a4,home_agent,grt,-115.6,-3050.2,-109.8,0,,5556.9,37021,"around the slice of layout-36; slack-weighted global route left one track short twice more, routed by congestion alone with none"
+layout-37,2026-12-20,e1102a4,home_agent,route,48.6,0.0,7.8,0,0,5556.9,37021,"placement estimate"
+layout-37,2026-12-20,e1102a4,home_agent,final,2.6,0.0,2.2,0,0,6525.9,47563,"1,082 port buffers and hold repair in the ECO; scan_en tree; whole sign-off in run signoff-top-37"
+layout-38,2026-12-20,bfcd0e6,ha_slice,grt,-133.4,,,0,,,,"stopped: worst setup -133.4 ps on global routes (limit -111); west-edge inputs carry up to seven hold buffers with +67.5 ps of hold slack left"
