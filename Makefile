@@ -156,8 +156,10 @@ SIGNOFF_STEPS_DIR := $(SIGNOFF_OUT)/steps
 signoff_words = -j $(SIGNOFF_JOBS) $(if $(filter-out build/layout,$(LAYOUT_DIR)),-D layout=$(LAYOUT_DIR)) \
   $(if $(filter-out build/signoff,$(SIGNOFF_OUT)),--out $(SIGNOFF_OUT)/$(1))
 
-# $(call signoff_step,NAME,COMMAND,VERDICT PATTERN) runs one step into its
-# log and lists its verdict lines. A step that ends without one has failed.
+# $(call signoff_step,NAME,COMMAND,VERDICT PATTERN[,PASS PATTERN]) runs one
+# step into its log and lists its verdict lines. A step that ends without
+# one has failed, and so has one whose log lacks the pass pattern: for the
+# sign-off runs that is SIGNOFF PASS, since an open run is not signed off.
 # With make -n the step is only shown, since a recursive make would run.
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 define signoff_step
@@ -165,6 +167,7 @@ define signoff_step
 	status=0; $(2) 2>&1 | tee $(SIGNOFF_STEPS_DIR)/$(1).log || status=$$?; \
 	lines=$$(grep -E '$(3)' $(SIGNOFF_STEPS_DIR)/$(1).log); \
 	if [ $$status -eq 0 ] && [ -n "$$lines" ]; then result=passed; else result=failed; fi; \
+	$(if $(4),grep -qE '$(4)' $(SIGNOFF_STEPS_DIR)/$(1).log || result=failed;) \
 	{ echo "$(1) $$result (status $$status)"; \
 	  echo "$${lines:-no verdict line in $(SIGNOFF_STEPS_DIR)/$(1).log}" | sed 's/^/  /'; } >> $(SIGNOFF_STEPS_DIR)/verdicts.txt)
 endef
@@ -173,8 +176,8 @@ endef
 signoff:
 	@rm -f $(SIGNOFF_STEPS_DIR)/verdicts.txt
 	$(call signoff_step,build,$(MAKE) --no-print-directory -k handoff,^(handoff (PASS|FAIL)|make.*\*\*\* ))
-	$(call signoff_step,ha_slice,signoff run signoff/ha_slice.toml $(call signoff_words,ha_slice),^SIGNOFF [A-Z]+)
-	$(call signoff_step,home_agent,signoff run signoff/home_agent.toml $(call signoff_words,home_agent),^SIGNOFF [A-Z]+)
+	$(call signoff_step,ha_slice,signoff run signoff/ha_slice.toml $(call signoff_words,ha_slice),^SIGNOFF [A-Z]+,^SIGNOFF PASS)
+	$(call signoff_step,home_agent,signoff run signoff/home_agent.toml $(call signoff_words,home_agent),^SIGNOFF [A-Z]+,^SIGNOFF PASS)
 	$(call signoff_step,checks,$(MAKE) --no-print-directory checks,^([a-z_]+ (PASS|FAIL)|checks: |[0-9]+ passed, [0-9]+ failed))
 	@cat $(SIGNOFF_STEPS_DIR)/verdicts.txt
 	@failed=$$(grep -c '^[a-z_]* failed' $(SIGNOFF_STEPS_DIR)/verdicts.txt); \
