@@ -148,7 +148,7 @@ In the shift mode both clocks run at 100 MHz, ``scan_en`` is high, and ``test_mo
 Hand-off views
 --------------
 
-We hand over each level, ``home_agent`` with its eight ``ha_slice`` instances and ``ha_slice`` on its own, as the views below. The Makefile builds them from a clean checkout, and none of them is kept in the repository. So far the committed flow reaches placement at both levels, with the scan chains stitched, and writes the slice's LEF and its Liberty at SS, FF and typical from the placed slice. The routed views (GDS, SPEF) and the top's own abstract and Liberty are not built yet.
+We hand over each level, ``home_agent`` with its eight ``ha_slice`` instances and ``ha_slice`` on its own, as the views below. ``make handoff`` builds both levels from a clean checkout to GDS and collects the set of each under ``build/handoff/``, and none of it is kept in the repository. Each Liberty view is written from the routed level in a session with that corner alone, from the constraints without port drivers, and is read back by OpenSTA before the set counts as built.
 
 .. list-table::
    :header-rows: 1
@@ -158,15 +158,15 @@ We hand over each level, ``home_agent`` with its eight ``ha_slice`` instances an
    * - GDS
      - the slice, and the top with the slices merged in
    * - LEF
-     - abstract with the outline, the pins on their edges and the M9 supply segments
+     - abstract with the outline, the pins on their edges and the supply straps (the top's M9 straps in whole, not yet the pad segments)
    * - Liberty
      - one timing view per corner: SS (0.63 V, 100 C) for setup, FF for hold, typical for power
    * - netlist
      - gate-level Verilog of the top and the slice, scan stitched
    * - SPEF
-     - extracted parasitics of each level, per corner
+     - extracted parasitics of each level, one file that the flow extracts for both corners
    * - SDC
-     - constraints of the block boundary for the ``func`` and ``shift`` modes
+     - constraints of the block boundary for the ``func`` and ``shift`` modes; the file reads the mode from ``SIGNOFF_MODE`` and sources the sign-off command's procedures for the mean clock arrival, so it needs that command's installation
    * - cell list
      - the script that writes the dont-use list from the installed kit, which the parent must apply to any logic it adds around the block
 
