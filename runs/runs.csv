@@ -85,3 +85,4 @@ layout-37,2026-12-20,e1102a4,home_agent,grt,-115.6,-3050.2,-109.8,0,,5556.9,3702
 layout-37,2026-12-20,e1102a4,home_agent,route,48.6,0.0,7.8,0,0,5556.9,37021,"placement estimate"
 layout-37,2026-12-20,e1102a4,home_agent,final,2.6,0.0,2.2,0,0,6525.9,47563,"1,082 port buffers and hold repair in the ECO; scan_en tree; whole sign-off in run signoff-top-37"
 layout-38,2026-12-20,bfcd0e6,ha_slice,grt,-133.4,,,0,,,,"stopped: worst setup -133.4 ps on global routes (limit -111); west-edge inputs carry up to seven hold buffers with +67.5 ps of hold slack left"
+flowc-03,2026-12-20,d10d9af,home_agent,signoff,,,,,,,,"power 517.6 mW with each slice at its 63.5 mW (layout-31); ir at the pad feed points: VDD 11.27%, VSS 10.96% (at most 2.5) at the slices' centres, where each slice's current enters at one point; top cells in the channels 6.20% and 5.81%"
