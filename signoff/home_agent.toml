@@ -63,8 +63,8 @@ stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
 # Each slice counts at its own workload power, 63.5 mW on the slice of run
-# layout-31, because the top takes a block's figure from its own run only
-# once that run passes whole. The feed points under the pads are generated
+# layout-31, because the top took no figure from the slice's own power run,
+# which has not passed whole. The feed points under the pads are generated
 # into signoff/home_agent_power.toml.
 [power]
 macro_mw.ha_slice = 63.5
