@@ -68,3 +68,19 @@ reason = "scan chains are stitched by location after the first global placement"
 # into signoff/home_agent_power.toml.
 [power]
 macro_mw.ha_slice = 63.5
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain leaves a slice or a clock branch, inserted by the stitching stage"
+
+[[allow]]
+what = "constant_output"
+names = ["link_rsp_hdr[22]", "link_rsp_hdr[23]", "link_rsp_hdr[24]", "link_rsp_hdr[25]", "link_rsp_hdr[26]", "link_rsp_hdr[27]", "link_rsp_hdr[28]", "link_rsp_hdr[29]", "link_rsp_hdr[30]", "link_rsp_hdr[31]"]
+reason = "reserved bits 31:22 of the response header, zero by the specification"
+
+[[allow]]
+what = "unread_input"
+names = ["link_req_hdr[1]", "link_req_hdr[2]", "link_req_hdr[3]", "link_req_hdr[4]", "link_req_hdr[5]", "link_req_hdr[6]", "link_req_hdr[7]", "link_req_hdr[24]", "link_req_hdr[25]", "link_req_hdr[26]", "link_req_hdr[27]", "link_req_hdr[28]", "link_req_hdr[29]", "link_req_hdr[64]", "link_req_hdr[65]", "link_req_hdr[66]", "link_req_hdr[67]", "link_req_hdr[68]", "link_req_hdr[69]", "link_req_hdr[70]", "link_req_hdr[71]", "link_req_hdr[72]", "link_req_hdr[73]", "link_req_hdr[74]", "link_req_hdr[75]", "link_req_hdr[76]", "link_req_hdr[77]", "link_req_hdr[78]", "link_req_hdr[79]", "link_req_hdr[80]", "link_req_hdr[81]", "link_req_hdr[82]", "link_req_hdr[83]", "link_req_hdr[84]", "link_req_hdr[85]", "link_req_hdr[86]", "link_req_hdr[87]", "link_req_hdr[88]", "link_req_hdr[89]", "link_req_hdr[90]", "link_req_hdr[91]", "link_req_hdr[92]", "link_req_hdr[93]", "link_req_hdr[94]", "link_req_hdr[95]"]
+reason = "reserved header bits 7:1 and 95:64 and byte-address bits 5:0 (header bits 29:24), which the specification ignores"
