@@ -57,6 +57,11 @@ if {$port_drivers} {
 }
 set_load 10 [all_outputs]
 
+# An output reaches a top register or port buffer through up to 60 um of
+# top wire, which adds about 100 ps of slew. Outputs leave the slice with at
+# most 200 ps, so the top's receivers stay under the library's 320 ps.
+set_max_transition 200 [all_outputs]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
