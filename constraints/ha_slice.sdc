@@ -57,9 +57,9 @@ if {$port_drivers} {
 }
 set_load 10 [all_outputs]
 
-# An output reaches a top register or port buffer through up to 60 um of
-# top wire, which adds about 100 ps of slew. Outputs leave the slice with at
-# most 200 ps, so the top's receivers stay under the library's 320 ps.
+# Outputs leave the slice with at most 200 ps of slew, so that the top's
+# wire to its receivers still fits under the library's 320 ps. Without a
+# limit, rsp_hdr[1] reached its top receivers at 397 ps.
 set_max_transition 200 [all_outputs]
 
 # DERATES
