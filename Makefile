@@ -88,7 +88,8 @@ include model/model.mk
 # failing cases, and the early sign-off of both levels. Each step leaves a
 # mark in build/ci when it passes; the last line counts them.
 CI_DIR := build/ci
-CI_FUNCTION := lock,design,bench,mutants
+# Coverage joined at RTL freeze
+CI_FUNCTION := lock,design,bench,mutants,coverage
 CI_STEPS := ci-function-slice ci-function-top ci-synthesis ci-layout-slice ci-equivalence-placed \
             ci-floorplan ci-check-cases ci-entries ci-early-slice ci-early-top
 
