@@ -25,6 +25,12 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# SLEW AND CAPACITANCE
+# A few nets exceed the library's limits only on their extracted wires (a
+# top net at 0.42 ns against 0.32 in run layout-37, a slice buffer input at
+# 0.34 in layout-35); they are repaired before timing.
+repair_design -slew_margin 5 -cap_margin 5 -match_cell_footprint
+
 # TIMING
 # Last misses on the extracted routes are repaired here, hold in both modes.
 # Cells keep their footprints, so that only new cells need room. The SPEF
