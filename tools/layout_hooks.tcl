@@ -3,6 +3,9 @@
 # spends skew on timing; the slew aims are at SS.
 dict set tool_options clock_tree {-max_slew 45 -max_skew 30}
 dict set tool_options macro_clock_tree {-max_slew 60 -max_skew 10}
+# Its hold repair otherwise pads ends that meet the margin narrowly, and
+# did so on about 2,000 slice ends a run on global routes.
+dict set tool_options global_route_hold {-hold_missed_only}
 
 # REPORTS
 # Failing paths sorted by cause (logic, wire or skew)
