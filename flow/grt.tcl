@@ -36,14 +36,18 @@ if {$overflow > 0} {
 # Each round repairs on the present routes, legalizes what it moved and
 # added, and routes the changed nets again. A route that cannot end without
 # overflow stops the step.
+# Hold repair here mends only the ends under the margin (global_route_hold).
+# Padding ends that already met it put a buffer or two on each port input,
+# and in the shift mode, whose 10 ns clock leaves every path setup slack,
+# it cost the functional setup at SS that no later repair won back.
 for {set round 1} {$round <= $grt_repair_rounds} {incr round} {
   global_route -start_incremental
   estimate_parasitics -global_routing
   repair_design
   repair_timing -setup -setup_margin $grt_setup_margin
-  repair_timing -hold -hold_margin $grt_hold_margin
+  repair_timing -hold -hold_margin $grt_hold_margin {*}[tool_options global_route_hold]
   read_mode_sdc shift
-  repair_timing -hold -hold_margin $grt_hold_margin
+  repair_timing -hold -hold_margin $grt_hold_margin {*}[tool_options global_route_hold]
   read_mode_sdc func
 
   set_placement_padding -global -left $place_pad -right $place_pad
