@@ -114,7 +114,11 @@ set drt_retry_below 200             ;# violations left that a second call takes 
 
 # ECO ON THE ROUTED DESIGN
 set eco_clock_slew 55.0             ;# ps at TT, under sign-off's 60 ps
-set eco_hold_margin 2.0             ;# ps
+# Just under 0, so that hold repair on the extracted routes mends only ends
+# that miss. At 2 ps every end already met the margin, the repair still added
+# 467 buffers, and the ECO route then kept 5 violations in the crowded rows
+# above the filter macros (run slicefix-02).
+set eco_hold_margin -0.1            ;# ps
 set port_buffer BUFx6f_ASAP7_75t_L
 
 # FILL
