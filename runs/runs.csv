@@ -86,3 +86,12 @@ layout-37,2026-12-20,e1102a4,home_agent,route,48.6,0.0,7.8,0,0,5556.9,37021,"pla
 layout-37,2026-12-20,e1102a4,home_agent,final,2.6,0.0,2.2,0,0,6525.9,47563,"1,082 port buffers and hold repair in the ECO; scan_en tree; whole sign-off in run signoff-top-37"
 layout-38,2026-12-20,bfcd0e6,ha_slice,grt,-133.4,,,0,,,,"stopped: worst setup -133.4 ps on global routes (limit -111); west-edge inputs carry up to seven hold buffers with +67.5 ps of hold slack left"
 flowc-03,2026-12-20,d10d9af,home_agent,signoff,,,,,,,,"power 517.6 mW with each slice at its 63.5 mW (layout-31); ir at the pad feed points: VDD 11.27%, VSS 10.96% (at most 2.5) at the slices' centres, where each slice's current enters at one point; top cells in the channels 6.20% and 5.81%"
+slicefix-01,2026-12-20,4e6b9cc,ha_slice,place,85.1,0.0,-10.0,0,,4762.1,26756,"netlist with the tracker fast-path term of 2359bd9; placement and tree as in slicefix-02"
+slicefix-01,2026-12-20,4e6b9cc,ha_slice,cts,36.0,0.0,8.7,0,,5189.9,31216,"3,912 hold buffers, five on each request data input; SRAMs 28.9 ps ahead"
+slicefix-01,2026-12-20,4e6b9cc,ha_slice,grt,-150.1,-6462.0,7.9,0,,5415.5,33678,"stopped: repaired routes -133.4 ps against the -111 ps limit after 2,084 hold buffers on global routes; figures timed again on the stopped database"
+slicefix-02,2026-12-20,fddf135,ha_slice,grt,-23.7,-46.9,2.5,0,,5237.9,31751,"hold repaired only below the margin: 187 hold buffers, repaired routes -53.8 ps; 32% of the die over what detailed routing fills, 136% near (69.5, 46.7) um"
+slicefix-02,2026-12-20,fddf135,ha_slice,route,60.0,0.0,2.5,0,0,5237.9,31751,"placement estimate; first call left 23 violations after 26 min, the second closed them in 6 min"
+slicefix-02,2026-12-20,fddf135,ha_slice,eco,18.7,0.0,-2.3,0,5,5285.9,32254,"stopped: 467 hold buffers at a 2 ps margin that every end met, 5 shorts left above the filter macros; placement estimate"
+slicefix-03,2026-12-20,0b0a2c1,ha_slice,eco,20.2,0.0,-2.3,0,0,5243.2,31787,"ECO and final on slicefix-02's routes with the hold margin at -0.1 ps: no hold buffer, 36 port buffers; placement estimate"
+slicefix-03,2026-12-20,0b0a2c1,ha_slice,final,20.6,0.0,2.4,0,0,5243.2,31787,"extracted, both modes and corners; register skew 36.0 ps at SS; 13 pins over the 320 ps slew limit on nets detoured about three times their span"
+slicefix-03,2026-12-20,0b0a2c1,ha_slice,signoff,16.0,,3.0,,,,,"timing groups: slack, corners, clocks, sdc, constrained and exceptions pass; electrical fails on 19 pins over 320 ps slew at SS (worst 459 ps), parasitics on a pending row with no finding left"
