@@ -113,6 +113,11 @@ Sign-off's timing groups on slicefix-03 (``signoff run signoff/ha_slice.toml --o
 
 The shift mode repeats the slew lines. The slow nets are detoured around the crowded area described below. The net into ``rebuffer3581/A`` spans 35 um and is routed over 130 um, the one into ``rebuffer4954/A`` spans 40 um over 125 um, and a third spans 48 um over 131 um. Slew is repaired on the incremental global routes, and detailed routing follows the fresh route made after them. We did not check which of the two routes first took these ways. The parasitics group fails only because its pending row no longer has a finding.
 
+Current netlist
+---------------
+
+With the slice's outputs held to 200 ps of slew the netlist was synthesized again, and run slicefix-04 took it through the whole flow with the fix and the slew repair of the ECO stage, in 7 minutes on 8 threads. The repairs on global routes added 314 hold buffers and the repaired routes read 0.0 ps. Detailed routing closed in its first call, the ECO added no hold buffer, and the final extracted slack is +17.6 ps setup and +1.5 ps hold, with 2 pins over the 320 ps slew limit (356 ps at worst).
+
 Congestion
 ----------
 
@@ -124,4 +129,4 @@ Not checked
 - The final hold of +2.4 ps is what the ECO left at its own margin of 2 ps. With the new margin a real miss on extracted routes would be mended only to -0.1 ps.
 - The flow's own report gives the same worst slack for both modes, and we did not look into it. Sign-off's timing groups are the measure for both modes.
 - We did not change the placement to relieve the compare logic's area, nor look for the cause of the long net in slicefix-01's last incremental route. The slew misses at sign-off stay open.
-- The runs were made before the ECO stage took a slew repair on extracted routes and before the slice's outputs were held to 200 ps of slew. The slice was not rebuilt with those changes here.
+- Runs slicefix-01 to slicefix-03 were made before the ECO stage took a slew repair on extracted routes and before the slice's outputs were held to 200 ps of slew. Only slicefix-04 has both.

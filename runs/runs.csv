@@ -95,3 +95,9 @@ slicefix-02,2026-12-20,fddf135,ha_slice,eco,18.7,0.0,-2.3,0,5,5285.9,32254,"stop
 slicefix-03,2026-12-20,0b0a2c1,ha_slice,eco,20.2,0.0,-2.3,0,0,5243.2,31787,"ECO and final on slicefix-02's routes with the hold margin at -0.1 ps: no hold buffer, 36 port buffers; placement estimate"
 slicefix-03,2026-12-20,0b0a2c1,ha_slice,final,20.6,0.0,2.4,0,0,5243.2,31787,"extracted, both modes and corners; register skew 36.0 ps at SS; 13 pins over the 320 ps slew limit on nets detoured about three times their span"
 slicefix-03,2026-12-20,0b0a2c1,ha_slice,signoff,16.0,,3.0,,,,,"timing groups: slack, corners, clocks, sdc, constrained and exceptions pass; electrical fails on 19 pins over 320 ps slew at SS (worst 459 ps), parasitics on a pending row with no finding left"
+slicefix-04,2026-12-20,9b9886c,ha_slice,place,47.4,0.0,-10.7,0,,4795.4,27167,"main with the 200 ps output slew limit, synthesized again; whole flow 7 min on 8 threads"
+slicefix-04,2026-12-20,9b9886c,ha_slice,cts,34.7,0.0,6.9,0,,5237.6,31831,"4,279 hold buffers; SRAMs 31.9 ps ahead"
+slicefix-04,2026-12-20,9b9886c,ha_slice,grt,-3.4,-6.0,-4.4,0,,5295.4,32312,"314 hold buffers on global routes, repaired routes 0.0 ps; 32% of the die over what detailed routing fills, 146% at most"
+slicefix-04,2026-12-20,9b9886c,ha_slice,route,50.3,0.0,0.0,0,0,5295.4,32312,"placement estimate; closed in the first call"
+slicefix-04,2026-12-20,9b9886c,ha_slice,eco,8.2,0.0,-2.0,0,0,5298.3,32332,"no hold buffer, 20 port buffers; placement estimate"
+slicefix-04,2026-12-20,9b9886c,ha_slice,final,17.6,0.0,1.5,0,0,5298.3,32332,"extracted, both modes and corners; 2 pins over the 320 ps slew limit, worst 356 ps"
