@@ -101,3 +101,4 @@ slicefix-04,2026-12-20,9b9886c,ha_slice,grt,-3.4,-6.0,-4.4,0,,5295.4,32312,"314 
 slicefix-04,2026-12-20,9b9886c,ha_slice,route,50.3,0.0,0.0,0,0,5295.4,32312,"placement estimate; closed in the first call"
 slicefix-04,2026-12-20,9b9886c,ha_slice,eco,8.2,0.0,-2.0,0,0,5298.3,32332,"no hold buffer, 20 port buffers; placement estimate"
 slicefix-04,2026-12-20,9b9886c,ha_slice,final,17.6,0.0,1.5,0,0,5298.3,32332,"extracted, both modes and corners; 2 pins over the 320 ps slew limit, worst 356 ps"
+signoff-top-37,2026-12-20,e1102a4,home_agent,signoff,-4.5,,7.5,,0,6527.0,47589,"first whole top sign-off: 21 pass; structure, crossings, equiv, rtl (entries missing), slack, electrical, ir 11.2%, levels, record fail; record signoff_top_37"
