@@ -116,7 +116,7 @@ The shift mode repeats the slew lines. The slow nets are detoured around the cro
 Current netlist
 ---------------
 
-With the slice's outputs held to 200 ps of slew the netlist was synthesized again, and run slicefix-04 took it through the whole flow with the fix and the slew repair of the ECO stage, in 7 minutes on 8 threads. The repairs on global routes added 314 hold buffers and the repaired routes read 0.0 ps. Detailed routing closed in its first call, the ECO added no hold buffer, and the final extracted slack is +17.6 ps setup and +1.5 ps hold, with 2 pins over the 320 ps slew limit (356 ps at worst).
+With the slice's outputs held to 200 ps of slew the netlist was synthesized again, and run slicefix-04 took it through the whole flow with the fix and the slew repair of the ECO stage, in 7 minutes on 8 threads. The repairs on global routes added 314 hold buffers and the repaired routes read 0.0 ps. Detailed routing closed in its first call, the ECO added no hold buffer, and the final extracted slack is +17.6 ps setup and +1.5 ps hold, with 2 pins over the 320 ps slew limit (356 ps at worst). Sign-off's timing groups on it pass slack at +12.4 ps setup and +1.7 ps hold, and pass the corners, clocks, sdc, constrained and exceptions groups. Electrical fails on those 2 pins (``rebuffer4937/A`` at 0.3436 ns at SS), and parasitics on its empty pending row.
 
 Congestion
 ----------

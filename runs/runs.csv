@@ -102,3 +102,4 @@ slicefix-04,2026-12-20,9b9886c,ha_slice,route,50.3,0.0,0.0,0,0,5295.4,32312,"pla
 slicefix-04,2026-12-20,9b9886c,ha_slice,eco,8.2,0.0,-2.0,0,0,5298.3,32332,"no hold buffer, 20 port buffers; placement estimate"
 slicefix-04,2026-12-20,9b9886c,ha_slice,final,17.6,0.0,1.5,0,0,5298.3,32332,"extracted, both modes and corners; 2 pins over the 320 ps slew limit, worst 356 ps"
 signoff-top-37,2026-12-20,e1102a4,home_agent,signoff,-4.5,,7.5,,0,6527.0,47589,"first whole top sign-off: 21 pass; structure, crossings, equiv, rtl (entries missing), slack, electrical, ir 11.2%, levels, record fail; record signoff_top_37"
+slicefix-04,2026-12-20,9b9886c,ha_slice,signoff,12.4,,1.7,,,,,"timing groups: slack, corners, clocks, sdc, constrained and exceptions pass; electrical fails on 2 pins over 320 ps slew at SS (worst 344 ps), parasitics on a pending row with no finding left"
