@@ -103,3 +103,8 @@ slicefix-04,2026-12-20,9b9886c,ha_slice,eco,8.2,0.0,-2.0,0,0,5298.3,32332,"no ho
 slicefix-04,2026-12-20,9b9886c,ha_slice,final,17.6,0.0,1.5,0,0,5298.3,32332,"extracted, both modes and corners; 2 pins over the 320 ps slew limit, worst 356 ps"
 signoff-top-37,2026-12-20,e1102a4,home_agent,signoff,-4.5,,7.5,,0,6527.0,47589,"first whole top sign-off: 21 pass; structure, crossings, equiv, rtl (entries missing), slack, electrical, ir 11.2%, levels, record fail; record signoff_top_37"
 slicefix-04,2026-12-20,9b9886c,ha_slice,signoff,12.4,,1.7,,,,,"timing groups: slack, corners, clocks, sdc, constrained and exceptions pass; electrical fails on 2 pins over 320 ps slew at SS (worst 344 ps), parasitics on a pending row with no finding left"
+layout-39,2026-12-20,9b9886c,ha_slice,grt,-3.4,-6.0,-4.4,0,,5295.4,32312,"RTL freeze netlist; hold repair on global routes only at ends that miss; 0.0 ps after repair"
+layout-39,2026-12-20,9b9886c,ha_slice,final,17.6,0.0,1.5,0,0,5298.3,32332,"20 port buffers; whole sign-off in run signoff-slice-39"
+layout-39,2026-12-20,9b9886c,home_agent,cts,94.1,0.0,6.9,0,,5303.1,34353,"around the slice of layout-39; register mean 414.8 ps at SS against 502.6 in layout-37"
+layout-39,2026-12-20,9b9886c,home_agent,grt,-3.1,-5.7,-13.3,0,,5303.1,34353,"routed by congestion alone with no overflow"
+layout-39,2026-12-20,9b9886c,home_agent,final,-61.5,-201.1,-3.5,0,0,5759.2,39870,"ECO estimate +6.3/+5.6 ps, extracted -61.5/-3.5 ps: slice 2 rsp_two to u_merge.reserved[1] through 389 ps of buffers; open"
