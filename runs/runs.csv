@@ -108,3 +108,7 @@ layout-39,2026-12-20,9b9886c,ha_slice,final,17.6,0.0,1.5,0,0,5298.3,32332,"20 po
 layout-39,2026-12-20,9b9886c,home_agent,cts,94.1,0.0,6.9,0,,5303.1,34353,"around the slice of layout-39; register mean 414.8 ps at SS against 502.6 in layout-37"
 layout-39,2026-12-20,9b9886c,home_agent,grt,-3.1,-5.7,-13.3,0,,5303.1,34353,"routed by congestion alone with no overflow"
 layout-39,2026-12-20,9b9886c,home_agent,final,-61.5,-201.1,-3.5,0,0,5759.2,39870,"ECO estimate +6.3/+5.6 ps, extracted -61.5/-3.5 ps: slice 2 rsp_two to u_merge.reserved[1] through 389 ps of buffers; open"
+irfix-01,2026-12-20,26acd9b,ha_slice,final,-21.8,-23.0,9.0,0,0,5465.4,34169,"trial grid, not landed: line-buffer macros with their own M5 straps at 1.152 um, M6 supply pins in 10.8 um pieces; netlist of 06:35 without the port-input hold change, worst setup on slice_id[1] through seven hold buffers"
+irfix-01,2026-12-20,26acd9b,ha_slice,signoff,,,,,,,,"power 63.39 mW; ir over 209 pin pieces a rail: VDD 0.41%, VSS 0.40% (at most 0.5) at the line-buffer macros; routing and lvs pass; drc not finished in time"
+irfix-02,2026-12-20,26acd9b,home_agent,final,-5.3,-8.7,8.9,0,0,6246.1,43580,"trial grid around irfix-01, not landed: M7 pairs centred on the slices' pin pieces, M8 and M9 2 um wide at 6 um, each pad feeding every strap under it (1,683 points a rail)"
+irfix-02,2026-12-20,26acd9b,home_agent,signoff,,,,,,,,"power 518.2 mW with each slice at 63.5 mW; ir at the pad feed points: VDD 0.44% at clkbuf_0_clk, VSS 0.43% (at most 2.5); lvs passes; routing and drc not finished in time"

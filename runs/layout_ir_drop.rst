@@ -1,0 +1,108 @@
+Static IR drop at both levels
+=============================
+
+The 3% static drop is split 0.5% (3.5 mV) for the slice and 2.5% (17.5 mV) for the top, at the typical corner's 0.7 V. The slice is fed over its M6 pins. The top is fed at points on its M9 straps under the C4 pads. Each slice counts at the top with its workload power, 63.5 mW.
+
+Before
+------
+
+Sign-off's ir check failed at both levels (runs layout-31 and flowc-03):
+
+::
+
+   fail drop/VDD: 1.851 % (at most 0.5), 13 mV at u_line_buffer.g_ram[1].u_ram.u_macro (170.068, 45.48)
+   fail drop/VSS: 1.897 % (at most 0.5), 13.3 mV at u_line_buffer.g_ram[1].u_ram.u_macro (170.068, 45.48)
+
+   fail drop/VDD: 11.273 % (at most 2.5), 78.9 mV at u_slice2 (160.218, 171.513)
+   fail drop/VSS: 10.955 % (at most 2.5), 76.7 mV at u_slice6 (160.218, 422.265)
+
+.. figure:: figures/ir_slice_vdd_before.png
+
+   Slice VDD drop before (layout-31), 0.5 um a pixel, blue 0% to red 2%. Each macro is one point, and the line-buffer macros are the orange and yellow points on the east side.
+
+.. figure:: figures/ir_top_vdd_before.png
+
+   Top VDD drop before (flowc-03), 1 um a pixel, blue 0% to red 12%. Each slice is one point at its centre. The channels are hottest at the slices' middle column.
+
+Causes
+------
+
+Slice. The check puts a macro's current at the centre of each of its supply pin shapes. A ``fakeregfile_64x64`` draws about 8 mW (5.0 mW from its Liberty view at the workload's activity and the 3 mW of the specification), 11 mA a rail, over 18 M4 bars a rail, each 8.2 um long and 0.096 um wide. The core M5 straps at 5.4 um met each bar at one VDD strap, 1.1 um from its centre, and the other strap ran just past the bar's end. Each bar's current thus crossed about 5.6 ohm of bar, and all 11 mA of the macro came down one 0.12 um M5 strap. The filter macros, at 6.6 mW over 16.7 um bars, dropped 0.34%, and the cells outside the macros 0.33%.
+
+Top. The ir folder shows how the check places a hardened block's current. Each slice has one node a pin shape, at the centre of that shape (the current table has a node at x = 160.218 um on every M6 pin, and no other branch into the slice). The slice's pins were 11 whole-width M6 straps a rail, so its 90.7 mA went in at 11 points on one column at the slice's middle, about 8.2 mA a point, 5.3 um of M6 from the nearest M7 strap on either side. That alone costs about 29 mV. It also brought the whole block's current to one column of the die, which the M8 and M9 straps (1.6 um every 25 um, 0.4 ohm a square) then had to carry sideways from the pads. The top's own cells in the channels saw 6.2%, and with the slices left out the top dropped 0.87%.
+
+In silicon a slice takes its current in over its whole area through its M5 straps every 5.4 um, so the point per pin is the check's model and not the layout. We record it as a fault of the check. The pin pieces below bring the check's model nearer the layout and do not replace that record.
+
+Fixes
+-----
+
+- The line-buffer macros have their own M5 straps, 0.12 um wide at a 1.152 um pitch, seven pairs placed symmetrically about the macro's centre, joined to the M4 bars and to the core M6 straps. The core M5 straps are kept clear of the macros' halo.
+- The slice's M6 supply pins are cut into pieces one top M7 pitch (10.8 um) long, and the last piece keeps the remainder (19 pieces a strap, 209 a rail). The metal is unchanged. The check then spreads a slice's current over 209 points a rail, as the M5 straps do.
+- The top offsets its M7 straps from the slice's first pin piece, so that one VSS and VDD pair is centred on every piece and no via falls on a joint. The power grid stage stops if the pieces are not one M7 pitch long or if no VDD strap lands on the first piece.
+- M8 and M9 are 2 um wide (the kit's widest) at a 6 um pitch, against 1.6 um at 25 um, with sparser via arrays between them (0.228 um and 0.456 um cut pitch).
+- A 16 um pad now feeds every strap of its rail that lies wholly under it, three straps at the new pitch, where the feed points were on one strap.
+
+Results
+-------
+
+We ran both levels through the whole flow with these changes on the netlists synthesized at 06:35 (runs irfix-01 for the slice, irfix-02 for the top, from commit 26acd9b with the changes above), and judged them with ``signoff run signoff/ha_slice.toml --only power,ir`` and the same for the top, with the feed points generated from the top's new DEF.
+
+::
+
+   pass drop/VDD: 0.41271 % (at most 0.5), 2.89 mV at u_line_buffer.g_ram[3].u_ram.u_macro (192.478, 45.48)
+   pass drop/VSS: 0.40214 % (at most 0.5), 2.81 mV at u_line_buffer.g_ram[3].u_ram.u_macro (192.478, 45.48)
+
+   pass drop/VDD: 0.43543 % (at most 2.5), 3.05 mV at clkbuf_0_clk (49.032, 243.81)
+   pass drop/VSS: 0.42514 % (at most 2.5), 2.98 mV at port_buffer_1039 (270.162, 305.64)
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and rail
+     - before (%)
+     - after (%)
+     - share (%)
+     - runs
+   * - slice VDD
+     - 1.85
+     - 0.41
+     - 0.5
+     - layout-31, irfix-01
+   * - slice VSS
+     - 1.90
+     - 0.40
+     - 0.5
+     - layout-31, irfix-01
+   * - top VDD
+     - 11.27
+     - 0.44
+     - 2.5
+     - flowc-03, irfix-02
+   * - top VSS
+     - 10.96
+     - 0.43
+     - 2.5
+     - flowc-03, irfix-02
+
+The slice's workload power was 63.39 mW against 63.5 mW before, and the top's 518.2 mW against 517.6 mW. In the slice the line-buffer macros are still the worst points, at 2.9 mV, with the filter macros at 2.6 mV and the cells at up to 2.6 mV (2.3 mV before). At the top the slices' nodes read 0.26%, and the worst points are now the top's own cells in the column.
+
+.. figure:: figures/ir_slice_vdd_after.png
+
+   Slice VDD drop after (irfix-01), on the scale of the figure before.
+
+.. figure:: figures/ir_top_vdd_after_fine.png
+
+   Top VDD drop after (irfix-02), 1 um a pixel, blue 0% to red 0.5%.
+
+Note that the slice pieces' centres lie within 0.34 um of a via at the top, so the check reads almost no drop along the M6 pins. A uniform take-off along each piece would add about 0.8 mV by hand (0.43 mA over 5.4 um of M6 each side), which the top's margin covers.
+
+The figures are drawn by ``runs/ir_map.py`` from the checks' voltage tables.
+
+What was not done
+-----------------
+
+- The changes were made to the flow's power grid scripts and settings for this trial only, and are not in the flow. Sign-off's routing and lvs passed on the slice (routing 5 of 5, lvs 7 of 7) and lvs passed on the top (7 of 7), but the slice's drc and the top's routing and drc had not finished when this record was written. The grid, the pin pieces and the feed-point script therefore stay in this trial until those pass.
+- The slice of irfix-01 missed setup by 21.8 ps in the flow's final report, on the static ``slice_id[1]`` input through seven hold buffers. It was built without the port-input hold change that the main flow took since, and the same netlist with the old grid stopped at global route.
+- The power grid stage stops on a slice whose pin pieces are not one M7 pitch long. It did so on the top of flowc-03, whose slice has whole straps (``slice supply pin pieces are 207.576 um long, not the M7 pitch``).
+- The way the check places a hardened block's current, at one point per pin shape, is a fault of the check. A slice with whole-strap pins reads about 29 mV more at the top than its layout warrants.
+- Timing of both levels with the new grid, and the slice's other sign-off groups, were not run.
