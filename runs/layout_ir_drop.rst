@@ -102,6 +102,7 @@ What was not done
 -----------------
 
 - The changes were made to the flow's power grid scripts and settings for this trial only, and are not in the flow. Sign-off's routing and lvs passed on the slice (routing 5 of 5, lvs 7 of 7) and lvs passed on the top (7 of 7), but the slice's drc and the top's routing and drc had not finished when this record was written. The grid, the pin pieces and the feed-point script therefore stay in this trial until those pass.
+- When this record was written the slice's drc had read 20 of its 36 windows. Besides the classes that the check counts as stock, its markers include M4.S.2 and M4.W.5 at the edges of the filter macros, whose grid is unchanged, and GCUT.AUX.1, ACTIVE.AUX.1, V1.M2.EN.2 and M2.A.1 in the cell rows. None lies over the line-buffer macros, where the grid changed. Whether the check passes them was not seen.
 - The slice of irfix-01 missed setup by 21.8 ps in the flow's final report, on the static ``slice_id[1]`` input through seven hold buffers. It was built without the port-input hold change that the main flow took since, and the same netlist with the old grid stopped at global route.
 - The power grid stage stops on a slice whose pin pieces are not one M7 pitch long. It did so on the top of flowc-03, whose slice has whole straps (``slice supply pin pieces are 207.576 um long, not the M7 pitch``).
 - The way the check places a hardened block's current, at one point per pin shape, is a fault of the check. A slice with whole-strap pins reads about 29 mV more at the top than its layout warrants.
