@@ -112,3 +112,5 @@ irfix-01,2026-12-20,26acd9b,ha_slice,final,-21.8,-23.0,9.0,0,0,5465.4,34169,"tri
 irfix-01,2026-12-20,26acd9b,ha_slice,signoff,,,,,,,,"power 63.39 mW; ir over 209 pin pieces a rail: VDD 0.41%, VSS 0.40% (at most 0.5) at the line-buffer macros; routing and lvs pass; drc not finished in time"
 irfix-02,2026-12-20,26acd9b,home_agent,final,-5.3,-8.7,8.9,0,0,6246.1,43580,"trial grid around irfix-01, not landed: M7 pairs centred on the slices' pin pieces, M8 and M9 2 um wide at 6 um, each pad feeding every strap under it (1,683 points a rail)"
 irfix-02,2026-12-20,26acd9b,home_agent,signoff,,,,,,,,"power 518.2 mW with each slice at 63.5 mW; ir at the pad feed points: VDD 0.44% at clkbuf_0_clk, VSS 0.43% (at most 2.5); lvs passes; routing and drc not finished in time"
+signoff-slice-39,2026-12-20,9b9886c,ha_slice,signoff,12.4,,1.7,,0,5298.3,32332,"whole slice sign-off of the frozen RTL: 25 pass; electrical (2 nets, 0.344 ns) fails, ir 1.90% and record open; record signoff_slice_39"
+checks-39,2026-12-20,9b9886c,both,checks,-57.9,,-6.4,,,,,"make checks on layout-39: scan, reset, entries, cells pass; flat timing and clock shares fail; block insertion 463 ps and skew 94 ps at SS"
