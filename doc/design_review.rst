@@ -5,9 +5,9 @@ Before design work began, the plan was checked against the requirements by worki
 
 Severity is high for a wrong outcome, a deadlock or a layout that cannot close, medium for a wrong outcome in a rarer case or a budget whose margin is used up, and low for a budget error that still leaves margin. A finding counts as covered only once every run named for it has passed. The state column says what has run so far.
 
-- Tests are named by their testbench run (``+test=NAME``). All eleven runs passed on the RTL in the landing checks at both levels, with ``TRACKER_ENTRIES`` at 15. No testbench run on a netlist has been made yet.
+- Tests are named by their testbench run (``+test=NAME``). All eleven runs pass on the RTL at both levels, with ``TRACKER_ENTRIES`` at 15, and on the netlists of both levels in sign-off's gate-level check.
 - The two protocol models (one of the messages, one of the slice pipeline) are in ``model/``. Their four runs of ``make model`` passed at commit 014dd79 (*Protocol models*).
-- Layout checks are named by their run in ``runs/runs.csv``. Both levels have been placed, and no routing run of either level is recorded yet.
+- Layout checks are named by their run in ``runs/runs.csv``. Both levels have been routed to GDS.
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +54,7 @@ Severity is high for a wrong outcome, a deadlock or a layout that cannot close, 
      - medium
      - The clock-gate wrapper (``ha_clock_gate``) opens its gate while reset is asserted. The fix is in the RTL.
      - ``+test=core_reset`` and ``+test=ring_reset`` in mid-traffic, on RTL and on the netlist from a random start state, and the four-state simulation after reset (run checks-01)
-     - RTL runs and four-state simulation passed, netlist runs planned
+     - RTL runs, the four-state simulation (checks-39) and the gate-level runs of both levels from random starts passed (signoff-slice-39, signoff-top-37)
    * - 7
      - The entry loop was about 100 cycles, not 98. At 16 entries that is 6.25 cycles a line, and the throughput goal (1.05 x 96 = 100.8 cycles a loop) kept less than one cycle of margin.
      - medium
@@ -72,25 +72,25 @@ Severity is high for a wrong outcome, a deadlock or a layout that cannot close, 
      - high
      - The column is 55 um, with 2,500 usable tracks on M3, M5 and M7 for about 1,270 wires. The outline leaves three channels between slice pairs, planned at 5.4 um and built at 7.02 um in a 272.16 by 544.32 um outline. M7 over the slices is not counted (*Home agent plan*, sections "West column" and "Die outline").
      - placement and trial global route of the top with its congestion map (layout-08), then detailed routing
-     - placed with no global-route overflow and 4% of the die over 100% demand, routing not run
+     - routed with no global-route overflow and no DRC (layout-37, layout-39), after a cell-free strip beside each slice and a route by congestion alone
    * - 10
      - Every macro input needs 50 ps of hold, and the kit's delay cells are all fractional drives, which the cell list removes. Up to 5,000 hold buffers a slice were missing from the cell and area budget.
      - medium
      - The macros' clock pins hang on their own branch about 30 ps early. The remaining one or two buffers on each of the 864 macro inputs of a slice were counted in its 24,000-cell estimate (*Home agent plan*, section "Clock tree").
      - hold of the placed and routed slice at FF, and the slice's cell count with its hold buffers
-     - not run. The synthesized count, 23,851 cells at 15 entries (synth-entries15), holds no hold buffers.
+     - hold at FF passes in sign-off (+1.7 ps, signoff-slice-39). The slice holds 32,332 placed cells with its hold and port buffers, against the 24,000-cell estimate (layout-39).
    * - 11
      - Macro power alone is about 1.7 W/mm2 over the block. The earlier split gave the top 2.2% of the 3%, little for a grid that carries nearly all the current from the pads, and gave the slice 0.8%, far more than its short local paths drop.
      - medium
      - The limit is split 0.5% for the slice and 2.5% for the top, and the top is fed from M9 strap segments under pads at most 50 um apart on each rail (*Home agent plan*, section "Power").
      - IR checks of the slice and of the top
-     - not run, and the pad segments are not built yet
+     - fails: slice 1.90% and top 11.2% (signoff-slice-39, signoff-top-37); a trial grid reads 0.41% and 0.44% (irfix-01, irfix-02) and is not in the flow yet
    * - 12
      - The L-stage budget of 730 ps left out the skew and clock derate between the filter macro and its capture flops.
      - low
      - Restated as 668 ps after 65 ps of skew and derate, with about 30 ps returned by the early macro clock (*Home agent plan*, section "L stage budget"). The figures rest on typical-only macro views and are estimates.
      - setup timing of the placed slice at SS with its clock tree
-     - not run. Before its clock tree the placed slice (layout-04) had no setup miss in the L stage.
+     - setup at SS passes in sign-off after the tree and routing, +12.4 ps over the whole slice (signoff-slice-39)
 
 Checked and found sound
 -----------------------
