@@ -107,3 +107,5 @@ What was not done
 - The power grid stage stops on a slice whose pin pieces are not one M7 pitch long. It did so on the top of flowc-03, whose slice has whole straps (``slice supply pin pieces are 207.576 um long, not the M7 pitch``).
 - The way the check places a hardened block's current, at one point per pin shape, is a fault of the check. A slice with whole-strap pins reads about 29 mV more at the top than its layout warrants.
 - Timing of both levels with the new grid, and the slice's other sign-off groups, were not run.
+
+A later run of sign-off's routing, drc and lvs checks on the slice of irfix-01 passed all three (routing 5 of 5, drc 3 of 3 on 36 of the die's 126 windows, lvs 7 of 7; folder build/irfix/so_slice_rdl2). The top's routing and drc checks on irfix-02 were not run again.
