@@ -105,7 +105,7 @@ What was not done
 - When this record was written the slice's drc had read 20 of its 36 windows. Besides the classes that the check counts as stock, its markers include M4.S.2 and M4.W.5 at the edges of the filter macros, whose grid is unchanged, and GCUT.AUX.1, ACTIVE.AUX.1, V1.M2.EN.2 and M2.A.1 in the cell rows. None lies over the line-buffer macros, where the grid changed. Whether the check passes them was not seen.
 - The slice of irfix-01 missed setup by 21.8 ps in the flow's final report, on the static ``slice_id[1]`` input through seven hold buffers. It was built without the port-input hold change that the main flow took since, and the same netlist with the old grid stopped at global route.
 - The power grid stage stops on a slice whose pin pieces are not one M7 pitch long. It did so on the top of flowc-03, whose slice has whole straps (``slice supply pin pieces are 207.576 um long, not the M7 pitch``).
-- The way the check places a hardened block's current, at one point per pin shape, is a fault of the check. A slice with whole-strap pins reads about 29 mV more at the top than its layout warrants.
+- The check places a hardened block's current at one point per supply pin shape. With whole-strap pins that puts each slice's current on its middle column, about 29 mV more at the top by hand than a current spread over the slice's straps. Whether that model is the check's fault or a fair abstraction was not settled, so no item of the command is listed as faulty.
 - Timing of both levels with the new grid, and the slice's other sign-off groups, were not run.
 
 A later run of sign-off's routing, drc and lvs checks on the slice of irfix-01 passed all three (routing 5 of 5, drc 3 of 3 on 36 of the die's 126 windows, lvs 7 of 7; folder build/irfix/so_slice_rdl2). The top's routing and drc checks on irfix-02 were not run again.
