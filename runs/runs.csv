@@ -114,3 +114,4 @@ irfix-02,2026-12-20,26acd9b,home_agent,final,-5.3,-8.7,8.9,0,0,6246.1,43580,"tri
 irfix-02,2026-12-20,26acd9b,home_agent,signoff,,,,,,,,"power 518.2 mW with each slice at 63.5 mW; ir at the pad feed points: VDD 0.44% at clkbuf_0_clk, VSS 0.43% (at most 2.5); lvs passes; routing and drc not finished in time"
 signoff-slice-39,2026-12-20,9b9886c,ha_slice,signoff,12.4,,1.7,,0,5298.3,32332,"whole slice sign-off of the frozen RTL: 25 pass; electrical (2 nets, 0.344 ns) fails, ir 1.90% and record open; record signoff_slice_39"
 checks-39,2026-12-20,9b9886c,both,checks,-57.9,,-6.4,,,,,"make checks on layout-39: scan, reset, entries, cells pass; flat timing and clock shares fail; block insertion 463 ps and skew 94 ps at SS"
+signoff-top-39,2026-12-20,9b9886c,home_agent,signoff,-37.5,,-3.5,,,5759.2,39870,"whole top sign-off around the frozen slice, DRC unfinished at the stop: 29 pass; slack (-37.5 ps setup at SS, -3.5 ps hold at FF) and ir 11.3% open; record signoff_top_39"
