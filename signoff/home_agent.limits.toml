@@ -61,3 +61,10 @@ output_ns = [0.0, 4.0]
 figure = "slice_line_interval_ratio"
 value = "bench_slice_cycles_per_line * bench_tracker_entries / 96"
 max = 1.05
+
+# Outline at RTL freeze: 271.62 x 543.24 um, the 2:1 rectangle that the
+# slices' 53% starting utilization gives with the west column, strips and
+# channels.
+[[goal]]
+figure = "die_area_um2"
+max = 147555
