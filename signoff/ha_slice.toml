@@ -18,25 +18,6 @@ sdc = ["constraints/ha_slice.sdc"]
 name = "shift"
 sdc = ["constraints/ha_slice.sdc"]
 
-# The slice's clocks are the block's
-[[timing.clock]]
-name = "clk"
-modes = ["func"]
-period_ns = 1.111
-uncertainty_ns = [0.008, 0.033]
-
-[[timing.clock]]
-name = "ring_clk"
-modes = ["func"]
-period_ns = 10.0
-uncertainty_ns = [0.008, 0.033]
-
-[[timing.clock]]
-name = "*"
-modes = ["shift"]
-period_ns = 10.0
-uncertainty_ns = [0.008, 0.033]
-
 # Port budgets of the slice, its share of each boundary cycle as the
 # constraints derive it: 620 ps outside for the fabric ports behind the east
 # strip, 6.9 ns for ring-clock ports, and 778 ps for every other port, which
