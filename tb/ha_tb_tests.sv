@@ -1398,19 +1398,24 @@ package ha_tb_tests;
     endtask
 
     // Lines X and Y of one set in every slice. Entry A is a host write of X
-    // that missed, held 150 cycles at the fabric; entry B is a fill of Y, into
-    // a free way or, with evict set, over a victim V whose holder answers
-    // after 200 cycles in even slices and 60 in odd ones, so that B ends
-    // last in some slices and A in others. A fill of X sent 1 to 8 cycles
-    // after the fill of Y meets A on its line and B on its set, and must
-    // wait for both.
-    static task automatic fill_behind_write_and_set_writer(bit evict);
+    // that missed, held 150 cycles at the fabric. Fills of X and Y come from
+    // two clusters 1 to 8 cycles apart, Y first or X first. Y goes into a
+    // free way or, with evict set, over a victim whose holder answers after
+    // 200 cycles in even slices and 60 in odd ones. X must wait for A on its
+    // line and for a fill of Y that came first on its set, and a fill of Y
+    // that came second must wait for the parked X.
+    // The order between clusters is free, so the order in which the slice
+    // took the fills is read from the grants, and the filter model is
+    // predicted for both orders and held to the one seen.
+    static task automatic fill_behind_write_and_set_writer(bit evict, bit x_first);
       logic [33:0] line_x[SLICES];
       logic [33:0] line_y[SLICES];
-      logic [33:0] victim[SLICES];
+      logic [33:0] victim[SLICES][2];
       host_request writes[SLICES];
-      outcome_t fill_y;
-      outcome_t fill_x;
+      ha_filter arrival[2];
+      outcome_t fill_y[2][SLICES];
+      outcome_t fill_x[2][SLICES];
+      int taken[SLICES];
       message_t expected[CLUSTERS][$];
       int set[SLICES];
       int way[SLICES];
@@ -1418,18 +1423,23 @@ package ha_tb_tests;
       longint start;
       longint granted_x;
       longint granted_y;
+      longint sent_second;
+      longint granted_first;
+      longint acknowledged;
       operation_t operation;
       operation_t operations[$];
       int overlapped;
+      int in_send_order;
       int b_last;
       int found_x;
       int found_y;
       string what;
       what = evict ? "fill behind a write and an eviction" : "fill behind a write and a set writer";
+      what = {what, x_first ? ", X sent first" : ", Y sent first"};
       for (int slice = 0; slice < SLICES; slice++) begin
         set[slice] = evict ? 27 : 26;
-        line_x[slice] = line_at(slice, set[slice], 23'h2f8);
-        line_y[slice] = line_at(slice, set[slice], 23'h2f9);
+        line_x[slice] = line_at(slice, set[slice], 23'(x_first ? 23'h2fa : 23'h2f8));
+        line_y[slice] = line_at(slice, set[slice], 23'(x_first ? 23'h2fb : 23'h2f9));
         if (evict)
           for (int index = 0; index < 8; index++) begin
             void'(filter.fill(2 + slice % 2, 0, line_at(slice, set[slice], 23'(23'h2e8 + index))));
@@ -1438,56 +1448,96 @@ package ha_tb_tests;
       end
       wait_cluster_work();
 
+      // Host writes of X, then the filter model after Y, X (0) and X, Y (1)
       mark_messages();
       for (int slice = 0; slice < SLICES; slice++) begin
         fabric_write_delay[line_x[slice]] = 150;
         writes[slice] = predicted(1, line_x[slice]);
         issue(writes[slice], 0, 0);
-        fill_y = filter.fill(1, 0, line_y[slice]);
-        fill_x = filter.fill(0, 0, line_x[slice]);
-        if (!check(fill_y.evict == evict))
-          error($sformatf("%s: the filter model %s for the fill of Y", what, fill_y.evict ? "evicts" : "does not evict"));
-        victim[slice] = fill_y.victim;
-        if (evict) recall_delay_line[victim[slice]] = slice % 2 ? 60 : 200;
-        expected[1].push_back(message(GRANT_S, line_y[slice]));
-        expected[0].push_back(message(GRANT_S, line_x[slice]));
-        for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
-          if (fill_y.evict && fill_y.victim_holders[cluster]) expected[cluster].push_back(message(RECALL_INV, fill_y.victim));
-          if (fill_x.evict && fill_x.victim_holders[cluster]) expected[cluster].push_back(message(RECALL_INV, fill_x.victim));
+      end
+      for (int order = 0; order < 2; order++) begin
+        arrival[order] = new();
+        arrival[order].word = filter.word;
+        arrival[order].unsure = filter.unsure;
+        for (int slice = 0; slice < SLICES; slice++) begin
+          if (order == 0) fill_y[order][slice] = arrival[order].fill(1, 0, line_y[slice]);
+          fill_x[order][slice] = arrival[order].fill(0, 0, line_x[slice]);
+          if (order == 1) fill_y[order][slice] = arrival[order].fill(1, 0, line_y[slice]);
         end
       end
+      for (int slice = 0; slice < SLICES; slice++) begin
+        victim[slice][0] = fill_y[0][slice].victim;
+        victim[slice][1] = fill_x[0][slice].victim;
+        if (!check(fill_y[0][slice].evict == evict && fill_x[1][slice].evict == evict
+                   && (!evict || fill_x[1][slice].victim == victim[slice][0] && fill_y[1][slice].victim == victim[slice][1])))
+          error($sformatf("%s: the filter model's victims depend on the fill that takes them", what));
+        if (evict) recall_delay_line[victim[slice][0]] = slice % 2 ? 60 : 200;
+      end
+
       for (int slice = 0; slice < SLICES; slice++) wait_accepted(writes[slice]);
       start = writes[SLICES - 1].accept_cycle + 4;
       for (int slice = 0; slice < SLICES; slice++) begin
-        push_fill(1, line_y[slice], 0, start + 12 * slice);
-        push_fill(0, line_x[slice], 0, start + 12 * slice + 1 + slice);
+        push_fill(1, line_y[slice], 0, start + 12 * slice + (x_first ? 1 + slice : 0));
+        push_fill(0, line_x[slice], 0, start + 12 * slice + (x_first ? 0 : 1 + slice));
       end
       wait_cluster_work();
 
+      // Order taken by each slice, and the waits that it implies
       overlapped = 0;
+      in_send_order = 0;
       b_last = 0;
       for (int slice = 0; slice < SLICES; slice++) begin
         wait_answer(writes[slice]);
         granted_x = grant_cycle(0, line_x[slice], marks[0]);
         granted_y = grant_cycle(1, line_y[slice], marks[1]);
-        if (fill_sent_cycle[{2'd0, line_x[slice]}] < granted_y) overlapped++;
+        if (!check(granted_x > 0 && granted_y > 0 && granted_x != granted_y)) begin
+          error($sformatf("%s: slice %0d granted X in cycle %0d and Y in cycle %0d", what, slice, granted_x, granted_y));
+          continue;
+        end
+        taken[slice] = granted_x < granted_y ? 1 : 0;
+        if (taken[slice] == x_first) in_send_order++;
+        sent_second = x_first ? fill_sent_cycle[{2'd1, line_y[slice]}] : fill_sent_cycle[{2'd0, line_x[slice]}];
+        granted_first = x_first ? granted_x : granted_y;
+        if (sent_second < granted_first) overlapped++;
         if (granted_y > writes[slice].fabric_end_cycle) b_last++;
         if (!check(granted_x > writes[slice].fabric_end_cycle))
           error($sformatf("%s: slice %0d granted X in cycle %0d, its write was answered by the fabric in cycle %0d", what, slice,
                           granted_x, writes[slice].fabric_end_cycle));
-        if (!check(granted_y > 0 && granted_x > granted_y))
-          error($sformatf("%s: slice %0d granted X in cycle %0d and Y in cycle %0d", what, slice, granted_x, granted_y));
+
+        // The first fill taken evicts the slow victim, and its grant follows that acknowledgment
+        if (evict) begin
+          acknowledged = message_index(2 + slice % 2, RECALL_INV, victim[slice][0], marks[2 + slice % 2]);
+          if (acknowledged >= 0) acknowledged = received[2 + slice % 2][acknowledged].cycle + recall_delay_line[victim[slice][0]];
+          if (!check(acknowledged >= 0 && (taken[slice] ? granted_x : granted_y) > acknowledged))
+            error($sformatf("%s: slice %0d granted its first fill in cycle %0d, before the victim's holder acknowledged", what,
+                            slice, taken[slice] ? granted_x : granted_y));
+        end
+
+        for (int index = 0; index < 8; index++)
+          filter.put(slice, set[slice], index, arrival[taken[slice]].get(slice, set[slice], index),
+                     arrival[taken[slice]].is_unsure(slice, set[slice], index));
+        expected[1].push_back(message(GRANT_S, line_y[slice]));
+        expected[0].push_back(message(GRANT_S, line_x[slice]));
+        for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+          if (fill_y[taken[slice]][slice].evict && fill_y[taken[slice]][slice].victim_holders[cluster])
+            expected[cluster].push_back(message(RECALL_INV, fill_y[taken[slice]][slice].victim));
+          if (fill_x[taken[slice]][slice].evict && fill_x[taken[slice]][slice].victim_holders[cluster])
+            expected[cluster].push_back(message(RECALL_INV, fill_x[taken[slice]][slice].victim));
+        end
         fabric_write_delay.delete(line_x[slice]);
-        if (evict) recall_delay_line.delete(victim[slice]);
+        if (evict) recall_delay_line.delete(victim[slice][0]);
       end
       compare_messages(expected, what, -1);
 
-      // Fills of X that reached the port before B had sent its grant
+      // Second fills that reached the port before the first had its grant,
+      // and slices that took the fills in the order they were sent
       if (!check(overlapped >= SLICES / 2))
-        error($sformatf("%s: only %0d of %0d fills of X were sent before the grant of Y", what, overlapped, SLICES));
+        error($sformatf("%s: only %0d of %0d second fills were sent before the grant of the first", what, overlapped, SLICES));
+      if (!check(in_send_order >= SLICES / 2))
+        error($sformatf("%s: only %0d of %0d slices took the fills in the order sent", what, in_send_order, SLICES));
 
-      // X and Y in the two ways that the filter model gives, and host writes
-      // that then find X and Y held and V free
+      // X and Y in the two ways that the filter model gives for the order
+      // taken, and host writes that then find X and Y held and the victims free
       for (int index = 0; index < 2; index++) begin
         for (int slice = 0; slice < SLICES; slice++) way[slice] = index;
         debug_read_all(set, way, entries);
@@ -1504,7 +1554,7 @@ package ha_tb_tests;
           if (filter.get(slice, set[slice], index)[22:0] == tag_of(line_x[slice])) found_x = index;
           if (filter.get(slice, set[slice], index)[22:0] == tag_of(line_y[slice])) found_y = index;
         end
-        if (!check(found_x >= 0 && found_x < 2 && found_y >= 0 && found_y < 2 && found_x != found_y))
+        if (!check(found_x == taken[slice] ^ 1 && found_y == taken[slice]))
           error($sformatf("%s: the filter model holds X in way %0d and Y in way %0d of slice %0d", what, found_x, found_y, slice));
         operation.kind = HOST_WRITE;
         operation.cluster = 0;
@@ -1513,13 +1563,15 @@ package ha_tb_tests;
         operation.line = line_y[slice];
         operations.push_back(operation);
         if (evict) begin
-          operation.line = victim[slice];
+          operation.line = victim[slice][0];
+          operations.push_back(operation);
+          operation.line = victim[slice][1];
           operations.push_back(operation);
         end
       end
       batch(operations);
-      note($sformatf("%s: %0d of %0d fills of X sent before the grant of Y, Y granted after the write's end in %0d, each grant of X checked against both",
-                     what, overlapped, SLICES, b_last));
+      note($sformatf("%s: %0d of %0d slices took the fills in the order sent, %0d second fills sent before the first grant, Y granted after the write's end in %0d",
+                     what, in_send_order, SLICES, overlapped, b_last));
     endtask
 
     // R1, W2 and R3 of a line that a cluster holds exclusive and has written,
@@ -1753,8 +1805,10 @@ package ha_tb_tests;
       two_fills_into_empty_set();
       eviction_of_waiting_write();
       read_of_line_being_evicted();
-      fill_behind_write_and_set_writer(0);
-      fill_behind_write_and_set_writer(1);
+      fill_behind_write_and_set_writer(0, 0);
+      fill_behind_write_and_set_writer(0, 1);
+      fill_behind_write_and_set_writer(1, 0);
+      fill_behind_write_and_set_writer(1, 1);
       drain(4000);
 
       // Fills, evictions and host traffic on the set together
