@@ -15,7 +15,7 @@ SRAM_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeregfile_64x64.sv
 CELL_MODELS := $(CHECKS_DIR)/models/asap7_cells.v
 
 .PHONY: checks check-scan check-scan-slice check-scan-top check-reset check-flat-timing check-clock-latency \
-  check-cells-layout check-cases check-scan-case check-reset-case check-flat-timing-case check-clock-latency-case
+  check-cells-layout check-cases check-scan-case check-reset-case check-flat-timing-case check-clock-latency-case check-clock-skew-case
 
 # LEVELS
 # Each level is checked on the first of these databases that its folder
@@ -190,12 +190,20 @@ check-flat-timing-case:
 check-clock-latency-case:
 	$(call timing_run,scripts/clock_latency.tcl,$(CASES_DIR)/clock_latency,clock_latency,$(CASE_TIMING_ENV))
 
+# A top register clocked well after the slices, as useful skew might, with
+# the insertion inside its limits
+CASE_SKEW_ENV := $(subst tests/cases/timing_top.v,tests/cases/clock_useful_skew_top.v,$(CASE_TIMING_ENV))
+
+check-clock-skew-case:
+	$(call timing_run,scripts/clock_latency.tcl,$(CASES_DIR)/clock_skew,clock_latency,$(CASE_SKEW_ENV))
+
 check-cases: build/celllist/dont_use.txt
 	@mkdir -p $(CASES_DIR)
 	$(call expect_failure,$(MAKE) --no-print-directory check-scan-case,$(CASES_DIR)/scan.log,chain 1 shifts out after 2 cycles)
 	$(call expect_failure,$(MAKE) --no-print-directory check-reset-case,$(CASES_DIR)/reset.log,first cl_fill_credit\[0\] unknown)
 	$(call expect_failure,$(MAKE) --no-print-directory check-flat-timing-case,$(CASES_DIR)/flat_timing.log,flat_timing FAIL: setup -)
 	$(call expect_failure,$(MAKE) --no-print-directory check-clock-latency-case,$(CASES_DIR)/clock_latency.log,block latency [0-9.]* ps at SS is over 595 ps)
+	$(call expect_failure,$(MAKE) --no-print-directory check-clock-skew-case,$(CASES_DIR)/clock_skew.log,block skew [0-9.]* ps at SS is over 100 ps)
 	$(call expect_failure,$(PYTHON) scripts/check_cells.py tests/cases/layout_hold_buffer.def --dont-use $<,$(CASES_DIR)/layout_hold_buffer.log,1 instances of 1 banned cells)
 
 # ENTRY COUNTS

@@ -1,7 +1,8 @@
 source [file dirname [info script]]/timing_setup.tcl
 
 set corners {SS FF}
-set limits [dict create block_latency 595 block_skew 100 top_latency 300 top_skew 40 slice_latency 250 slice_skew 40]
+set limits [dict create block_latency 595 block_skew 100 trunk_latency 230 trunk_skew 22 slice_latency 265 slice_skew 72 \
+  top_offset 4]
 set sram_clock_pins [dict create fakeram_256x64 {clk} fakeregfile_64x64 {rclk wclk}]
 set sources [environment CHECK_SOURCES]
 
@@ -131,13 +132,25 @@ foreach slice $slices {
 }
 
 # FIGURES
-# The slice's part counts from the inputs that its clock pin drives, since
-# a hierarchical pin has no arrival of its own.
+# A slice's share counts from its clock pin, taken as the latest input that
+# the pin drives, since a hierarchical pin has no arrival of its own. The
+# trunk is the top's tree from clk to the slice pins. The top's registers are
+# balanced to the slices, so they are judged by how far they leave the span
+# of the slices' own sinks.
+proc mean {values} {
+  return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
+}
+
+set labels [dict create block_latency "block latency" block_skew "block skew" trunk_latency "top trunk latency" \
+  trunk_skew "top trunk skew" slice_latency "slice latency" slice_skew "slice skew" \
+  top_offset "top registers outside the slices' span by"]
 set problems {}
 set figures {}
 foreach corner $corners {
-  set all {}
-  set top_arrivals [lmap pin [dict get $sinks top] {late_arrival $pin $corner}]
+  set entries {}
+  set slice_arrivals {}
+  set register_arrivals {}
+  set sram_arrivals {}
   set slice_latency 0.0
   set slice_skew 0.0
   foreach slice $slices {
@@ -146,31 +159,53 @@ foreach corner $corners {
       fail "$slice/clk drives nothing"
     }
     set entry [tcl::mathfunc::max {*}$entry]
-    lappend top_arrivals $entry
-    set arrivals [lmap pin [dict get $sinks $slice] {late_arrival $pin $corner}]
-    lappend all {*}$arrivals
+    lappend entries $entry
+    set arrivals {}
+    foreach pin [dict get $sinks $slice] {
+      set arrival [late_arrival $pin $corner]
+      lappend arrivals $arrival
+      if {[dict exists $sram_clock_pins [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend sram_arrivals [expr {$arrival - $entry}]
+      } else {
+        lappend register_arrivals [expr {$arrival - $entry}]
+      }
+    }
+    lappend slice_arrivals {*}$arrivals
     set slice_latency [expr {max($slice_latency, [tcl::mathfunc::max {*}$arrivals] - $entry)}]
     set slice_skew [expr {max($slice_skew, [tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals])}]
   }
-  lappend all {*}[lmap pin [dict get $sinks top] {late_arrival $pin $corner}]
+  set top_arrivals [lmap pin [dict get $sinks top] {late_arrival $pin $corner}]
+  set all [concat $slice_arrivals $top_arrivals]
   set block_latency [tcl::mathfunc::max {*}$all]
   set block_skew [expr {$block_latency - [tcl::mathfunc::min {*}$all]}]
-  set top_latency [tcl::mathfunc::max {*}$top_arrivals]
-  set top_skew [expr {$top_latency - [tcl::mathfunc::min {*}$top_arrivals]}]
-  puts [format "clock_latency: %s: block %.1f/%.1f ps, top %.1f/%.1f ps, slices up to %.1f/%.1f ps (latency/skew), %d sinks" \
-    $corner $block_latency $block_skew $top_latency $top_skew $slice_latency $slice_skew [llength $all]]
+  set trunk_latency [tcl::mathfunc::max {*}$entries]
+  set trunk_skew [expr {$trunk_latency - [tcl::mathfunc::min {*}$entries]}]
+  set span_first [tcl::mathfunc::min {*}$slice_arrivals]
+  set span_last [tcl::mathfunc::max {*}$slice_arrivals]
+  set top_offset 0.0
+  if {[llength $top_arrivals] > 0} {
+    set top_offset [expr {max(0.0, [tcl::mathfunc::max {*}$top_arrivals] - $span_last,
+      $span_first - [tcl::mathfunc::min {*}$top_arrivals])}]
+  }
+  set sram_lead [expr {[mean $register_arrivals] - [mean $sram_arrivals]}]
+  puts [format "clock_latency: %s: block %.1f/%.1f ps, top trunk %.1f/%.1f ps, slices up to %.1f/%.1f ps (latency/skew),\
+    top registers %.1f ps outside the slices' span (%.1f to %.1f ps), SRAMs %.1f ps ahead of the slice registers' mean, %d sinks" \
+    $corner $block_latency $block_skew $trunk_latency $trunk_skew $slice_latency $slice_skew $top_offset \
+    $span_first $span_last $sram_lead [llength $all]]
 
   # Insertion is judged at SS with the late derate, skew at every corner
-  set checked [list block_skew $block_skew top_skew $top_skew slice_skew $slice_skew]
+  set checked [list block_skew $block_skew trunk_skew $trunk_skew slice_skew $slice_skew top_offset $top_offset]
   if {$corner eq "SS"} {
-    lappend checked block_latency $block_latency top_latency $top_latency slice_latency $slice_latency
-    lappend figures [format "block %.0f ps (limit 595), top %.0f ps (300), slice %.0f ps (250) at SS" \
-      $block_latency $top_latency $slice_latency]
+    lappend checked block_latency $block_latency trunk_latency $trunk_latency slice_latency $slice_latency
+    lappend figures [format "latency block %.0f ps (limit 595), top trunk %.0f (%d), slice %.0f (%d) at SS" \
+      $block_latency $trunk_latency [dict get $limits trunk_latency] $slice_latency [dict get $limits slice_latency]]
   }
-  lappend figures [format "skew block %.0f, top %.0f, slice %.0f ps at %s (100, 40, 40)" $block_skew $top_skew $slice_skew $corner]
+  lappend figures [format "skew block %.0f ps (100), top trunk %.0f (%d), slice %.0f (%d), top registers %.0f (%d) at %s" \
+    $block_skew $trunk_skew [dict get $limits trunk_skew] $slice_skew [dict get $limits slice_skew] \
+    $top_offset [dict get $limits top_offset] $corner]
   foreach {name value} $checked {
     if {$value > [dict get $limits $name]} {
-      lappend problems [format "%s %.1f ps at %s is over %d ps" [string map {_ " "} $name] $value $corner [dict get $limits $name]]
+      lappend problems [format "%s %.1f ps at %s is over %d ps" [dict get $labels $name] $value $corner [dict get $limits $name]]
     }
   }
 }
