@@ -777,7 +777,9 @@ At its west edge a slice has 736 pins (378 inputs, 358 outputs) against 1,237 tr
 Clock tree
 ----------
 
-The ``clk`` pin is at the middle of the west edge. The top's tree runs up and down the column to each slice's clock pin and to the top's own registers. The top delays its own sinks by the slices' measured insertion, so top and slice flops are balanced. Budgets at SS with the late derate:
+The ``clk`` pin is at the middle of the west edge. The top's trunk runs up and down the column to each slice's clock pin and to the top's own registers. The slices' timing views carry their own clock latency, and the top's tree builder takes it as the insertion delay of each slice pin. The top's registers therefore come out about one slice latency behind the slice pins, level with the slices' own registers.
+
+The first split gave the top 300 ps and 40 ps for the pin to the slice pins and its own sinks together. Once the top's registers are balanced to the slices, they sit about 430 to 460 ps from the pin at SS, and a share that counts them with the slice pins cannot be met by any tree. We therefore split the block's targets by the part of the tree that each level owns, and hold the top's registers to the span of the slices' sinks. The table gives the budgets at SS with the late derate. The skew shares hold at SS and FF alike.
 
 .. list-table::
    :header-rows: 1
@@ -785,28 +787,41 @@ The ``clk`` pin is at the middle of the west edge. The top's tree runs up and do
    * - Part
      - Insertion (ps)
      - Skew (ps)
-   * - top, pin to slice clock pins and top sinks
-     - 300
-     - 40
-   * - slice, clock pin to flops and SRAMs
-     - 250
-     - 40
+     - Measured at SS (ps)
+   * - top trunk, ``clk`` pin to the eight slice clock pins
+     - 230
+     - 22
+     - 212.1, 20.6
+   * - slice, clock pin to its flops and SRAMs
+     - 265
+     - 72
+     - 248.7, 70.0
+   * - top registers, outside the span of the slices' sinks
+     - none
+     - 4
+     - 1.7
    * - margin
-     - 45
-     - 20
+     - 100
+     - 2
+     -
    * - whole block
      - 595
      - 100
+     - 462.5, 93.6
 
-Skew is the latest minus the earliest arrival over every flop and SRAM of ``clk`` across the block, at each corner. The insertion limit counts from the block's clock pin to every flop and SRAM, through the partitions.
+The shares come from the routed trees of both levels (run clock-split-01, record *Clock split between the levels*). Each is the measured figure with some room, and the skew shares add up to 98 ps. The last 2 ps cover the slice copies, whose insertion differs by up to 1.3 ps with the slew at their pins, so the trunk skew and the slice skew do not quite add. The check also measures the block as a whole, so it is never judged by the shares alone.
 
-Every macro input needs 50 ps of hold in the macro views, and the kit's delay cells are all fractional drives, which the cell list removes. The macros' clock pins therefore hang on their own branch, about 30 ps before the mean arrival at the slice's flops at SS. That branch uses 30 ps of the slice's 40 ps skew, so the slice's flops must arrive within 20 ps of one another (within 10 ps of their mean).
+- The trunk's skew is the spread of the slice pins' arrivals, from slice 5 at 191.5 ps to slice 4 at 212.1 ps.
+- The slice skew counts the SRAMs' early branch. The SRAMs lead the slice registers' mean by 43.6 ps at SS in the flat timing, against 37.0 ps in the slice's own routed report and 31.9 ps at its tree stage, for an aim of 30 ps. The earliest register is 29 ps after them, and the registers then spread over 41 ps. The tree stage measured 24 ps of register skew, and the rest came with routing.
+- The top's registers may take useful skew anywhere inside the span of the slices' sinks (368.9 to 460.8 ps at SS, 217.9 to 280.7 ps at FF) at no cost to the block's skew. Beyond it every picosecond adds to the block's skew, so 4 ps is all the share allows.
+
+Skew is the latest minus the earliest arrival over every flop and SRAM of ``clk`` across the block, at each corner. The insertion limit counts from the block's clock pin to every flop and SRAM, through the partitions. Insertion is judged at SS only, since the FF figures (280.7 ps for the block) are far below it. ``scripts/clock_latency.tcl`` (``make check-clock-latency``) measures every row at SS and FF on the flat netlist with both levels' parasitics. Its two failing cases are a top clocked far past the insertion limit and a top register clocked 12 buffers after the slices' pins.
+
+Every macro input needs 50 ps of hold in the macro views, and the kit's delay cells are all fractional drives, which the cell list removes. The macros' clock pins therefore hang on their own branch, about 30 ps before the mean arrival at the slice's flops at SS. The branch is counted in the slice's 72 ps share.
 
 The offset shrinks at FF with the rest of the tree. Buffer delays in the kit's Liberty at FF are 0.57 to 0.59 of those at SS (``BUFx2``, ``BUFx4``), so the branch is about 17 ps early at FF. The hold at a macro input is then 50 ps plus 8 ps of uncertainty, less 17 ps, against a launch of 30 to 37 ps (``SDFHx1`` clock to output at FF). Each of the 864 macro inputs of a slice (296 on the filter macros, 568 on the line-buffer macros) needs one or two ``BUFx2`` (12 to 14 ps each at FF), where it would need three to six without the early branch. These hold buffers are counted in the slice's cell estimate. The macro's hold figure comes from a typical-only view, so this is an estimate until the placed slice is checked at FF.
 
 ``ring_clk`` enters at the south edge and has its own small tree to the ring nodes, built with the same cells.
-
-None of these budgets has been measured. The committed flows end at placement, and the insertion check fails on the top with 6,905 clock pins on the bare ``clk`` net (run checks-01).
 
 Power
 -----
