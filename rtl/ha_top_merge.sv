@@ -31,12 +31,31 @@ module ha_top_merge
   // half, link), and each departure is counted one cycle later, so at most
   // five beats are counted in a cycle where the arbiter may grant. Seven
   // places let it grant a two-beat line in every such cycle, and the link
-  // sees no gap while lines are waiting.
+  // sees no gap while lines are waiting. The count runs from the pick, so
+  // the column flag registers ahead of the arbiter do not change it.
   localparam int CAPACITY = 7;
   localparam int RESERVED_W = $clog2(CAPACITY + 1);
 
+  // COLUMN FLAGS
+  // Each slice's rsp_avail and rsp_two are registered beside its own pins
+  // before they travel the column, so the arbiter decides on flags one
+  // cycle old.
+  logic [SLICES-1:0] column_avail;
+  logic [SLICES-1:0] column_two;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      column_avail <= '0;
+      column_two <= '0;
+    end else begin
+      column_avail <= rsp_avail;
+      column_two <= rsp_two;
+    end
+  end
+
   // ARBITER
-  logic [SLICES-1:0] two_back;        // granted two cycles ago for a two-beat line
+  logic [SLICES-1:0] grant_last;      // rsp_grant one cycle ago
+  logic [SLICES-1:0] grant_before_last;
   logic second_beat;                  // the line granted last cycle has two beats
   logic [SLICES-1:0] blocked;
   logic [SLICES-1:0] fits;
@@ -46,16 +65,17 @@ module ha_top_merge
   logic [RESERVED_W-1:0] reserved;
   logic link_pop;
 
-  // A slice describes its next line only from the cycle of its last beat,
-  // so it sits out the decision that follows its grant.
-  assign blocked = rsp_grant | two_back;
+  // A slice's flags reflect a grant in cycle t from t+2, and the column
+  // register shows them here in t+3. The slice sits out the decisions in
+  // t, t+1 and t+2, because it may offer the granted line once more in t+1.
+  assign blocked = rsp_grant | grant_last | grant_before_last;
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_fits
-    assign fits[slice] = rsp_two[slice] ? reserved <= RESERVED_W'(CAPACITY - 2)
-                                        : reserved <= RESERVED_W'(CAPACITY - 1);
+    assign fits[slice] = column_two[slice] ? reserved <= RESERVED_W'(CAPACITY - 2)
+                                           : reserved <= RESERVED_W'(CAPACITY - 1);
   end
 
-  assign eligible = second_beat ? '0 : rsp_avail & ~blocked & fits;
+  assign eligible = second_beat ? '0 : column_avail & ~blocked & fits;
 
   ha_top_round_robin #(
     .WIDTH(SLICES)
@@ -67,19 +87,21 @@ module ha_top_merge
     .grant(pick)
   );
 
-  assign pick_two = |(pick & rsp_two);
+  assign pick_two = |(pick & column_two);
   assign link_pop = link_rsp_valid && link_rsp_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_grant <= '0;
       second_beat <= 1'b0;
-      two_back <= '0;
+      grant_last <= '0;
+      grant_before_last <= '0;
       reserved <= '0;
     end else begin
       rsp_grant <= pick;
       second_beat <= pick_two;
-      two_back <= second_beat ? rsp_grant : '0;
+      grant_last <= rsp_grant;
+      grant_before_last <= grant_last;
       reserved <= reserved + RESERVED_W'(|pick) + RESERVED_W'(pick_two) - RESERVED_W'(link_pop);
     end
   end
@@ -186,6 +208,24 @@ module ha_top_merge
   // CHECKS
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $past(rst_n, RESET_DEPTH) !== 1'b1 || (rsp_valid & (rsp_valid - 1'b1)) == '0);
+
+  // The beats follow the grant and the beat count that the arbiter read
+  // from the column flags, so no flag it used was stale.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(rst_n, RESET_DEPTH) !== 1'b1
+    || rsp_valid == ($past(rsp_grant) | ($past(rsp_grant, 2) & {SLICES{$past(second_beat, 2)}})));
+
+  // Grants to one slice are at least four cycles apart.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(rst_n, RESET_DEPTH) !== 1'b1
+    || (rsp_grant & ($past(rsp_grant) | $past(rsp_grant, 2) | $past(rsp_grant, 3))) == '0);
+
+  // No gap on the link five cycles after a slice could be picked, unless a
+  // reset came between.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(rst_n, RESET_DEPTH + 5) !== 1'b1
+    || {$past(rst_n), $past(rst_n, 2), $past(rst_n, 3), $past(rst_n, 4), $past(rst_n, 5)} !== '1
+    || !$past(|(column_avail & ~blocked), 5) || link_rsp_valid);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $past(rst_n, RESET_DEPTH) !== 1'b1 || !(half_valid[0] && half_valid[1]));
 
