@@ -201,7 +201,7 @@ The resets, the slice number and ``mf_req_ready`` needed more care than the firs
 
 The top starts each slice with ``REQ_CREDITS`` (4) request credits and ``FILL_CREDITS`` (2) fill credits after reset. A write is two beats on the request bus. The header beat has ``req_beat`` at 0, the header fields, and the line's first 32 bytes on ``req_data``. The data beat has ``req_beat`` at 1 and the second 32 bytes. A read is one header beat, and its ``req_data`` is ignored. Beats of different requests to one slice never interleave, but a write's two beats may have idle cycles between them.
 
-The top grants a slice again no earlier than the cycle of that slice's last beat, and in that cycle ``rsp_avail`` and ``rsp_two`` already describe the next line.
+After a grant in cycle t, ``rsp_avail`` and ``rsp_two`` describe the slice's next line from cycle t+2. In cycle t+1 they may still offer the granted line, so the top grants the slice again only on flags from t+2 or later.
 
 The fabric ports are on the slice's east edge. Every other pin, ``clk`` included, is on the west edge, where the column reaches it. Pins on both edges are on M4 and M6. The clock pin sits at the middle of the west edge.
 
@@ -371,13 +371,25 @@ The request bus is registered once after the hash, in cycle 1 of the latency bud
 Response merge
 ~~~~~~~~~~~~~~
 
-The merge gives the link to one slice for a whole line, round-robin over the slices that have a line ready. The arbiter sits at the middle of the column beside the link register. It works from each slice's ``rsp_avail`` and ``rsp_two`` and grants ahead, so the next line is granted while the current one is still in flight and back-to-back lines leave without a gap.
+The merge gives the link to one slice for a whole line, round-robin over the slices that have a line ready. The arbiter sits at the middle of the column beside the link register. Each slice's ``rsp_avail`` and ``rsp_two`` are registered in the column beside that slice's pins (``column_avail`` and ``column_two`` in ``u_merge``), and the arbiter works from these copies. It grants ahead, so the next line is granted while the current one is still in flight and back-to-back lines leave without a gap.
+
+The flags are registered because the arbiter once read them straight from the slice pins, up to 230 um away, and decided in the same cycle. Those paths missed setup by 37.5 ps in signoff-top-39. With the column register the wire has a cycle of its own, and a line offered in cycle c is picked no earlier than c+1 and reaches the link register in c+6, one cycle later than before.
 
 The data travel through a registered mux tree: a register for each pair of slices, one for each half, then the link register. Every slice is the same number of registers from the link, so a line whose ``rsp_grant`` pulse is in cycle t reaches the link register in cycle t+4 whichever slice sent it, and the arbiter can place lines one after another. Only the 22 defined header bits travel through the tree, so a beat is 278 bits.
 
 The tree never stalls. A skid queue at the link absorbs ``link_rsp_ready``, and the arbiter holds a count of the places its granted beats hold, adding a line's beats when it picks the line and taking each back one cycle after the beat leaves on the link. The queue can then never overflow, whatever the tree's depth. This is credit-based flow control as described in *Investigating Switch Scheduling Algorithms to Support QoS in the Multimedia Router*, section 2 (Flow Control), where the buffer needed is set by the loop and not by the length of the path.
 
-The built queue has 7 places, the link register and six behind it, where the plan had eight. A line picked in cycle d leaves the link register in d+5 and d+6 (grant, slice, pair, half and link registers), and its two places count as free from d+6 and d+7. Lines of different slices can be picked every other cycle, so in a cycle where the arbiter may pick, the lines picked in d-2, d-4 and d-6 hold at most five places. Seven places let it pick a two-beat line in every such cycle, and the link then carries lines of different slices with no idle cycle. One slice sits out the pick that follows its own grant, because its ``rsp_avail`` describes the next line only from the cycle of its last beat. Two-beat lines from a single slice therefore leave with one idle link cycle each.
+The built queue has 7 places, the link register and six behind it, where the plan had eight. A line picked in cycle d leaves the link register in d+5 and d+6 (grant, slice, pair, half and link registers), and its two places count as free from d+6 and d+7. Lines of different slices can be picked every other cycle, so in a cycle where the arbiter may pick, the lines picked in d-2, d-4 and d-6 hold at most five places. Seven places let it pick a two-beat line in every such cycle, and the link then carries lines of different slices with no idle cycle. The count starts at the pick, so the column registers ahead of the arbiter do not change it.
+
+A slice's flags reflect a grant in cycle t from t+2 (see Ports), and the arbiter sees them through the column register from t+3. The slice therefore sits out the decisions in t, t+1 and t+2. The slice offers a line for one cycle and then waits two cycles before it offers again, and with the grant now two cycles after the offer, it offers the granted line once more in t+1. That stale copy reaches the arbiter in t+2 and is masked. It also holds back the slice's next offer, so one slice is granted at most once every six cycles, where it was once every four. This is still faster than the 6.6 cycles a line that one slice sustains under reads (``FIGURE slice_cycles_per_line`` of run ``test=workload``). Two-beat lines from a single slice leave with four idle link cycles each when no other slice has a line.
+
+A slice that is not picked offers its line again three cycles later, because of the same rhythm. With only two or three slices busy the link can therefore idle for a cycle while a line waits in a slice that the arbiter cannot see.
+
+The merge asserts the rules that this argument rests on:
+
+- Every slice's beats follow its grant by one cycle, and a second beat comes exactly when the arbiter read ``column_two`` high, so no stale flag was used.
+- Grants to one slice are at least four cycles apart.
+- When some slice is unmasked with ``column_avail`` high in cycle d, the link register holds a beat in d+5. Either that slice is picked, or the six or more places that stop it belong to beats that are in the link queue by d+5, of which at most five can leave in cycles d to d+4.
 
 Recall crossbar
 ~~~~~~~~~~~~~~~
