@@ -179,7 +179,16 @@ The slice that owns a line is ``la[2:0]`` exclusive-ORed with the fold of ``la[3
 
 The fabric takes line addresses (``mf_req_addr`` is ``la``). The clusters also name lines by ``la``.
 
-The block is the home of every line that reaches it, and it does not check an address against a range. Where a system has more than one home agent, each line must have exactly one home, and both the host's requests and the clusters' fills for that line must be sent to it (*Home agent integration*, section "Two instances").
+The block is the home of every line that reaches it, and it does not check an address against a range.
+
+Two home agents
+---------------
+
+Where a system has more than one home agent, each line must have exactly one home, and both the host's requests and the clusters' fills for that line must be sent to it (*Home agent integration*, section "Two instances"). The parent may split the lines by any function of ``la``, because each agent hashes the lines it receives onto its own eight slices. A split by one tag bit keeps every slice and set of both agents in use, while a split that follows the slice hash would leave half of each agent's slices idle.
+
+An agent carries out a host request or a fill of a line that another agent homes exactly as it would one of its own, since it cannot tell them apart. Its filter then records grants that the home's filter never sees, and neither agent recalls the copies that the other granted, so the line is no longer coherent and nothing reports it. This is a fault of the parent's routing, not an outcome of either agent. The reference model therefore fails any line that reaches two agents between two core resets, whether by a host request, a fill, a recall, a grant or a fabric access.
+
+Slice and entry numbers repeat in every agent, so a cluster must return each acknowledgment on the channel of the agent whose recall it answers. Because a line has one home, requests on two links never meet on a line, and their order across the links is free. All agents, the fabric and the clusters are reset together, and each agent then accepts the first request offered in the cycle after its own ``link_req_ready`` rises.
 
 Host link
 ---------

@@ -200,6 +200,7 @@ package ha_ref;
   class ha_coherence;
     int state[logic [35:0]];                // {cluster, line}: 1 shared, 2 exclusive
     int pending_fill[logic [35:0]];         // 0 shared, 1 exclusive
+    int home[logic [33:0]];                 // home agent that has acted on the line since the last reset
     int fills;
     int grants;
     int recalls;
@@ -278,9 +279,20 @@ package ha_ref;
       return pending_fill.size();
     endfunction
 
+    // A line has exactly one home agent. Neither agent can tell when a host
+    // request or fill of a line reaches it that the other agent homes, so
+    // the model fails a line that is seen at two agents between resets.
+    function void at_agent(int agent, logic [33:0] line, string what);
+      if (!home.exists(line)) home[line] = agent;
+      else if (!check(home[line] == agent))
+        error($sformatf("line %h: %s at home agent %0d, which home agent %0d has already served since the reset",
+                        line, what, agent, home[line]));
+    endfunction
+
     function void reset();
       state.delete();
       pending_fill.delete();
+      home.delete();
     endfunction
   endclass
 
