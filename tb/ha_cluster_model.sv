@@ -1,5 +1,6 @@
 module ha_cluster_model #(
-  parameter int CLUSTER = 0
+  parameter int CLUSTER = 0,
+  parameter int AGENT = 0                 // home agent at the far end of these channels
 ) (
   input  logic        clk,
   input  logic        rst_n,              // reset with the core
@@ -287,7 +288,7 @@ module ha_cluster_model #(
         if (fill_commands[CLUSTER].size() > 0) begin
           line = fill_commands[CLUSTER][0].line;
           excl = fill_commands[CLUSTER][0].excl;
-          if (!coherence.fill_pending(CLUSTER, line) && fill_commands[CLUSTER][0].not_before <= now + 1) begin
+          if (home_of(line) == AGENT && !coherence.fill_pending(CLUSTER, line) && fill_commands[CLUSTER][0].not_before <= now + 1) begin
             void'(fill_commands[CLUSTER].pop_front());
             sent_fill = 1;
           end
@@ -295,7 +296,7 @@ module ha_cluster_model #(
                      && chance(fill_percent)) begin
           line = fill_pool[random_range(0, fill_pool.size() - 1)];
           excl = chance(fill_excl_percent);
-          sent_fill = !coherence.fill_pending(CLUSTER, line);
+          sent_fill = home_of(line) == AGENT && !coherence.fill_pending(CLUSTER, line);
         end
       end
       if (sent_fill) begin

@@ -47,6 +47,14 @@ package ha_tb_pkg;
     return line;
   endfunction
 
+  // Two home agents split the lines by la[11], the lowest tag bit, so that
+  // each of them uses every slice and set.
+  int home_agents = 1;
+
+  function automatic int home_of(logic [33:0] line);
+    return home_agents > 1 ? int'(line[11]) : 0;
+  endfunction
+
   function automatic int set_of(logic [33:0] line);
     return int'(line[10:3]);
   endfunction
