@@ -82,6 +82,59 @@ include flow/flow.mk
 include scripts/checks.mk
 include model/model.mk
 
+# TWO-AGENT SYSTEM
+# Two tops on RTL share the four clusters and one memory. The bench runs in
+# Verilator and in the team's simulator, each with two seeds, and must fail
+# on its bad case, which sends the host requests of one line to the agent
+# that does not home it.
+SYSTEM_DIR := build/system
+SYSTEM_JOBS ?= 4
+SYSTEM_SEEDS := 1 2
+SYSTEM_BENCH := tb/ha_tb_pkg.sv tb/ha_ref_model.sv tb/ha_tb_tests.sv tb/ha_fabric_model.sv tb/ha_cluster_model.sv \
+  tb/ha_system_pkg.sv tb/ha_system_cluster.sv tb/ha_system_link.sv tb/ha_system_tb.sv
+SYSTEM_BINARY := $(SYSTEM_DIR)/verilator/Vha_system_tb
+
+# $(call system_check,COMMAND,LOG,LABEL) runs a command that writes LOG and
+# passes when it ends cleanly with BENCH PASS and no error line
+system_check = status=0; $(1) || status=$$?; \
+  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(2) && ! grep -qE '^BENCH (ERROR|FAIL)|%Error' $(2); then \
+    echo "system PASS: $(3)"; \
+  else echo "system FAIL: $(3), status $$status"; grep -m 20 -E '^BENCH (ERROR|FAIL)|%Error' $(2); false; fi
+
+# The C++ is compiled without optimization, which halves the build and adds
+# about ten seconds to each run.
+$(SYSTEM_BINARY): $(TOP_RTL) $(SRAM_MODELS) $(CELL_MODELS) $(SYSTEM_BENCH)
+	@mkdir -p $(SYSTEM_DIR)
+	verilator --binary --timing -j $(SYSTEM_JOBS) -MAKEFLAGS OPT_FAST=-O0 --top-module ha_system_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --Mdir $(SYSTEM_DIR)/verilator $^ > $(SYSTEM_DIR)/verilator.log 2>&1 || { tail -n 20 $(SYSTEM_DIR)/verilator.log; exit 1; }
+
+.PHONY: system system-verilator system-sim system-case system-cases
+system: system-verilator system-sim system-cases
+
+system-verilator: $(SYSTEM_BINARY)
+	@failed=0; for seed in $(SYSTEM_SEEDS); do \
+	  { $(call system_check,$(SYSTEM_BINARY) +seed=$$seed > $(SYSTEM_DIR)/verilator_$$seed.log 2>&1,$(SYSTEM_DIR)/verilator_$$seed.log,Verilator +seed=$$seed); } \
+	    || failed=1; \
+	done; test $$failed -eq 0
+
+system-sim: $(CELL_MODELS)
+	@mkdir -p $(SYSTEM_DIR)
+	@failed=0; for seed in $(SYSTEM_SEEDS); do \
+	  { $(call system_check,$(call simulate_rtl,$(TOP_RTL) $(SYSTEM_BENCH) +seed=$$seed,$(SRAM_MODELS) $(CELL_MODELS),ha_system_tb,$(SYSTEM_DIR)/simulator_$$seed.log),$(SYSTEM_DIR)/simulator_$$seed.log,simulator +seed=$$seed); } \
+	    || failed=1; \
+	done; test $$failed -eq 0
+
+system-case: $(CELL_MODELS)
+	@rm -rf $(SYSTEM_DIR)/case
+	@mkdir -p $(SYSTEM_DIR)/case
+	@cp -r tb $(SYSTEM_DIR)/case/tb
+	@patch -s -p1 -d $(SYSTEM_DIR)/case < tests/cases/system_wrong_home.patch
+	@$(call system_check,$(call simulate_rtl,$(TOP_RTL) $(addprefix $(SYSTEM_DIR)/case/,$(SYSTEM_BENCH)) +seed=1,$(SRAM_MODELS) $(CELL_MODELS),ha_system_tb,$(SYSTEM_DIR)/case/simulation.log),$(SYSTEM_DIR)/case/simulation.log,bench with tests/cases/system_wrong_home.patch)
+
+system-cases:
+	@mkdir -p $(SYSTEM_DIR)
+	$(call expect_failure,$(MAKE) --no-print-directory system-case,$(SYSTEM_DIR)/case.log,returned memory older than cluster 1)
+
 # CONTINUOUS INTEGRATION
 # Function of both levels, the slice's flow through placement with its
 # equivalence and floorplan checks, the project's checks against their
