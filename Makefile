@@ -138,13 +138,14 @@ system-cases:
 # CONTINUOUS INTEGRATION
 # Function of both levels, the slice's flow through placement with its
 # equivalence and floorplan checks, the project's checks against their
-# failing cases, and the early sign-off of both levels. Each step leaves a
-# mark in build/ci when it passes; the last line counts them.
+# failing cases, the two-agent bench, and the early sign-off of both
+# levels. Each step leaves a mark in build/ci when it passes; the last line
+# counts them.
 CI_DIR := build/ci
 # Coverage joined at RTL freeze
 CI_FUNCTION := lock,design,bench,mutants,coverage
 CI_STEPS := ci-function-slice ci-function-top ci-synthesis ci-layout-slice ci-equivalence-placed \
-            ci-floorplan ci-check-cases ci-entries ci-early-slice ci-early-top
+            ci-floorplan ci-check-cases ci-entries ci-system ci-early-slice ci-early-top
 
 .PHONY: ci $(CI_STEPS)
 
@@ -184,6 +185,9 @@ ci-check-cases: check-cases
 	@touch $(CI_DIR)/passed/$@
 
 ci-entries: check-entries
+	@touch $(CI_DIR)/passed/$@
+
+ci-system: system
 	@touch $(CI_DIR)/passed/$@
 
 # The slice is judged on its placed layout, the top on its netlist, which
