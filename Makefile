@@ -84,9 +84,10 @@ include model/model.mk
 
 # TWO-AGENT SYSTEM
 # Two tops on RTL share the four clusters and one memory. The bench runs in
-# Verilator and in the team's simulator, each with two seeds, and must fail
-# on its bad case, which sends the host requests of one line to the agent
-# that does not home it.
+# Verilator and in the team's simulator with two seeds each. Verilator takes
+# the seed as its own option too, since its $urandom ignores the bench's
+# reseeding. The bench must fail on its bad case, which sends the host
+# requests of one line to the agent that does not home it.
 SYSTEM_DIR := build/system
 SYSTEM_JOBS ?= 4
 SYSTEM_SEEDS := 1 2
@@ -113,7 +114,7 @@ system: system-verilator system-sim system-cases
 
 system-verilator: $(SYSTEM_BINARY)
 	@failed=0; for seed in $(SYSTEM_SEEDS); do \
-	  { $(call system_check,$(SYSTEM_BINARY) +seed=$$seed > $(SYSTEM_DIR)/verilator_$$seed.log 2>&1,$(SYSTEM_DIR)/verilator_$$seed.log,Verilator +seed=$$seed); } \
+	  { $(call system_check,$(SYSTEM_BINARY) +seed=$$seed +verilator+seed+$$seed > $(SYSTEM_DIR)/verilator_$$seed.log 2>&1,$(SYSTEM_DIR)/verilator_$$seed.log,Verilator +seed=$$seed); } \
 	    || failed=1; \
 	done; test $$failed -eq 0
 
