@@ -138,8 +138,8 @@ A second review read the plan and the requirements again, with the design alread
      - The accelerator carries two home agents on the same HBM and clusters. If a line can reach both, one grants it to a cluster while the other reads or writes it without a recall. A core reset of one agent forces a reset of the clusters, which loses the other agent's recalls and acknowledgments and leaves its tracker entries busy for good.
      - high
      - Every line has exactly one home agent, for host requests and fills alike, and both agents are reset with the fabric and the clusters (*Home agent integration*, section "Two instances"). The block itself cannot see the other agent.
-     - a bench with two agents, not built (*Home agent verification plan*, section "System cases not built")
-     - rule in the specification, not tested
+     - ``make system``, two agents on shared clusters and memory with a reset of both, the fabric and the clusters in a fabric write burst (*Home agent verification plan*, section "System case")
+     - passed on the RTL as built in Verilator and the simulator with two seeds, and fails on its bad case
    * - 16
      - The starting credits of the cluster channels were not stated. If clusters start with full credits, a fill sent while the filter is still being cleared is lost. If they send their first credits as pulses, pulses sent while the agent is still in reset are lost and the first recall never leaves.
      - medium

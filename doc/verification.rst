@@ -1,7 +1,7 @@
 Home agent verification plan
 ============================
 
-The block is verified by one self-checking testbench of the top, written from *Home agent interface*. It drives the host link, and it models the eight fabric ports and the four clusters as the specification describes their peers. A reference model predicts every response, snoop result, recall and grant. A filter model tracks the expected entry of every way that the bench has touched, and ring debug reads compare it with the macros. The slice has no bench of its own. Its sign-off runs the top bench with the slice instance ``u_slice0`` named, and every copy of the slice is exercised by the same runs.
+The block is verified by one self-checking testbench of the top, written from *Home agent interface*, and by a system bench with two tops (section "System case"). It drives the host link, and it models the eight fabric ports and the four clusters as the specification describes their peers. A reference model predicts every response, snoop result, recall and grant. A filter model tracks the expected entry of every way that the bench has touched, and ring debug reads compare it with the macros. The slice has no bench of its own. Its sign-off runs the top bench with the slice instance ``u_slice0`` named, and every copy of the slice is exercised by the same runs.
 
 Runs
 ----
@@ -74,13 +74,52 @@ Each finding of *Design review* that needs a test has one here. The cases below 
      - ``smoke`` (``error_among_reads``)
      - only that read's response carries the error status
 
-System cases not built
-----------------------
+System case
+-----------
 
-These cases need more than one home agent, or a model of the parent, and no bench of that size exists. The rules they check stand in *Home agent integration*, section "Two instances".
+The accelerator carries two home agents on the same clusters and HBM, so the system bench ``tb/ha_system_tb.sv`` places two tops on RTL side by side. Each has its own host link, and the sixteen fabric ports share one memory model. The lines are split by ``la[11]``, which keeps every slice and set of both agents in use. Each link has its own tags, with bit 15 naming the agent, and one reference model predicts the responses of both links.
 
-- Two home agents on shared clusters and memory. Host requests and fills for one line sent to different agents must be shown impossible by the parent's address map. A bench with both agents would send a line's host request and a fill of it through the two paths and check that the parent's routing takes both to one agent.
-- A core reset of one agent with its peers. A bench with both agents would reset both, the fabric and the clusters together in mid-traffic, and check that neither agent is left with an entry that is never released.
+Each cluster has its three channels to each agent. We model it with one cluster model per agent, which holds the lines that its agent homes and sends fills only for them. The two models of a cluster share the memory image and the coherence record, which is all that two disjoint sets of lines have in common.
+
+A run goes through the steps below, with both agents working at once.
+
+- On lines of one slice and set in each agent, cluster 1 takes the line exclusive and writes it, a host read recalls it and must return the cluster's data, cluster 2 shares it, and a host write recalls both.
+- Nine fills into one set of each agent, the ninth evicting.
+- Mixed traffic, 400 requests a link with 40% writes, fills from every cluster, silent drops, cluster writes, fabric errors and stalls on the link and fabric.
+- A core reset of both agents, the fabric and the clusters, taken in the middle of a fabric write burst with 2,000 more requests a link on their way.
+- On each link a request in the first cycle in which it can be taken, one held from the release and one offered in the cycle after ``link_req_ready`` rises (the seed decides which link takes which), and a fill in the cycle after each agent's first fill credit.
+- The directed steps again on lines held before the reset, then 300 requests a link, and a drain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Where
+   * - data, status and snoop of every response beat on both links, and the link that carries it
+     - reference model, at every beat
+   * - no grant against another cluster's copy, no host access at the fabric past a copy that it must recall
+     - coherence record, at every grant and fabric access
+   * - each line served by one agent only
+     - reference model, at every host request, fabric request, recall, grant and fill
+   * - recalls and grants of the directed steps
+     - a filter model of each agent
+   * - quiet ports during reset and the clear walk, no credit before the agent's own ``link_req_ready`` rises
+     - every cycle, each agent
+   * - no tracker entry left busy after the reset
+     - the drain: every request answered, every fill granted and every credit home at both agents
+
+``make system`` builds the bench in Verilator and in the team's simulator and runs each with ``+seed=1`` and ``+seed=2``. All four runs pass on the frozen RTL. They answer 1,516 to 1,531 host requests and grant 854 to 903 fills in 7,821 to 8,426 cycles, and 48 to 50 requests are outstanding when the reset falls. The landing checks run it as ``ci-system``.
+
+The bench must fail on ``tests/cases/system_wrong_home.patch``, which sends the host requests of one directed line to the agent that does not home it. With it the read misses that agent's filter and returns memory older than the cluster's write, and the home rule, the coherence record, the snoop prediction and the link check all report the fault.
+
+The following are not covered by the system bench.
+
+- It is not part of sign-off, whose bench has one top, so it has no gate-level, coverage or mutant runs.
+- The rings are held idle.
+- Only one split of the lines is run, and no line reaches both agents outside the bad case.
+- A reset of one agent alone is outside the specification and is not run.
+- The cluster models take the end of the clear walk from both agents' ``link_req_ready`` together. The two agents leave it in the same cycle in every run, and a per-agent check in the bench covers the credits.
 
 Gate-level and four-state runs
 ------------------------------
