@@ -106,7 +106,7 @@ system_check = status=0; $(1) || status=$$?; \
 # about ten seconds to each run.
 $(SYSTEM_BINARY): $(TOP_RTL) $(SRAM_MODELS) $(CELL_MODELS) $(SYSTEM_BENCH)
 	@mkdir -p $(SYSTEM_DIR)
-	verilator --binary --timing -j $(SYSTEM_JOBS) -MAKEFLAGS OPT_FAST=-O0 --top-module ha_system_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --assert -j $(SYSTEM_JOBS) -MAKEFLAGS OPT_FAST=-O0 --top-module ha_system_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --Mdir $(SYSTEM_DIR)/verilator $^ > $(SYSTEM_DIR)/verilator.log 2>&1 || { tail -n 20 $(SYSTEM_DIR)/verilator.log; exit 1; }
 
 .PHONY: system system-verilator system-sim system-case system-cases
