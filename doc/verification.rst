@@ -109,7 +109,7 @@ A run goes through the steps below, with both agents working at once.
    * - no tracker entry left busy after the reset
      - the drain: every request answered, every fill granted and every credit home at both agents
 
-``make system`` builds the bench in Verilator and in the team's simulator and runs each with ``+seed=1`` and ``+seed=2``. All four runs pass on the frozen RTL. They answer 1,516 to 1,531 host requests and grant 854 to 903 fills in 7,821 to 8,426 cycles, and 48 to 50 requests are outstanding when the reset falls. The landing checks run it as ``ci-system``.
+``make system`` builds the bench in Verilator, with the RTL's assertions on, and in the team's simulator, and runs each with ``+seed=1`` and ``+seed=2``. All four runs passed on the frozen RTL of 2359bd9 and again on the RTL of 8b6e934, which registers the response arbiter's inputs. On the latter they answer 1,516 to 1,525 host requests and grant 859 to 894 fills in 7,844 to 8,306 cycles, and 48 to 56 requests are outstanding when the reset falls. The landing checks run it as ``ci-system``.
 
 The bench must fail on ``tests/cases/system_wrong_home.patch``, which sends the host requests of one directed line to the agent that does not home it. With it the read misses that agent's filter and returns memory older than the cluster's write, and the home rule, the coherence record, the snoop prediction and the link check all report the fault.
 
