@@ -86,8 +86,9 @@ include model/model.mk
 # Two tops on RTL share the four clusters and one memory. The bench runs in
 # Verilator and in the team's simulator with two seeds each. Verilator takes
 # the seed as its own option too, since its $urandom ignores the bench's
-# reseeding. The bench must fail on its bad case, which sends the host
-# requests of one line to the agent that does not home it.
+# reseeding. The bench must fail on its bad cases, one that sends the host
+# requests of one line to the agent that does not home it and one that
+# leaves an agent out of the reset in mid-traffic.
 SYSTEM_DIR := build/system
 SYSTEM_JOBS ?= 4
 SYSTEM_SEEDS := 1 2
@@ -109,7 +110,7 @@ $(SYSTEM_BINARY): $(TOP_RTL) $(SRAM_MODELS) $(CELL_MODELS) $(SYSTEM_BENCH)
 	verilator --binary --timing --assert -j $(SYSTEM_JOBS) -MAKEFLAGS OPT_FAST=-O0 --top-module ha_system_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --Mdir $(SYSTEM_DIR)/verilator $^ > $(SYSTEM_DIR)/verilator.log 2>&1 || { tail -n 20 $(SYSTEM_DIR)/verilator.log; exit 1; }
 
-.PHONY: system system-verilator system-sim system-case system-cases
+.PHONY: system system-verilator system-sim system-cases
 system: system-verilator system-sim system-cases
 
 system-verilator: $(SYSTEM_BINARY)
@@ -125,16 +126,18 @@ system-sim: $(CELL_MODELS)
 	    || failed=1; \
 	done; test $$failed -eq 0
 
-system-case: $(CELL_MODELS)
-	@rm -rf $(SYSTEM_DIR)/case
-	@mkdir -p $(SYSTEM_DIR)/case
-	@cp -r tb $(SYSTEM_DIR)/case/tb
-	@patch -s -p1 -d $(SYSTEM_DIR)/case < tests/cases/system_wrong_home.patch
-	@$(call system_check,$(call simulate_rtl,$(TOP_RTL) $(addprefix $(SYSTEM_DIR)/case/,$(SYSTEM_BENCH)) +seed=1,$(SRAM_MODELS) $(CELL_MODELS),ha_system_tb,$(SYSTEM_DIR)/case/simulation.log),$(SYSTEM_DIR)/case/simulation.log,bench with tests/cases/system_wrong_home.patch)
+# $(SYSTEM_DIR)/CASE holds a copy of tb/ with tests/cases/CASE.patch applied
+system-case-%: $(CELL_MODELS)
+	@rm -rf $(SYSTEM_DIR)/$*
+	@mkdir -p $(SYSTEM_DIR)/$*
+	@cp -r tb $(SYSTEM_DIR)/$*/tb
+	@patch -s -p1 -d $(SYSTEM_DIR)/$* < tests/cases/$*.patch
+	@$(call system_check,$(call simulate_rtl,$(TOP_RTL) $(addprefix $(SYSTEM_DIR)/$*/,$(SYSTEM_BENCH)) +seed=1,$(SRAM_MODELS) $(CELL_MODELS),ha_system_tb,$(SYSTEM_DIR)/$*/simulation.log),$(SYSTEM_DIR)/$*/simulation.log,bench with tests/cases/$*.patch)
 
 system-cases:
 	@mkdir -p $(SYSTEM_DIR)
-	$(call expect_failure,$(MAKE) --no-print-directory system-case,$(SYSTEM_DIR)/case.log,returned memory older than cluster 1)
+	$(call expect_failure,$(MAKE) --no-print-directory system-case-system_wrong_home,$(SYSTEM_DIR)/system_wrong_home.log,returned memory older than cluster 1)
+	$(call expect_failure,$(MAKE) --no-print-directory system-case-system_one_agent_reset,$(SYSTEM_DIR)/system_one_agent_reset.log,agent 1$(,) core reset or clear walk: ready 1)
 
 # CONTINUOUS INTEGRATION
 # Function of both levels, the slice's flow through placement with its
