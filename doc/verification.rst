@@ -111,7 +111,10 @@ A run goes through the steps below, with both agents working at once.
 
 ``make system`` builds the bench in Verilator, with the RTL's assertions on, and in the team's simulator, and runs each with ``+seed=1`` and ``+seed=2``. All four runs passed on the frozen RTL of 2359bd9 and again on the RTL of 8b6e934, which registers the response arbiter's inputs. On the latter they answer 1,516 to 1,525 host requests and grant 859 to 894 fills in 7,844 to 8,306 cycles, and 48 to 56 requests are outstanding when the reset falls. The landing checks run it as ``ci-system``.
 
-The bench must fail on ``tests/cases/system_wrong_home.patch``, which sends the host requests of one directed line to the agent that does not home it. With it the read misses that agent's filter and returns memory older than the cluster's write, and the home rule, the coherence record, the snoop prediction and the link check all report the fault.
+The bench must fail on two bad cases in ``tests/cases``, and ``make system`` runs both.
+
+- ``system_wrong_home.patch`` sends the host requests of one directed line to the agent that does not home it. The read then misses that agent's filter and returns memory older than the cluster's write, and the home rule, the coherence record, the snoop prediction and the link check all report the fault.
+- ``system_one_agent_reset.patch`` leaves agent 1 out of the reset in mid-traffic. Its link stays ready through the reset, and the reset-window check reports it, followed by the fabric model taking the last beats of agent 1's write burst as writes that no host request asked for.
 
 The following are not covered by the system bench.
 
