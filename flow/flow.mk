@@ -163,15 +163,27 @@ $(TOP_OWN_VIEWS)/home_agent_%.lib: flow/views.tcl $(TOP_DIR)/final.odb $(TOP_SDC
 	$(call run_stage,$(TOP_DIR),flow/views.tcl,$(TOP_ENV) SDC_PORT_DRIVERS=0 LAYOUT_CORNER=$*,11_views_$*)
 
 # HAND-OFF
-# GDS, abstract, Liberty per corner, netlist with its physical cells, the
-# extracted parasitics and the constraints of each level, copied into a
-# folder a level. Every Liberty view is then read back by the timer, so that
-# a view it cannot parse fails here.
+# GDS, abstract, Liberty per corner, netlist with its physical cells,
+# parasitics per corner and constraints per mode of each level, in a folder
+# a level. Netlist and parasitics are written together from the routed
+# database, so that their net names agree. The constraints are written from
+# the routed database with every port delay on a reference register, so
+# that they read without the sign-off procedures. The router's timer then
+# reads each level and mode from the netlist, parasitics and constraints
+# alone, and its slack must match the routed database's. OpenSTA reads each
+# Liberty view in a session of its own, and each level and mode as well,
+# without a warning. Its slack is only recorded, because its delay
+# calculation differs and it leaves registers behind a clock gate whose test
+# pin is held high untimed.
 HANDOFF_DIR ?= build/handoff
+HANDOFF_LOGS := $(HANDOFF_DIR)/logs
+HANDOFF_MODES := func shift
 STA ?= sta
+STA_RUN = $(STA) -no_init -no_splash -exit
 
 # $(call handoff_files,LEVEL) names a level's files in the hand-off folder
-handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).gds $(1).lef $(VIEW_CORNERS:%=$(1)_%.lib) $(1).v $(1).spef $(1).sdc)
+handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).gds $(1).lef $(VIEW_CORNERS:%=$(1)_%.lib) $(1).v \
+  $(VIEW_CORNERS:%=$(1)_%.spef) $(HANDOFF_MODES:%=$(1)_%.sdc))
 HANDOFF_FILES := $(call handoff_files,ha_slice) $(call handoff_files,home_agent)
 
 define copy_view
@@ -179,7 +191,14 @@ define copy_view
 	cp $< $@
 endef
 
-# $(call handoff_level,LEVEL,LAYOUT FOLDER,SDC)
+# $(call handoff_fail,LOG,PATTERN) shows a failed step's verdict, or the end
+# of its log when it stopped without one
+define handoff_fail
+{ grep -h '$(2) FAIL' $(1) || { tail -n 20 $(1); echo "$(2) FAIL: stopped without a verdict ($(1))"; }; \
+  echo "handoff FAIL: $(1)"; exit 1; }
+endef
+
+# $(call handoff_level,LEVEL,LAYOUT FOLDER,SDC,ENVIRONMENT,VIEWS READ)
 define handoff_level
 $(HANDOFF_DIR)/$(1)/$(1).gds: $(2)/final.gds
 	$$(copy_view)
@@ -187,22 +206,83 @@ $(HANDOFF_DIR)/$(1)/$(1).lef: $(2)/views/$(1).lef
 	$$(copy_view)
 $(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(2)/views/$(1)_%.lib
 	$$(copy_view)
-$(HANDOFF_DIR)/$(1)/$(1).v: $(2)/final.v
-	$$(copy_view)
-$(HANDOFF_DIR)/$(1)/$(1).spef: $(2)/final.spef
-	$$(copy_view)
-$(HANDOFF_DIR)/$(1)/$(1).sdc: $(3)
-	$$(copy_view)
+
+# The kit has one set of extraction rules, so every corner's file holds the
+# same parasitics.
+$(HANDOFF_DIR)/$(1)/$(1).v $(VIEW_CORNERS:%=$(HANDOFF_DIR)/$(1)/$(1)_%.spef) &: scripts/export_level.tcl \
+    scripts/timing_setup.tcl $(2)/final.odb $(2)/final.spef
+	@mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_LOGS)
+	@echo "handoff: netlist and parasitics of $(1)"
+	@CHECK_DB=$(2)/final.odb CHECK_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v CHECK_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_SS.spef \
+	  CHECK_EXTRACTED=$(2)/final.spef $(PNR) scripts/export_level.tcl > $(HANDOFF_LOGS)/$(1)_export.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_LOGS)/$(1)_export.log; echo "handoff FAIL: no netlist of $(1)"; exit 1; }
+	@grep -h '^export: ' $(HANDOFF_LOGS)/$(1)_export.log
+	@for corner in $(filter-out SS,$(VIEW_CORNERS)); do ln -f $(HANDOFF_DIR)/$(1)/$(1)_SS.spef $(HANDOFF_DIR)/$(1)/$(1)_$$$$corner.spef; done
+
+$(HANDOFF_DIR)/$(1)/$(1)_%.sdc $(HANDOFF_LOGS)/$(1)_%.figures: scripts/handoff_sdc.tcl scripts/timing_setup.tcl \
+    $(2)/final.odb $(2)/final.spef $(3) $(5)
+	@mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_LOGS)
+	@echo "handoff: constraints of $(1) in $$*"
+	@$(4) HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$* HANDOFF_DB=$(2)/final.odb HANDOFF_SPEF=$(2)/final.spef \
+	  HANDOFF_CONSTRAINTS=$(3) HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$$*.sdc HANDOFF_FIGURES=$(HANDOFF_LOGS)/$(1)_$$*.figures \
+	  $(PNR) scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(1)_$$*_sdc.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_LOGS)/$(1)_$$*_sdc.log; echo "handoff FAIL: no constraints of $(1) in $$*"; exit 1; }
+
+$(HANDOFF_LOGS)/$(1)_%_view.txt: scripts/handoff_view.tcl $(HANDOFF_DIR)/$(1)/$(1)_%.lib $(HANDOFF_DIR)/$(1)/$(1).lef
+	@HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$$* HANDOFF_FOLDER=$(HANDOFF_DIR)/$(1) $(STA_RUN) scripts/handoff_view.tcl \
+	  > $(HANDOFF_LOGS)/$(1)_$$*_view.log 2>&1 || $$(call handoff_fail,$(HANDOFF_LOGS)/$(1)_$$*_view.log,handoff_view)
+	@grep -h 'handoff_view PASS' $(HANDOFF_LOGS)/$(1)_$$*_view.log | tee $$@
+
+$(HANDOFF_LOGS)/$(1)_%_check.txt: scripts/handoff_check.tcl scripts/timing_setup.tcl $(HANDOFF_LOGS)/$(1)_%.figures \
+    $(call handoff_files,$(1)) $(if $(5),$(VIEW_CORNERS:%=$(HANDOFF_DIR)/ha_slice/ha_slice_%.lib))
+	@echo "handoff: $(1) in $$* read back by the router's timer"
+	@$$(call handoff_check_run,$(1),$$*,$(PNR),0.05,check)
+
+$(HANDOFF_LOGS)/$(1)_%_sta.txt: scripts/handoff_check.tcl scripts/timing_setup.tcl $(HANDOFF_LOGS)/$(1)_%.figures \
+    $(call handoff_files,$(1)) $(if $(5),$(VIEW_CORNERS:%=$(HANDOFF_DIR)/ha_slice/ha_slice_%.lib))
+	@echo "handoff: $(1) in $$* read back by OpenSTA"
+	@$$(call handoff_check_run,$(1),$$*,$(STA_RUN),none,sta)
+endef
+
+# $(call handoff_check_run,LEVEL,MODE,TIMER,TOLERANCE,NAME)
+define handoff_check_run
+HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_FOLDER=$(HANDOFF_DIR)/$(1) HANDOFF_SLICE_FOLDER=$(HANDOFF_DIR)/ha_slice \
+  HANDOFF_FIGURES=$(HANDOFF_LOGS)/$(1)_$(2).figures HANDOFF_TOLERANCE=$(4) $(3) scripts/handoff_check.tcl \
+  > $(HANDOFF_LOGS)/$(1)_$(2)_$(5).log 2>&1 || $(call handoff_fail,$(HANDOFF_LOGS)/$(1)_$(2)_$(5).log,handoff_check); \
+grep -h '^handoff_check: ' $(HANDOFF_LOGS)/$(1)_$(2)_$(5).log; \
+grep -h 'handoff_check PASS' $(HANDOFF_LOGS)/$(1)_$(2)_$(5).log > $(HANDOFF_LOGS)/$(1)_$(2)_$(5).txt
 endef
 $(eval $(call handoff_level,ha_slice,$(SLICE_DIR),$(SLICE_SDC)))
-$(eval $(call handoff_level,home_agent,$(TOP_DIR),$(TOP_SDC)))
+$(eval $(call handoff_level,home_agent,$(TOP_DIR),$(TOP_SDC),HANDOFF_SLICE_VIEWS=$(SLICE_VIEWS),$(VIEW_CORNERS:%=$(SLICE_VIEWS)/ha_slice_%.lib)))
+
+HANDOFF_READS := $(foreach level,ha_slice home_agent,$(VIEW_CORNERS:%=$(HANDOFF_LOGS)/$(level)_%_view.txt) \
+  $(HANDOFF_MODES:%=$(HANDOFF_LOGS)/$(level)_%_check.txt) $(HANDOFF_MODES:%=$(HANDOFF_LOGS)/$(level)_%_sta.txt))
+
+# The routed database's figures stay for the record
+.SECONDARY: $(foreach level,ha_slice home_agent,$(HANDOFF_MODES:%=$(HANDOFF_LOGS)/$(level)_%.figures))
 
 .PHONY: handoff
-handoff: $(HANDOFF_FILES)
-	@printf 'read_liberty %s\n' $(filter %.lib,$^) > $(HANDOFF_DIR)/read_liberty.tcl
-	@$(STA) -no_init -no_splash -exit $(HANDOFF_DIR)/read_liberty.tcl > $(HANDOFF_DIR)/read_liberty.log 2>&1 \
-	  || { cat $(HANDOFF_DIR)/read_liberty.log; echo "handoff FAIL: a Liberty view does not read"; exit 1; }
-	@echo "handoff PASS: $(words $^) files in $(HANDOFF_DIR), $(words $(filter %.lib,$^)) Liberty views read"
+handoff: $(HANDOFF_FILES) $(HANDOFF_READS)
+	@echo "handoff PASS: $(words $(HANDOFF_FILES)) files in $(HANDOFF_DIR), $(words $(filter %_view.txt,$(HANDOFF_READS))) Liberty views read back, $(words $(filter %_check.txt,$(HANDOFF_READS))) levels and modes equal to the routed databases"
+
+# VIEWS AGAINST FLAT TIMING
+# The top's boundary paths from its hand-off files, once through the
+# slice's views and once flat with the slice's netlist and parasitics under
+# every slice, in both modes at SS and FF. The difference is recorded, not
+# judged.
+BOUNDARY_RUNS := $(foreach model,views flat,$(HANDOFF_MODES:%=$(HANDOFF_LOGS)/boundary_$(model)_%.txt))
+
+$(HANDOFF_LOGS)/boundary_%.txt: scripts/boundary_timing.tcl scripts/timing_setup.tcl $(HANDOFF_FILES)
+	@echo "handoff: boundary paths, $(subst _, in ,$*)"
+	@BOUNDARY_MODEL=$(word 1,$(subst _, ,$*)) BOUNDARY_MODE=$(word 2,$(subst _, ,$*)) BOUNDARY_FOLDER=$(HANDOFF_DIR) \
+	  BOUNDARY_OUT=$@.part $(PNR) scripts/boundary_timing.tcl > $(HANDOFF_LOGS)/boundary_$*.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_LOGS)/boundary_$*.log; exit 1; }
+	@mv $@.part $@
+
+.PHONY: handoff-compare
+handoff-compare: $(BOUNDARY_RUNS)
+	$(PYTHON_EXE) scripts/boundary_compare.py --views $(filter %views_func.txt %views_shift.txt,$^) \
+	  --flat $(filter %flat_func.txt %flat_shift.txt,$^) | tee $(HANDOFF_LOGS)/boundary_compare.txt
 
 # FLOORPLAN CHECK
 # Holds the layouts and the settings to the floorplan and scan targets; the
