@@ -120,8 +120,8 @@ The following are not covered by the system bench.
 
 - It is not part of sign-off, whose bench has one top, so it has no gate-level, coverage or mutant runs.
 - The rings are held idle.
-- Only one split of the lines is run, and no line reaches both agents outside the bad case.
-- A reset of one agent alone is outside the specification and is not run.
+- Only one split of the lines is run, and no line reaches both agents outside the first bad case.
+- A reset of one agent alone is outside the specification and runs only as the second bad case.
 - The cluster models take the end of the clear walk from both agents' ``link_req_ready`` together. The two agents leave it in the same cycle in every run, and a per-agent check in the bench covers the credits.
 
 Gate-level and four-state runs
