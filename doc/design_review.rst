@@ -139,7 +139,7 @@ A second review read the plan and the requirements again, with the design alread
      - high
      - Every line has exactly one home agent, for host requests and fills alike, and both agents are reset with the fabric and the clusters (*Home agent integration*, section "Two instances"). The block itself cannot see the other agent.
      - ``make system``, two agents on shared clusters and memory with a reset of both, the fabric and the clusters in a fabric write burst (*Home agent verification plan*, section "System case")
-     - passed on the RTL as built in Verilator and the simulator with two seeds, and fails on its bad case
+     - passed on the RTL as built in Verilator and the simulator with two seeds, and fails on both of its bad cases (a line sent to the wrong agent, an agent left out of the reset)
    * - 16
      - The starting credits of the cluster channels were not stated. If clusters start with full credits, a fill sent while the filter is still being cleared is lost. If they send their first credits as pulses, pulses sent while the agent is still in reset are lost and the first recall never leaves.
      - medium
