@@ -86,7 +86,12 @@ estimate_parasitics -placement
 # Setup and hold in the functional mode, then hold of the scan paths in the
 # shift mode, where only those are new. Hold uses ordinary buffers, since
 # the kit's delay cells are on the list.
+# Setup repair moves cells along late paths and can leave a small driver on
+# a long wire across the filter macros, whose route over or around them came
+# out at up to 2.7 times the estimated slew (layout-39). Slew is
+# therefore repaired after it with a wide margin.
 repair_timing -setup -setup_margin $cts_setup_margin
+repair_design -slew_margin $cts_slew_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 read_mode_sdc shift
 repair_timing -hold -hold_margin $cts_hold_margin

@@ -86,6 +86,7 @@ set macro_clock_pad_chains {
 }
 set macro_clock_root_sizes {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_setup_margin 0
+set cts_slew_margin 60            ;# percent of the slew limit kept in hand
 # Clock, masters and pins of the sinks that are not registers, for reports
 set clock_sink_blocks {
   clk {fakeram_256x64 fakeregfile_64x64} {clk rclk wclk}
