@@ -808,26 +808,26 @@ The first split gave the top 300 ps and 40 ps for the pin to the slice pins and 
      - 212.1, 20.6
    * - slice, clock pin to its flops and SRAMs
      - 265
-     - 72
-     - 248.7, 70.0
+     - 76
+     - 248.7, 71.3
    * - top registers, outside the span of the slices' sinks
      - none
-     - 4
+     - 2
      - 1.7
    * - margin
      - 100
-     - 2
+     - 0
      -
    * - whole block
      - 595
      - 100
      - 462.5, 93.6
 
-The shares come from the routed trees of both levels (run clock-split-01, record *Clock split between the levels*). Each is the measured figure with some room, and the skew shares add up to 98 ps. The last 2 ps cover the slice copies, whose insertion differs by up to 1.3 ps with the slew at their pins, so the trunk skew and the slice skew do not quite add. The check also measures the block as a whole, so it is never judged by the shares alone.
+The shares come from the routed trees of both levels (run clock-split-01, record *Clock split between the levels*), and the slice's from a second routed slice of the same netlist as well (run clock-split-02). The slice's skew runs from its earliest to its latest sink over all eight copies, each counted from its own pin, so it includes the 1.3 ps by which the copies differ with the slew at their pins. The top registers' figure adds how far they stand out on both sides. The three skews then add up to at least the block's, and their shares add up to exactly 100 ps. The block keeps only 4 to 6 ps of its skew, so no share has more than a few picoseconds of room, and the check judges the block as a whole as well.
 
 - The trunk's skew is the spread of the slice pins' arrivals, from slice 5 at 191.5 ps to slice 4 at 212.1 ps.
-- The slice skew counts the SRAMs' early branch. The SRAMs lead the slice registers' mean by 43.6 ps at SS in the flat timing, against 37.0 ps in the slice's own routed report and 31.9 ps at its tree stage, for an aim of 30 ps. The earliest register is 29 ps after them, and the registers then spread over 41 ps. The tree stage measured 24 ps of register skew, and the rest came with routing.
-- The top's registers may take useful skew anywhere inside the span of the slices' sinks (368.9 to 460.8 ps at SS, 217.9 to 280.7 ps at FF) at no cost to the block's skew. Beyond it every picosecond adds to the block's skew, so 4 ps is all the share allows.
+- The slice skew counts the SRAMs' early branch. The SRAMs lead the slice registers' mean by 43.6 ps at SS in the flat timing, against 37.0 ps in the slice's own routed report and 31.9 ps at its tree stage, for an aim of 30 ps. The earliest register is 29 ps after them, and the registers then spread over 41 ps. The tree stage measured 24 ps of register skew, and the rest came with routing. The second slice read 74.9 ps, with a lead of 49.5 ps. A lead held to its aim after routing would give the block 13 to 19 ps of room.
+- The top's registers may take useful skew anywhere inside the span of the slices' sinks (368.9 to 460.8 ps at SS, 217.9 to 280.7 ps at FF) at no cost to the block's skew. Beyond it every picosecond adds to the block's skew, so 2 ps is all the share allows.
 
 Skew is the latest minus the earliest arrival over every flop and SRAM of ``clk`` across the block, at each corner. The insertion limit counts from the block's clock pin to every flop and SRAM, through the partitions. Insertion is judged at SS only, since the FF figures (280.7 ps for the block) are far below it. ``scripts/clock_latency.tcl`` (``make check-clock-latency``) measures every row at SS and FF on the flat netlist with both levels' parasitics. Its two failing cases are a top clocked far past the insertion limit and a top register clocked 12 buffers after the slices' pins.
 

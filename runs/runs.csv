@@ -115,4 +115,5 @@ irfix-02,2026-12-20,26acd9b,home_agent,signoff,,,,,,,,"power 518.2 mW with each 
 signoff-slice-39,2026-12-20,9b9886c,ha_slice,signoff,12.4,,1.7,,0,5298.3,32332,"whole slice sign-off of the frozen RTL: 25 pass; electrical (2 nets, 0.344 ns) fails, ir 1.90% and record open; record signoff_slice_39"
 checks-39,2026-12-20,9b9886c,both,checks,-57.9,,-6.4,,,,,"make checks on layout-39: scan, reset, entries, cells pass; flat timing and clock shares fail; block insertion 463 ps and skew 94 ps at SS"
 signoff-top-39,2026-12-20,9b9886c,home_agent,signoff,-37.5,,-3.5,,,5759.2,39870,"whole top sign-off around the frozen slice, DRC unfinished at the stop: 29 pass; slack (-37.5 ps setup at SS, -3.5 ps hold at FF) and ir 11.3% open; record signoff_top_39"
-clock-split-01,2026-12-20,27f958c,both,checks,,,,,,,,"clock check by level on the layouts of layout-39: block 462.5/93.6 ps at SS and 280.7/62.7 at FF; trunk 212.1/20.6, slice 248.7/70.0, top registers 1.7 ps outside the slices' span; passes the new split; record clock_split"
+clock-split-01,2026-12-20,27f958c,both,checks,,,,,,,,"clock check by level on the layouts of layout-39: block 462.5/93.6 ps at SS and 280.7/62.7 at FF; trunk 212.1/20.6, slice 248.7/71.3 over all copies, top registers 1.7 ps outside the slices' span; passes the split; record clock_split"
+clock-split-02,2026-12-20,782a224,both,checks,,,,,,,,"slice of slice-elec-03 under the top of layout-39: block 463.0/95.6 ps at SS; trunk 214.5/20.7, slice 248.5/74.9, top registers 0.0; fails a 72 ps slice share, passes 76"

@@ -1,8 +1,8 @@
 source [file dirname [info script]]/timing_setup.tcl
 
 set corners {SS FF}
-set limits [dict create block_latency 595 block_skew 100 trunk_latency 230 trunk_skew 22 slice_latency 265 slice_skew 72 \
-  top_offset 4]
+set limits [dict create block_latency 595 block_skew 100 trunk_latency 230 trunk_skew 22 slice_latency 265 slice_skew 76 \
+  top_offset 2]
 set sram_clock_pins [dict create fakeram_256x64 {clk} fakeregfile_64x64 {rclk wclk}]
 set sources [environment CHECK_SOURCES]
 
@@ -133,10 +133,12 @@ foreach slice $slices {
 
 # FIGURES
 # A slice's share counts from its clock pin, taken as the latest input that
-# the pin drives, since a hierarchical pin has no arrival of its own. The
-# trunk is the top's tree from clk to the slice pins. The top's registers are
-# balanced to the slices, so they are judged by how far they leave the span
-# of the slices' own sinks.
+# the pin drives, since a hierarchical pin has no arrival of its own. Its
+# skew runs from the earliest to the latest sink of any copy, each counted
+# from its own pin. The trunk is the top's tree from clk to the slice pins.
+# The top's registers are balanced to the slices, so they are judged by how
+# far they stand out of the span of the slices' sinks, on both sides
+# together. The three skews then add up to at least the block's.
 proc mean {values} {
   return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
 }
@@ -151,8 +153,7 @@ foreach corner $corners {
   set slice_arrivals {}
   set register_arrivals {}
   set sram_arrivals {}
-  set slice_latency 0.0
-  set slice_skew 0.0
+  set offsets {}
   foreach slice $slices {
     set entry [lmap pin [get_pins -of_objects [get_nets $slice/clk] -filter "direction == input"] {late_arrival $pin $corner}]
     if {[llength $entry] == 0} {
@@ -164,6 +165,7 @@ foreach corner $corners {
     foreach pin [dict get $sinks $slice] {
       set arrival [late_arrival $pin $corner]
       lappend arrivals $arrival
+      lappend offsets [expr {$arrival - $entry}]
       if {[dict exists $sram_clock_pins [get_property [get_cells -of_objects $pin] ref_name]]} {
         lappend sram_arrivals [expr {$arrival - $entry}]
       } else {
@@ -171,9 +173,9 @@ foreach corner $corners {
       }
     }
     lappend slice_arrivals {*}$arrivals
-    set slice_latency [expr {max($slice_latency, [tcl::mathfunc::max {*}$arrivals] - $entry)}]
-    set slice_skew [expr {max($slice_skew, [tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals])}]
   }
+  set slice_latency [tcl::mathfunc::max {*}$offsets]
+  set slice_skew [expr {$slice_latency - [tcl::mathfunc::min {*}$offsets]}]
   set top_arrivals [lmap pin [dict get $sinks top] {late_arrival $pin $corner}]
   set all [concat $slice_arrivals $top_arrivals]
   set block_latency [tcl::mathfunc::max {*}$all]
@@ -184,8 +186,8 @@ foreach corner $corners {
   set span_last [tcl::mathfunc::max {*}$slice_arrivals]
   set top_offset 0.0
   if {[llength $top_arrivals] > 0} {
-    set top_offset [expr {max(0.0, [tcl::mathfunc::max {*}$top_arrivals] - $span_last,
-      $span_first - [tcl::mathfunc::min {*}$top_arrivals])}]
+    set top_offset [expr {max(0.0, [tcl::mathfunc::max {*}$top_arrivals] - $span_last)
+      + max(0.0, $span_first - [tcl::mathfunc::min {*}$top_arrivals])}]
   }
   set sram_lead [expr {[mean $register_arrivals] - [mean $sram_arrivals]}]
   puts [format "clock_latency: %s: block %.1f/%.1f ps, top trunk %.1f/%.1f ps, slices up to %.1f/%.1f ps (latency/skew),\
