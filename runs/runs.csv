@@ -116,4 +116,9 @@ signoff-slice-39,2026-12-20,9b9886c,ha_slice,signoff,12.4,,1.7,,0,5298.3,32332,"
 checks-39,2026-12-20,9b9886c,both,checks,-57.9,,-6.4,,,,,"make checks on layout-39: scan, reset, entries, cells pass; flat timing and clock shares fail; block insertion 463 ps and skew 94 ps at SS"
 signoff-top-39,2026-12-20,9b9886c,home_agent,signoff,-37.5,,-3.5,,,5759.2,39870,"whole top sign-off around the frozen slice, DRC unfinished at the stop: 29 pass; slack (-37.5 ps setup at SS, -3.5 ps hold at FF) and ir 11.3% open; record signoff_top_39"
 clock-split-01,2026-12-20,27f958c,both,checks,,,,,,,,"clock check by level on the layouts of layout-39: block 462.5/93.6 ps at SS and 280.7/62.7 at FF; trunk 212.1/20.6, slice 248.7/71.3 over all copies, top registers 1.7 ps outside the slices' span; passes the split; record clock_split"
+slice-elec-01,2026-12-20,782a224,ha_slice,grt,-20.1,-57.4,3.3,0,,5327.9,32430,"tree stage: slew repair at a 60% margin after setup repair, then setup repair again (274 buffers out, 8,830 cells resized); detailed route left one V5 cut-spacing violation over filter macro 2; record layout_slice_electrical"
+slice-elec-02,2026-12-20,782a224,ha_slice,place,,,,,,,,"rows above the filter macros held to 50% density: detailed placement 3,500 sites short"
+slice-elec-03,2026-12-20,782a224,ha_slice,grt,5.5,0.0,-0.9,0,,5309.8,32651,"tree stage: slew repair at a 60% margin after setup repair (795 pins over, 655 cells resized, 343 buffers); -43.8 ps on the repaired global routes"
+slice-elec-03,2026-12-20,782a224,ha_slice,final,23.7,0.0,6.5,0,0,5311.1,32660,"9 port buffers; worst slew at SS 279.3 ps in the flow's extraction, none over 320"
+slice-elec-03,2026-12-20,782a224,ha_slice,signoff,24.9,,6.3,,,5311.1,32660,"electrical and slack only: no pin over the slew limit, worst 261.2 ps at SS; record layout_slice_electrical"
 clock-split-02,2026-12-20,782a224,both,checks,,,,,,,,"slice of slice-elec-03 under the top of layout-39: block 463.0/95.6 ps at SS; trunk 214.5/20.7, slice 248.5/74.9, top registers 0.0; fails a 72 ps slice share, passes 76"
