@@ -831,7 +831,7 @@ The shares come from the routed trees of both levels (run clock-split-01, record
 
 Skew is the latest minus the earliest arrival over every flop and SRAM of ``clk`` across the block, at each corner. The insertion limit counts from the block's clock pin to every flop and SRAM, through the partitions. Insertion is judged at SS only, since the FF figures (280.7 ps for the block) are far below it. ``scripts/clock_latency.tcl`` (``make check-clock-latency``) measures every row at SS and FF on the flat netlist with both levels' parasitics. Its two failing cases are a top clocked far past the insertion limit and a top register clocked 12 buffers after the slices' pins.
 
-Every macro input needs 50 ps of hold in the macro views, and the kit's delay cells are all fractional drives, which the cell list removes. The macros' clock pins therefore hang on their own branch, about 30 ps before the mean arrival at the slice's flops at SS. The branch is counted in the slice's 72 ps share.
+Every macro input needs 50 ps of hold in the macro views, and the kit's delay cells are all fractional drives, which the cell list removes. The macros' clock pins therefore hang on their own branch, about 30 ps before the mean arrival at the slice's flops at SS. The branch is counted in the slice's 76 ps share.
 
 The offset shrinks at FF with the rest of the tree. Buffer delays in the kit's Liberty at FF are 0.57 to 0.59 of those at SS (``BUFx2``, ``BUFx4``), so the branch is about 17 ps early at FF. The hold at a macro input is then 50 ps plus 8 ps of uncertainty, less 17 ps, against a launch of 30 to 37 ps (``SDFHx1`` clock to output at FF). Each of the 864 macro inputs of a slice (296 on the filter macros, 568 on the line-buffer macros) needs one or two ``BUFx2`` (12 to 14 ps each at FF), where it would need three to six without the early branch. These hold buffers are counted in the slice's cell estimate. The macro's hold figure comes from a typical-only view, so this is an estimate until the placed slice is checked at FF.
 
