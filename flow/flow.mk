@@ -265,6 +265,24 @@ HANDOFF_READS := $(foreach level,ha_slice home_agent,$(VIEW_CORNERS:%=$(HANDOFF_
 handoff: $(HANDOFF_FILES) $(HANDOFF_READS)
 	@echo "handoff PASS: $(words $(HANDOFF_FILES)) files in $(HANDOFF_DIR), $(words $(filter %_view.txt,$(HANDOFF_READS))) Liberty views read back, $(words $(filter %_check.txt,$(HANDOFF_READS))) levels and modes equal to the routed databases"
 
+# BAD CASES
+# A Liberty view whose pins differ from its abstract, and parasitics that
+# miss the netlist's nets, must each fail their read-back.
+HANDOFF_CASE := $(HANDOFF_DIR)/cases/ha_slice
+
+.PHONY: handoff-cases
+handoff-cases:
+	@rm -rf $(HANDOFF_CASE)
+	@mkdir -p $(HANDOFF_CASE)
+	@cp tests/cases/handoff_slice.lef $(HANDOFF_CASE)/ha_slice.lef
+	@cp tests/cases/handoff_slice_SS.lib $(HANDOFF_CASE)/ha_slice_SS.lib
+	@cp tests/cases/handoff_slice.v $(HANDOFF_CASE)/ha_slice.v
+	@for corner in $(VIEW_CORNERS); do cp tests/cases/handoff_slice.spef $(HANDOFF_CASE)/ha_slice_$$corner.spef; done
+	$(call expect_failure,HANDOFF_LEVEL=ha_slice HANDOFF_CORNER=SS HANDOFF_FOLDER=$(HANDOFF_CASE) \
+	  $(STA_RUN) scripts/handoff_view.tcl,$(HANDOFF_CASE)/view.log,handoff_view FAIL: ha_slice_SS.lib lacks 1 LEF pins (rsp_valid))
+	$(call expect_failure,HANDOFF_LEVEL=ha_slice HANDOFF_MODE=func HANDOFF_FOLDER=$(HANDOFF_CASE) HANDOFF_FIGURES=none \
+	  HANDOFF_TOLERANCE=0.05 $(PNR) scripts/handoff_check.tcl,$(HANDOFF_CASE)/check.log,handoff_check FAIL: 2 loaded nets have no parasitics)
+
 # VIEWS AGAINST FLAT TIMING
 # The top's boundary paths from its hand-off files, once through the
 # slice's views and once flat with the slice's netlist and parasitics under
