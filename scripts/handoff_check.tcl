@@ -102,7 +102,7 @@ if {[llength $differences] > 0} {
   fail "$level $mode: [join $differences {, }] on the routed database"
 }
 if {$tolerance eq "none"} {
-  puts "handoff_check PASS: $level $mode read without a warning, [llength $ports] ports as in the LEF, slack for the record only"
+  puts "handoff_check PASS: $level $mode, constraints read without a warning, [llength $ports] ports as in the LEF, slack for the record only"
 } else {
   puts "handoff_check PASS: $level $mode, [llength $ports] ports as in the LEF, slack at SS, TT and FF within $tolerance ps of the routed database"
 }
