@@ -1,15 +1,25 @@
 Home agent integration
 ======================
 
-The home agent is a hard block with 64 SRAM macros, 272.16 um by 544.32 um in its placed layout (run layout-08). The placed databases hold about 251,000 standard cells before clock tree and hold repair, eight slices of 27,366 (run layout-04) and 32,083 in the top (run layout-08), against about 204,000 in the first estimate. The accelerator carries two instances of it, one per host link. Each instance connects its link to eight fabric ports and to all four device cache clusters, and has its own configuration ring. These notes say what the parent must provide around each instance and what it receives from us. Port behaviour is specified in *Home agent interface*, and the build of the block in *Home agent plan*.
+The home agent is a hard block of 271.62 um by 543.24 um with 64 SRAM macros, built as eight hardened slices (``ha_slice``, 209.736 um by 59.4 um) stacked under a top (``home_agent``). The routed layout of run layout-39 holds 32,332 cells in each slice and 39,870 in the top, 298,526 in all. The accelerator carries two instances, one per host link. Each instance connects its link to eight fabric ports and to all four device cache clusters, and has its own configuration ring. These notes say what the parent must provide around each instance and what it receives from us. Port behaviour is specified in *Home agent interface*, and the build of the block in *Home agent plan*.
+
+Every figure names the run that made it. Run handoff-01 is the hand-off set that ``make handoff`` wrote from the routed databases of layout-39, rebuilt at commit 27f958c, and run clock-split-01 timed the same layouts flat.
 
 Two instances
 -------------
 
 The two instances are identical and share nothing inside the block. Each has its own ``clk``, ``rst_n``, ring, scan ports and supply pins, and the parent may place them anywhere that its clock and power plans allow.
 
-- Every line of device memory must have exactly one home instance. A snoop filter only knows the fills and recalls that pass through it, so a line reached through both instances could be granted to a cluster by one while the other writes it without a recall. The parent must give each instance its own part of the device memory, route every host request to the instance that homes its line, and route every cluster fill to that instance as well.
-- The two instances, the memory fabric and the clusters must be reset together. A core reset of one instance clears its filter, so the clusters must give up every line that it homes, and resetting the clusters for that also loses the recalls, acknowledgments and fills that they had in flight with the other instance, whose tracker entries would then never be released.
+Line ownership is as *Home agent interface* states it in section "Two home agents":
+
+- Every line of device memory has exactly one home instance. The host's requests and the clusters' fills for a line must all be sent to that instance.
+- The parent may split the lines by any function of the line address ``la``, because each instance hashes the lines it receives onto its own eight slices. A split by one tag bit keeps every slice and filter set of both instances in use. A split that follows the slice hash would leave half of each instance's slices idle.
+- An instance handles a line that the other one homes exactly as one of its own, since it cannot tell them apart. Its filter then records grants that the home's filter never sees, and neither instance recalls the copies that the other granted. The line loses coherence and nothing reports it, so this routing is a fault of the parent.
+- Slice and entry numbers repeat in both instances, so a cluster must return each acknowledgment on the channel of the instance whose recall it answers.
+- Because a line has one home, requests on the two links never meet on a line, and their order across the links is free.
+
+The parent must also provide the following around each instance.
+
 - Each cluster has its three credit channels (recall, acknowledgment, fill) to each instance, with separate queues and credits per instance. Its recall queue for each instance must hold 4 messages.
 - The 16 fabric ports (8 per instance) are separate ports of the memory fabric. On each port the fabric must accept any identifier that is not outstanding on that port, and its responses have no ready.
 - The fabric may answer a write only once the write is visible to every reader, the clusters' own memory paths included. A host read that follows a write to one line is issued after the write's answer, and relies on this.
@@ -19,15 +29,13 @@ The two instances are identical and share nothing inside the block. Each has its
 Resets
 ------
 
-``rst_n`` (core) and ``ring_rst_n`` (ring) are active low and separate. Each may be asserted and released at any time, asynchronously to its clock. The block passes both edges of each pin through its own two-flop synchronizer, so a reset pulse must last at least four cycles of its clock with the clock running.
+``rst_n`` (core) and ``ring_rst_n`` (ring) are active low and separate. Each may be asserted and released at any time, asynchronously to its clock, and the two may be released in either order. The block passes both edges of each pin through its own two-flop synchronizer, so a reset pulse must last at least four cycles of its clock with the clock running. A reset reaches the logic through five registers after the pin, so the outputs of a domain hold their reset values from the sixth edge of its clock after the pin is asserted. At power-up they may hold any value until then, and the parent must ignore them. Every slice enters and leaves reset in the same cycle.
 
-A core reset drops every request in flight. The home agent forgets what it has issued to its peers, so the link's transaction layer, the memory fabric ports of that instance and the clusters' channels to that instance must be reset together with the core, and with them the other instance (section "Two instances"). A core reset applied alone in the middle of a fabric write burst would let the fabric take the next request as the old write's remaining beats, and let late read responses match reused identifiers.
+A core reset drops every request in flight and clears the filters. The home agent forgets what it has issued to its peers, so the link's transaction layer and the memory fabric ports of that instance must be reset together with its core. The clusters must be reset as well, because they must give up every line that the cleared filters no longer record. A cluster reset in turn drops the recalls, acknowledgments and fills that the cluster had in flight with the other instance, whose tracker entries would then never be released. Both home agents are therefore reset together with the fabric and the clusters. A core reset applied alone in the middle of a fabric write burst would let the fabric take the next request as the old write's remaining beats, and let late read responses match reused identifiers.
 
-After a core reset every slice clears its filter. The clear walk ended 266 cycles after the release in the reset check of run checks-01 (record *Project checks on the placed levels*). Until all slices have finished, ``link_req_ready`` stays low, no credit is sent to the clusters and no fabric request is issued. The first request offered in the cycle after ``link_req_ready`` rises is accepted.
+After a core reset every slice clears its filter by writing all 256 sets invalid. The clear walk ended 266 cycles after the release in the reset check of run checks-01 (record *Project checks on the placed levels*). Until every slice has finished, ``link_req_ready`` stays low, no credit is sent to the clusters and no fabric request is issued. The first credits may be sent in the cycle in which ``link_req_ready`` rises, and the first request offered in the cycle after it rises is accepted.
 
-A ring reset alone is harmless to traffic. Frames on the ring are lost and the ring-side registers return to their reset values, while the core keeps the configuration it last received. The parent may therefore reset the ring on its own. The first frame may start in the ring cycle after the reset is released.
-
-The ring's byte stages have no reset, so that a frame sent in that first cycle is taken in whole. The parent must therefore hold ``ring_in_valid`` low for as long as ``ring_rst_n`` is asserted.
+A ring reset alone does not disturb traffic. Frames on the ring are lost and the ring-side registers return to their reset values, while the core keeps the configuration it last received until the ring writes it again. The parent may therefore reset the ring on its own. The ring's byte stages have no reset, so that a frame sent in the first ring cycle after the release is taken in whole, and the parent must hold ``ring_in_valid`` low for as long as ``ring_rst_n`` is asserted.
 
 In functional use ``test_mode`` and ``scan_en`` must be held low. With ``test_mode`` high the reset synchronizers are bypassed and the resets follow their pins directly.
 
@@ -50,23 +58,45 @@ Clocks
      - 100 MHz, asynchronous to ``clk``
      - 100 MHz
 
-The parent's clock tree ends at each instance's ``clk`` pin. Inside the block the insertion delay from that pin to any flop or SRAM is at most 595 ps, and the skew over every flop and SRAM of ``clk`` across the block is within 100 ps, both at SS with the late derate. The memory subsystem's neighbours balance their own trees against that figure. We record the measured insertion of each build with its run in ``runs/``, so the parent can balance against the real value. No insertion has been measured yet, because the top has no clock tree so far (run checks-01).
+The parent's clock tree ends at each instance's ``clk`` pin. The top's trunk runs up and down the west column to the eight slice clock pins. The top's tree builder takes each slice's view latency as the insertion delay of its pin, so the top's own registers sit level with the slices' registers. Inside each slice the SRAM clock pins hang on their own branch ahead of the registers, because every macro input needs 50 ps of hold and the kit offers no delay cell on the cell list. The figures below are late arrivals from the ``clk`` pin, derates included, on the flat netlist with both levels' extracted parasitics (run clock-split-01, record *Clock split between the levels*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - SS (ps)
+     - FF (ps)
+   * - the eight slice clock pins
+     - 191.5 (slice 5) to 212.1 (slice 4)
+     - up to 136.7, spread 20.6
+   * - SRAM clock pins, after their slice's pin
+     - 177.4 to 178.8
+     -
+   * - slice registers, after their slice's pin
+     - 206.4 to 248.7
+     -
+   * - every flop and SRAM of a slice, from the ``clk`` pin
+     - 368.9 to 460.8
+     - 217.9 to 280.7
+   * - top registers, from the ``clk`` pin
+     - 433.6 to 462.5
+     -
+   * - whole block, insertion and skew
+     - 462.5, 93.6
+     - 280.7, 62.7
+
+The block meets its targets of 595 ps of insertion and 100 ps of skew. The SRAMs lead the slice registers' mean by 43.6 ps at SS and 24.9 ps at FF.
+
+The memory subsystem's neighbours balance their trees against these sinks, which lie 369 to 463 ps after the ``clk`` pin at SS and 218 to 281 ps at FF. The port budgets count from the mean clock arrival at the block's registers, midway between early and late, which is 414.8 ps at SS, 304.1 ps at TT and 241.5 ps at FF (run handoff-01). A neighbour whose own tree puts its registers at that arrival sees the budgets below unchanged. We record the insertion of each build with its run, so the parent can balance against the measured value.
 
 The parent's constraints must treat ``clk`` and ``ring_clk`` as asynchronous. Every crossing between them inside the block goes through a synchronizer, and the parent must add no path between the two domains through the block's pins.
 
-Supply
-------
+Pins
+----
 
-The block has one supply pair, ``VDD`` and ``VSS``. Its signals use M1 to M7, and M8 and M9 carry only power, so the parent routes nothing over the block.
+The pins of both levels below are counted from the hand-off abstracts of run handoff-01. Signal pins sit on the horizontal layers M4 and M6 on the west and east edges and on the vertical layers M5 and M7 on the north and south edges.
 
-The block is fed from C4 pads through segments of its M9 straps that lie under the pads. On each rail the feed points must be at most 50 um apart over the whole outline, 6 by 11 or 66 a rail for 272.16 um by 544.32 um. The abstract will show these segments as ``VDD`` and ``VSS`` pins on M9, and the parent's bump map must place a pad of the right rail over each of them. The M9 straps run north to south at a 25 um pitch. In the current layout each whole strap is a pin, and the segments are not yet marked.
-
-The static IR limit is 3% per rail, split as 0.5% for a slice and 2.5% for the top, because the drops of the two levels add. The 3% counts from the pad to the cell. Any drop in the package and bumps is outside it and belongs to the parent's budget. For the drop, each ``fakeram_256x64`` draws 4 mW and each ``fakeregfile_64x64`` 3 mW, 224 mW an instance before any logic. The logic's share comes from the workload run on the final netlist. Neither that run nor the IR check of either level has run yet.
-
-Pins and port budgets
----------------------
-
-.. list-table:: Pins per instance
+.. list-table:: Pins of ``home_agent``, 271.62 um by 543.24 um
    :header-rows: 1
 
    * - Edge
@@ -74,25 +104,52 @@ Pins and port budgets
      - Pins
      - Layers
    * - west
-     - host link request and response, ``clk``, ``rst_n``
+     - host link request and response, ``clk`` and ``rst_n`` in the middle
      - 646
-     - M4, M6
+     - 382 on M4, 264 on M6
    * - east
      - fabric request and response, eight ports of 307 pins, each beside its slice
      - 2,456
-     - M4, M6
+     - 1,080 on M4, 1,376 on M6
    * - north
      - recall, acknowledgment and fill channels of the four clusters
      - 372
-     - M5, M7
+     - 213 on M5, 159 on M7
    * - south
      - ring, ``ring_clk``, ``ring_rst_n``, scan and test
      - 58
-     - M5, M7
+     - 33 on M5, 25 on M7
    * - top face
-     - ``VDD``, ``VSS`` strap segments under the pads
-     -
+     - ``VDD`` and ``VSS``
+     - 11 straps a rail
      - M9
+
+.. list-table:: Pins of ``ha_slice``, 209.736 um by 59.4 um
+   :header-rows: 1
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Layers
+   * - west
+     - request bus, response, recall, acknowledgment and fill transport, ``clk``, ``ring_clk``, resets, ring, scan, ``slice_id``, ``init_done``
+     - 735
+     - 429 on M4, 306 on M6
+   * - east
+     - the slice's fabric port, passed through the top's east strip to the top's pins
+     - 307
+     - 183 on M4, 124 on M6
+   * - top face
+     - ``VDD`` and ``VSS``
+     - 11 straps a rail
+     - M6
+
+The abstract of each level blocks every layer that it uses over its whole outline, from the threshold layers up to M6 in the slice and M9 in the top.
+
+The slice's supply pins are its M6 straps, which the top reaches from its M7 straps above them. Sign-off's IR check feeds a hardened block at one point in the middle of each of its pin shapes. With whole straps as pins, each slice's current entered the top's grid at 11 points a rail on one column, although in silicon it enters over the whole slice through the M5 straps every 5.4 um (record *Static IR drop at both levels*). The slice's M6 supply pins are therefore cut into pieces of one top M7 pitch (10.8 um), so that the check spreads the current as the layout does. The metal under the pieces stays continuous, and the top centres a pair of M7 straps on every piece. The abstract of run handoff-01 predates the change and still shows whole straps.
+
+Port and partition budgets
+--------------------------
 
 The port budgets below are the external share of the cycle at each interface. They count from the mean clock arrival at the block's port registers, with a setup uncertainty of 33 ps and a hold uncertainty of 8 ps. The minimum input and output delays are zero, so the parent's paths must also meet hold with the pins changing right at the clock edge.
 
@@ -114,13 +171,85 @@ The port budgets below are the external share of the cycle at each interface. Th
    * - ``ring_in_*``, ``ring_out_*``
      - 4,000
      - 4,000
+   * - ``scan_in``, ``scan_out``
+     - 40% of the clock's period
+     - 40% of the clock's period
 
 An input delay of 450 ps means the parent's logic has 450 ps from its launching clock edge to the pin, and an output delay of 450 ps that it has 450 ps from the pin to its capture flop. Every link, fabric and cluster output leaves the block from a register, and every such input goes to a register, so the block's share of these paths is wire and port buffers.
+
+Inside the block the slice's constraints split each path between a slice and the top. Every slice port is registered, and the split holds for setup in the functional mode.
+
+.. list-table:: Setup budgets at the slice's pins after 33 ps of uncertainty
+   :header-rows: 1
+
+   * - Slice ports
+     - Outside the slice (ps)
+     - Inside the slice (ps)
+   * - request bus, response, recall, acknowledgment, fill, control, core scan chains
+     - 778, for the top's register, up to 230 um of buffered wire in the west column and the skew between the levels
+     - 300, for clock to output or setup, a port buffer and up to 60 um of wire
+   * - fabric port
+     - 620, the top's 560 ps and 60 ps for the east strip's port buffer and wire
+     - 458
+   * - ring and ring scan chain, on ``ring_clk``
+     - 6,900 of the 10 ns period
+     - 3,067
+
+No hold budget between the levels is set yet. Both levels hold every boundary input and output to a minimum delay of zero, so each closes hold on its own as if the other level's path were instant, and no hold share is given to either side. The hold margins that the routed levels leave at the boundary are measured below, but they are not a budget.
+
+The boundary paths of the routed levels were timed through the slice views and flat (run handoff-01, record *Hand-off views of layout-39*). Worst slack over the eight slices, in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - top into a slice, flat
+     - -16.4 (slice 7, ``req_data[189]``)
+     - -3.6 (slice 4, from ``mf_rsp_id[22]``)
+   * - slice out to the top, flat
+     - -57.9 (slice 2, ``rsp_two`` into the response merge)
+     - 19.0 (slice 5)
+
+Both misses are the top's open timing items (``signoff/pending``, ``home_agent:slack``).
+
+Supply
+------
+
+The block has one supply pair, ``VDD`` and ``VSS``. Its signals use M1 to M7, and M8 and M9 carry only power, so the parent routes nothing over the block.
+
+The block is fed from C4 pads through segments of its M9 straps that lie under the pads. On each rail the feed points must be at most 50 um apart over the whole outline, 6 by 11 or 66 a rail for 272.16 um by 544.32 um. The abstract will show these segments as ``VDD`` and ``VSS`` pins on M9, and the parent's bump map must place a pad of the right rail over each of them. The M9 straps run north to south at a 25 um pitch. In the current layout each whole strap is a pin, and the segments are not yet marked.
+
+The static IR limit is 3% per rail, split as 0.5% for a slice and 2.5% for the top, because the drops of the two levels add. The 3% counts from the pad to the cell, at the typical corner's 0.7 V. Any drop in the package and bumps is outside it and belongs to the parent's budget. Sign-off feeds the top at points every 2 um on its M9 straps under 16 um C4 pads, which stand at most 50 um apart on each rail (``signoff/home_agent_power.toml``, written by ``scripts/power_sources.py``). The parent's bump map must give the block at least that pad size and pitch.
+
+For the drop, each ``fakeram_256x64`` counts 4 mW and each ``fakeregfile_64x64`` 3 mW, 224 mW an instance, on top of what its typical-only view gives at the workload's activity. A line-buffer macro thus counts about 8 mW (record *Static IR drop at both levels*).
+
+.. list-table:: Workload power at the typical corner, functional mode, 900 MHz
+   :header-rows: 1
+
+   * - Level
+     - Power (mW)
+     - Run
+   * - one slice, bench workload
+     - 63.3
+     - signoff-slice-39
+   * - eight slices with their macros, in the top
+     - 506.8
+     - signoff-top-37
+   * - top's own cells
+     - 10.6
+     - signoff-top-37
+   * - block
+     - 517.4
+     - signoff-top-37
+
+The top's run counts each slice at the power of a slice run (``macro_mw.ha_slice`` in the top's configuration), so the block's figure rests on the slice's bench workload. The macros' share rests on their typical-only views.
 
 Test
 ----
 
-The block has full scan with mux-D scan flops. Its chains never mix clocks.
+The block has full scan with mux-D scan flops (``SDFHx1`` and larger, LVT). Its chains never mix clocks. Each slice has eight core chains and one ring chain, and the top joins them into 16 core chains and 2 ring chains.
 
 .. list-table::
    :header-rows: 1
@@ -130,10 +259,10 @@ The block has full scan with mux-D scan flops. Its chains never mix clocks.
      - Path
    * - ``scan_in[7:0]`` to ``scan_out[7:0]``
      - ``clk``
-     - one core chain of each of slices 0 to 3, then top flops
+     - core chain j of each of slices 0 to 3 for ``scan_in[j]``, then top flops
    * - ``scan_in[15:8]`` to ``scan_out[15:8]``
      - ``clk``
-     - one core chain of each of slices 4 to 7, then top flops
+     - core chain j - 8 of each of slices 4 to 7 for ``scan_in[j]``, then top flops
    * - ``scan_in[16]`` to ``scan_out[16]``
      - ``ring_clk``
      - ring chains of slices 0 to 3, then top flops
@@ -141,33 +270,93 @@ The block has full scan with mux-D scan flops. Its chains never mix clocks.
      - ``ring_clk``
      - ring chains of slices 4 to 7, then top flops
 
-The scan shift check on the placed layout (run checks-01) found chains of 961 to 4,244 flops, 69,756 in all. One load of the longest chain takes 42.4 us at 100 MHz. Inside the block a lockup latch follows every exit of a chain from a slice, 72 in all. ``scan_out`` leaves from the last scan flop of its chain on the rising edge, so where the parent joins a chain to flops on another clock tree it must add its own lockup latch.
+The scan shift check on the routed levels of run handoff-01 loaded and unloaded every chain with no bit wrong. It found 18 chains with 69,390 flops and 72 lockup latches, from 961 flops on a ring chain to 4,218 on a core chain. A slice core chain holds 952 or 953 flops and a slice ring chain 230. One load of the longest chain takes 42.2 us at 100 MHz.
 
-In the shift mode both clocks run at 100 MHz, ``scan_en`` is high, and ``test_mode`` is high so that the resets follow their pins. Clock gates take ``scan_en`` on their test pin and are open during shift.
+A lockup latch (``DLLx1``, transparent while its clock is low) follows every exit of a chain from a slice, 4 on each chain and 72 in all. ``scan_out`` leaves from the last scan flop of its chain on the rising edge, so where the parent joins a chain to flops on another clock tree it must add its own lockup latch.
+
+In the shift mode both ``clk`` and ``ring_clk`` run at 100 MHz, ``scan_en`` is high, and ``test_mode`` is high so that the resets follow their pins. Clock gates take ``scan_en`` on their test pin and are open during shift. The scan ports take 40% of their clock's period from the tester.
+
+Note that OpenSTA passes no clock edge through a clock gate whose test pin is held high, so in the shift mode it leaves the registers behind the clock gates untimed and reads hold too well. In run handoff-01 it read 6.6 ps of hold in the slice's shift mode at FF, where the router's timer, which times those registers, read 1.5 ps. The shift mode must be timed in a tool that propagates the clock through an open gate.
 
 Hand-off views
 --------------
 
-We hand over each level, ``home_agent`` with its eight ``ha_slice`` instances and ``ha_slice`` on its own, as the views below. ``make handoff`` builds both levels from a clean checkout to GDS and collects the set of each under ``build/handoff/``, and none of it is kept in the repository. Each Liberty view is written from the routed level in a session with that corner alone, from the constraints without port drivers, and is read back by OpenSTA before the set counts as built.
+We hand over each level, ``home_agent`` with its eight ``ha_slice`` instances and ``ha_slice`` on its own. ``make handoff`` builds both levels from a clean checkout to GDS and writes the set of each into ``build/handoff/LEVEL``, and none of it is kept in the repository. Everything is written from the routed databases, so a rebuilt layout gives a new set with its own figures.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - the slice, and the top with the slices merged in
-   * - LEF
-     - abstract with the outline, the pins on their edges and the supply straps (the top's M9 straps in whole, not yet the pad segments)
-   * - Liberty
-     - one timing view per corner: SS (0.63 V, 100 C) for setup, FF for hold, typical for power
-   * - netlist
-     - gate-level Verilog of the top and the slice, scan stitched
-   * - SPEF
-     - extracted parasitics of each level, one file that the flow extracts for both corners
-   * - SDC
-     - constraints of the block boundary for the ``func`` and ``shift`` modes; the file reads the mode from ``SIGNOFF_MODE`` and sources the sign-off command's procedures for the mean clock arrival, so it needs that command's installation
-   * - cell list
-     - the script that writes the dont-use list from the installed kit, which the parent must apply to any logic it adds around the block
+   * - ``LEVEL.gds``
+     - the level's layout, the top with the slice's layout merged in
+   * - ``LEVEL.lef``
+     - abstract with the outline, the signal pins on their edges and layers, the supply pins, and an obstruction over the whole outline on every layer that the level uses
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing views of the functional mode at SS (0.63 V, 100 C) for setup, FF (0.77 V, 0 C) for hold and TT (0.7 V, 25 C) for power
+   * - ``LEVEL.v``
+     - gate-level netlist, scan stitched, with fill and tap cells, which have no timing view and which a timer links as empty cells
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - extracted parasitics, written with the netlist so that their net names agree
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of the functional and shift modes, standard SDC in ps and fF
 
-The SRAM macros have typical-only views. Every timing figure in our views that passes through a macro rests on them and is an estimate. The outline, insertion delay, area and power of each build are recorded with its run in ``runs/``.
+Scan does not change the ports, because the scan ports are declared in the RTL, so one netlist serves both modes. The kit has one set of extraction rules, so the three parasitics files of a level hold the same extraction.
+
+Each Liberty view is written from the routed level in a session with that corner alone, from the constraints without port drivers. A driving cell on the clock port would otherwise be counted into every arc of the view. The views hold the functional mode. Every slice port is registered, so the slice's arcs do not pass through the SRAMs.
+
+The kit holds no layout for either SRAM, so ``fakeram_256x64`` and ``fakeregfile_64x64`` are empty cells in both GDS files, placed where the macros stand. The parent must merge the layouts of both macros under these cell names before DRC, LVS and tape-out. The line buffer's ``fakeregfile_64x64`` also has a Verilog model in the kit whose ports differ from its abstract (``addr_in`` and ``clk`` where the abstract has separate read and write ports), so the kit gives nothing for it beyond its abstract and Liberty view. Our bench uses its own model (``tb/models/fakeregfile_64x64.sv``), and an integrator's simulation must do the same.
+
+Constraints
+~~~~~~~~~~~
+
+The committed constraints count the port budgets from the mean clock arrival at the block's registers, through procedures of the sign-off command. The hand-off constraints stand alone. ``scripts/handoff_sdc.tcl`` reads the committed constraints on the routed database with all three corners loaded, picks the register whose arrival is nearest the mean at every corner, and writes every port delay with ``-reference_pin`` on that register's clock pin. The file's head gives the register and the arrivals, and the reason for each exception is in ``constraints/LEVEL.sdc``. The numbers of run handoff-01 are below, late and early arrivals averaged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and clock
+     - Reference register
+     - Mean arrival, SS / TT / FF (ps)
+     - Reference register, SS / TT / FF (ps)
+   * - ``home_agent``, ``clk``
+     - ``u_ack.g_slice[6].u_arbiter.priority_mask[3]``
+     - 414.8 / 304.1 / 241.5
+     - 414.8 / 304.1 / 241.4
+   * - ``home_agent``, ``ring_clk``
+     - ``u_ring.g_init_sync[2].u_sync.second_stage``
+     - 369.3 / 280.2 / 229.4
+     - 370.7 / 281.5 / 231.0
+   * - ``ha_slice``, ``clk``
+     - ``u_response.two``
+     - 225.0 / 165.3 / 131.5
+     - 225.1 / 165.3 / 131.3
+   * - ``ha_slice``, ``ring_clk``
+     - ``u_ring_node.frame_value[14]``
+     - 134.3 / 99.3 / 79.3
+     - 134.4 / 99.3 / 79.2
+
+A parent whose tools cannot take ``-reference_pin`` may add the reference register's arrival of the corner to each delay instead.
+
+Read-back
+~~~~~~~~~
+
+``make handoff`` passes only when every file reads back alone. In run handoff-01:
+
+- the router's timer read each level and mode from the hand-off netlist, parasitics and constraints, and its worst setup and hold slack at SS, TT and FF equalled the routed database's to the 0.01 ps printed, the top's included (-61.5 ps setup at SS and -3.6 ps hold at FF in the functional mode);
+- OpenSTA read every Liberty view in a session of its own without a warning and found the abstract's pins in each, and it read each level's netlist and parasitics with each mode's constraints, the constraints without a warning;
+- OpenSTA's slack differs from the router's, by up to 20 ps on the top's worst functional path at TT (its delay calculation gives some cells other delays) and by the clock gates of the shift mode (section "Test").
+
+The top's boundary paths through the slice views were compared once with flat timing, the slice's netlist and parasitics under every slice (run handoff-01, record *Hand-off views of layout-39*). In the functional mode the slack through the views lies within 4.6 ps of flat slack. The views are optimistic by up to 3.5 ps on hold from a slice into the top and by up to 3.3 ps on setup into a slice. The views are written in the functional mode only, so in the shift mode they keep arcs that ``scan_en`` blocks, and read setup out of a slice up to 241 ps worse than flat at the 10 ns shift period.
+
+Typical-only SRAM views
+-----------------------
+
+The kit gives both SRAMs a typical view only, which the flow reads at every corner with 10% of derate. Everything that passes through a macro therefore rests on it and is an estimate:
+
+- the filter read, tag compare and hit decision in one cycle, and the line-buffer reads, at SS;
+- hold at every macro input, 50 ps in the view, at FF, and the hold buffers and the SRAMs' early clock branch sized from it;
+- the macros' clock pin load in the slice's clock latency;
+- the macros' power in the workload power and in the IR drop, on top of the 4 mW and 3 mW of the requirements.
+
+The slice's Liberty views do not rest on the SRAM views, because every slice port is registered, but their clock latency includes the SRAMs' pin load.
