@@ -185,7 +185,7 @@ ci-equivalence-placed: eq-slice-placed
 ci-floorplan: layout-check-slice layout-check-cases
 	@touch $(CI_DIR)/passed/$@
 
-ci-check-cases: check-cases
+ci-check-cases: check-cases handoff-cases
 	@touch $(CI_DIR)/passed/$@
 
 ci-entries: check-entries
