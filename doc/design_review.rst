@@ -169,3 +169,5 @@ The build changed the plan in the ways below (*Home agent plan*, section "Depart
      - ``+test=ring_reset``
    * - wait mask per tracker entry in place of a park link
      - ``+test=same_line``, ``+test=hot_line``, ``+test=fill_evict``
+   * - each slice's ``rsp_avail`` and ``rsp_two`` registered in the column ahead of the response arbiter, so a granted slice sits out three decisions and a line reaches the link one cycle later
+     - every testbench run at both levels and the two-agent bench, with the merge's assertions on beat order, grant spacing and no idle link cycle after an eligible line; the assertions fail with the stale offer left unmasked and with the queue cut to 4 places
