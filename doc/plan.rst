@@ -949,3 +949,7 @@ Departures from the first plan
      - M9 strap segments under pads
      - whole M9 straps
      - not built yet
+   * - clock split between the levels
+     - top 300 ps and 40 ps to the slice pins and its own registers, slice 250 ps and 40 ps
+     - top trunk 230 ps and 22 ps, slice 265 ps and 76 ps over all copies, top registers 2 ps outside the slices' span
+     - the top's registers are balanced to the slices' registers, and the slice's SRAM branch leads them (clock-split-01, clock-split-02)
