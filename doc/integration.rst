@@ -345,7 +345,7 @@ Read-back
 
 - the router's timer read each level and mode from the hand-off netlist, parasitics and constraints, and its worst setup and hold slack at SS, TT and FF equalled the routed database's to the 0.01 ps printed, the top's included (-61.5 ps setup at SS and -3.6 ps hold at FF in the functional mode);
 - OpenSTA read every Liberty view in a session of its own without a warning and found the abstract's pins in each, and it read each level's netlist and parasitics with each mode's constraints, the constraints without a warning;
-- OpenSTA's slack differs from the router's, by up to 20 ps on the top's worst functional path at TT (its delay calculation gives some cells other delays) and by the clock gates of the shift mode (section "Test").
+- OpenSTA's worst slack differs from the router's, by up to 20 ps in the top's functional setup at TT, because its delay calculation gives some cells other delays, and in the shift mode by the clock gates (section "Test").
 
 The top's boundary paths through the slice views were compared once with flat timing, the slice's netlist and parasitics under every slice (run handoff-01, record *Hand-off views of layout-39*). In the functional mode the slack through the views lies within 4.6 ps of flat slack. The views are optimistic by up to 3.5 ps on hold from a slice into the top and by up to 3.3 ps on setup into a slice. The views are written in the functional mode only, so in the shift mode they keep arcs that ``scan_en`` blocks, and read setup out of a slice up to 241 ps worse than flat at the 10 ns shift period.
 
