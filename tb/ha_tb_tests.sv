@@ -1947,6 +1947,20 @@ package ha_tb_tests;
       note($sformatf("parity: way %0d with a flipped tag bit kept through a host write of X and a host read of V", way));
     endtask
 
+    // A full set whose ways 0 to 5 have their not-recently-used bits clear,
+    // written through the ring, so that a fill evicts way 6
+    static task automatic victim_in_upper_ways(int slice);
+      logic [31:0] entry;
+      stop_slice(slice, 1);
+      for (int way = 0; way < 8; way++) begin
+        entry = ha_filter::make(23'(23'hb00 + way), 4'b0001 << (way % CLUSTERS), STATE_SHARED, way >= 6);
+        debug_write(slice, 38, way, entry);
+      end
+      stop_slice(slice, 0);
+      step_fill(1, 0, line_at(slice, 38, 23'hb10));
+      expect_entry(slice, 38, 6, filter.get(slice, 38, 6), "after a fill over the first way with its not-recently-used bit set");
+    endtask
+
     static task automatic test_parity();
       int slice;
       logic [33:0] line_a1;
@@ -1971,8 +1985,14 @@ package ha_tb_tests;
       parity_every_slice();
       tag_bit_error();
 
-      // A debug write is refused while the slice runs
+      // A debug write is refused while the slice runs, and DEBUG_COMMAND
+      // still says so once a CONTROL write has crossed to the core
       debug_write(slice, 33, 5, bad_a, 1);
+      ring_write(slice, REG_CONTROL, 32'd0);
+      repeat (20) @(posedge ring_clock);
+      ring_read(slice, REG_DEBUG_COMMAND, value);
+      if (!check(value[1:0] == 2'b10)) error($sformatf("DEBUG_COMMAND reads %h after a refused write and a CONTROL write", value));
+      victim_in_upper_ways(slice);
 
       // Stopped under load: requests wait in the input queue, the tracker
       // drains, and the bad entries go in while requests wait
@@ -2079,6 +2099,7 @@ package ha_tb_tests;
 
     static task automatic test_credits();
       logic [33:0] pool[$];
+      logic [33:0] line;
       host_request request;
       longint start;
       bit ready_dropped;
@@ -2136,6 +2157,25 @@ package ha_tb_tests;
         rsp_ready_percent = 100;
         drain(4000);
       end
+
+      // Line slots of every slice filled with read data while the link is
+      // stalled, with a fabric error on about half of the reads, so that
+      // neighbouring slots end with different statuses
+      rsp_ready_percent = 0;
+      record_fabric_reads = 1;
+      for (int slice = 0; slice < SLICES; slice++) fabric_read_cycles[slice].delete();
+      for (int index = 0; index < (LINE_SLOTS + 2 * REQ_CREDITS) * SLICES; index++) begin
+        line = fresh_line(1 << (index % SLICES));
+        if (chance(50)) fabric_error_line[line] = 1;
+        issue(make_request(0, line), 0, 0);
+      end
+      repeat (1500) @(posedge core_clock);
+      for (int slice = 0; slice < SLICES; slice++)
+        note($sformatf("credits: slice %0d sent %0d reads to the fabric with the link stalled", slice, fabric_read_cycles[slice].size()));
+      record_fabric_reads = 0;
+      rsp_ready_percent = 100;
+      drain(20000);
+      fabric_error_line.delete();
 
       // Grants held back by a cluster that frees its recall queue slowly,
       // while host reads keep every tracker cycling
