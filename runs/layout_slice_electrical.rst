@@ -51,6 +51,8 @@ Sign-off ran ``--only electrical,slack`` on the slice of slice-elec-03:
 
 Every slew and capacitance item passes, and the only failure is the open item that this run closes. The worst slew at SS is 0.2612 ns on ``_29940_/B``.
 
+A second sign-off run on the same layout (``--only placement,routing,antenna,clocks,drc,lvs``) passed placement, routing, clocks, DRC and LVS, with antenna not applicable in this kit. DRC ran on 36 of the die's 126 windows, as sign-off draws them.
+
 .. list-table::
    :header-rows: 1
 
@@ -81,7 +83,7 @@ The floorplan and placement are those of layout-39, so the starting utilization 
 Not checked
 -----------
 
-- Only the electrical and slack groups of sign-off judged slice-elec-03. The whole run and a top built around this slice have not been run.
+- Sign-off judged slice-elec-03 in the groups above only. The whole run and a top built around this slice have not been run.
 - Flat timing of this slice under the top of layout-39 (``make check-flat-timing`` on the pair of run clock-split-02) reads -159.9 ps of setup at SS, from the top's request bus into ``u_slice7/u_request_queue.in_data[204]``, where the same path has +62.2 ps with the slice of layout-39. That top was buffered for the old slice's input loads, and 57 inputs of the new slice carry over 5 fF more (``req_data[6]`` 4.9 fF before, 35.0 fF now) while others carry less (11.7 fF on average against 12.3), on nets that every slice of the bus adds. The flow keeps no bound on the wire between an input pin and its first cell, so these loads move with every slice build, and the top must be built again around the new views.
 - The ECO stage can still lengthen a net after its own slew repair, and nothing in the flow repairs slew after that last route.
 - The slice's clock skew at SS rose by 3.4 ps with the new routes, and its tree is unchanged (record *Clock split between the levels*, run clock-split-02).

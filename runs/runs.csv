@@ -120,6 +120,6 @@ slice-elec-01,2026-12-20,782a224,ha_slice,grt,-20.1,-57.4,3.3,0,,5327.9,32430,"t
 slice-elec-02,2026-12-20,782a224,ha_slice,place,,,,,,,,"rows above the filter macros held to 50% density: detailed placement 3,500 sites short"
 slice-elec-03,2026-12-20,782a224,ha_slice,grt,5.5,0.0,-0.9,0,,5309.8,32651,"tree stage: slew repair at a 60% margin after setup repair (795 pins over, 655 cells resized, 343 buffers); -43.8 ps on the repaired global routes"
 slice-elec-03,2026-12-20,782a224,ha_slice,final,23.7,0.0,6.5,0,0,5311.1,32660,"9 port buffers; worst slew at SS 279.3 ps in the flow's extraction, none over 320"
-slice-elec-03,2026-12-20,782a224,ha_slice,signoff,24.9,,6.3,,,5311.1,32660,"electrical and slack only: no pin over the slew limit, worst 261.2 ps at SS; record layout_slice_electrical"
+slice-elec-03,2026-12-20,782a224,ha_slice,signoff,24.9,,6.3,,0,5311.1,32660,"electrical and slack: no pin over the slew limit, worst 261.2 ps at SS; placement, routing, clocks, drc (36 of 126 windows) and lvs pass; record layout_slice_electrical"
 clock-split-02,2026-12-20,782a224,both,checks,,,,,,,,"slice of slice-elec-03 under the top of layout-39: block 463.0/95.6 ps at SS; trunk 214.5/20.7, slice 248.5/74.9, top registers 0.0; fails a 72 ps slice share, passes 76"
 handoff-01,2026-12-20,27f958c,both,handoff,-61.5,,-3.6,,,,,"hand-off set of layout-39: constraints per mode on reference registers, every level and mode equal to the routed database in the router's timer; slice views within 4.6 ps of flat timing in the functional mode, up to 3.5 ps optimistic on hold out of a slice; record handoff_views"
