@@ -9,6 +9,50 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# SLICE PIN PIECES
+# Each M6 strap of a slice is cut into pins one M7 pitch long, the last
+# keeping the remainder. The M7 straps are placed so that one VSS and VDD
+# pair is centred on every piece, which keeps the vias off the joints.
+set piece_length [dbu $pdn_m7_pitch]
+set slice_straps {}
+foreach mpin [[[[ord::get_db] findMaster $slice_master] findMTerm VDD] getMPins] {
+  foreach box [$mpin getGeometry] {
+    if {[[$box getTechLayer] getName] eq "M6"} {
+      dict lappend slice_straps [$box yMin] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+if {[dict size $slice_straps] == 0} {
+  error "$slice_master has no VDD pins on M6"
+}
+foreach y [dict keys $slice_straps] {
+  set pieces [lsort -integer -index 0 [dict get $slice_straps $y]]
+  foreach piece $pieces {
+    set length [expr {[lindex $piece 2] - [lindex $piece 0]}]
+    if {$piece eq [lindex $pieces end]} {
+      set good [expr {$length >= $piece_length && $length < 2 * $piece_length}]
+    } else {
+      set good [expr {$length == $piece_length}]
+    }
+    if {!$good} {
+      error "slice supply pin pieces are [microns $length] um long, not the M7 pitch of $pdn_m7_pitch um"
+    }
+  }
+}
+set first_piece [lindex [lsort -integer -index 0 [dict get $slice_straps [lindex [lsort -integer [dict keys $slice_straps]] 0]]] 0]
+
+set slices [instances_of_master $slice_master]
+set strap_step [expr {[dbu $pdn_m7_width] + [dbu $pdn_m7_spacing]}]
+set core_left [[[ord::get_db_block] getCoreArea] xMin]
+foreach inst $slices {
+  if {[$inst getOrient] ni {R0 MX}} {
+    error "[$inst getName] is mirrored in x, so its pin pieces would not meet the M7 straps"
+  }
+}
+set inst_left [[[lindex $slices 0] getBBox] xMin]
+set piece_centre [expr {$inst_left + ([lindex $first_piece 0] + [lindex $first_piece 2]) / 2}]
+set pdn_m7_offset [microns [expr {($piece_centre - $core_left - $strap_step / 2) % $piece_length}]]
+
 # CELL GRID
 # Rails and M5/M6 straps serve the top's own rows in the column, strips and
 # channels. M7 runs over everything and takes up the slices' M6 pins; M8 and
@@ -44,11 +88,40 @@ pdngen
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
 }
-foreach inst [instances_of_master $slice_master] {
+foreach inst $slices {
   foreach net {VDD VSS} {
     if {[[$inst findITerm $net] getNet] eq "NULL"} {
       error "[$inst getName] $net is not connected"
     }
+  }
+}
+
+# The VDD strap of a pair must land near the centre of every slice's first
+# pin piece
+set vdd_straps {}
+foreach swire [[[ord::get_db_block] findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+      lappend vdd_straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+foreach inst $slices {
+  set box [$inst getBBox]
+  set piece_low [expr {[$box xMin] + [lindex $first_piece 0]}]
+  set piece_high [expr {[$box xMin] + [lindex $first_piece 2]}]
+  set piece_y [expr {[$inst getOrient] eq "MX" ? [$box yMax] - [lindex $first_piece 1] : [$box yMin] + [lindex $first_piece 1]}]
+  set landed 0
+  foreach strap $vdd_straps {
+    lassign $strap x_low y_low x_high y_high
+    set off_centre [expr {abs(($x_low + $x_high) / 2 - ($piece_low + $piece_high) / 2)}]
+    if {$x_low >= $piece_low && $x_high <= $piece_high && $off_centre <= $strap_step
+        && $y_low <= $piece_y && $y_high >= $piece_y} {
+      set landed 1
+    }
+  }
+  if {!$landed} {
+    error "no VDD strap on M7 lands at the centre of the first supply pin piece of [$inst getName]"
   }
 }
 
