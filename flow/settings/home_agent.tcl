@@ -71,20 +71,21 @@ set pdn_m6_pitch 5.4
 set pdn_m6_offset 0.513
 set pdn_m7_width 0.544
 set pdn_m7_spacing 0.128
-set pdn_m7_pitch 10.8
-set pdn_m7_offset 2.0
-set pdn_m8_width 1.6
+set pdn_m7_pitch 10.8                ;# also the length of the slices' pin pieces
+set pdn_m8_width 2.0
 set pdn_m8_spacing 1.0
-set pdn_m8_pitch 25.0
-set pdn_m8_offset 5.0
-set pdn_m9_width 1.6
+set pdn_m8_pitch 6.0
+set pdn_m8_offset 2.0
+set pdn_m9_width 2.0
 set pdn_m9_spacing 1.0
-set pdn_m9_pitch 25.0
-set pdn_m9_offset 5.0
-# The kit's spacing rules need sparser via cuts than pdngen's default above M6
+set pdn_m9_pitch 6.0
+set pdn_m9_offset 2.0
+# The kit's spacing rules need sparser via cuts than pdngen's default above
+# M6. The arrays between the 2 um straps are thinned further, to about 25
+# cuts a crossing.
 set pdn_cut_pitch_m6_m7 0.078
-set pdn_cut_pitch_m7_m8 0.114
-set pdn_cut_pitch_m8_m9 0.114
+set pdn_cut_pitch_m7_m8 0.228
+set pdn_cut_pitch_m8_m9 0.456
 
 # ROUTING
 set signal_layers M2-M7
