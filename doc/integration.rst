@@ -219,7 +219,7 @@ Supply
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its signals use M1 to M7, and M8 and M9 carry only power, so the parent routes nothing over the block.
 
-The block is fed from C4 pads through segments of its M9 straps that lie under the pads. On each rail the feed points must be at most 50 um apart over the whole outline, 6 by 11 or 66 a rail for 272.16 um by 544.32 um. The abstract will show these segments as ``VDD`` and ``VSS`` pins on M9, and the parent's bump map must place a pad of the right rail over each of them. The M9 straps run north to south at a 25 um pitch. In the current layout each whole strap is a pin, and the segments are not yet marked.
+The block is fed from C4 pads through segments of its M9 straps that lie under the pads. The M9 straps are 2 um wide and run north to south, a VSS and VDD pair every 6 um, and each whole strap is a pin of the abstract. The pad size and pitch behind our feed points are an assumption for the chip's bump plan, not taken from it. We assume a 16 um pad of each rail at most 50 um apart over the whole outline, 6 by 11 or 66 a rail, each centred on a strap of its rail and feeding every strap of that rail that lies wholly under it (three straps for most pads). The top's IR check must be run again once the bump map is known. Inside each slice the supply metal is continuous. Its M6 straps run the slice's full width, and only the pins of its abstract are cut into pieces, for the reason given under Pins.
 
 The static IR limit is 3% per rail, split as 0.5% for a slice and 2.5% for the top, because the drops of the two levels add. The 3% counts from the pad to the cell, at the typical corner's 0.7 V. Any drop in the package and bumps is outside it and belongs to the parent's budget. Sign-off feeds the top at points every 2 um on its M9 straps under 16 um C4 pads, which stand at most 50 um apart on each rail (``signoff/home_agent_power.toml``, written by ``scripts/power_sources.py``). The parent's bump map must give the block at least that pad size and pitch.
 
