@@ -55,43 +55,50 @@ TOP_ENV := LAYOUT_SETTINGS=flow/settings/home_agent.tcl LAYOUT_NETLIST=$(TOP_NET
 
 layout: layout-slice-final layout-slice-views layout-top-final layout-check
 
+# STAGES
+# $(call layout_stage,TARGETS,STAMP,INPUTS,FOLDER,SCRIPT,ENVIRONMENT,LOG)
+# A stage depends on the stamp of its inputs' contents and of its
+# environment, so that it is redone when a script, a setting or the stage
+# before it changes in content, and not when a checkout only renews dates.
+define layout_stage
+$(2): $(3) FORCE
+	$$(call stamp,$$@,$(3),$(6) $$(PNR))
+$(1) &: $(2)
+	$$(call run_stage,$(4),$(5),$(6),$(7))
+endef
+
 # SLICE
 layout-slice: $(SLICE_DIR)/5_place.odb
 
-$(SLICE_DIR)/1_floorplan.odb: flow/floorplan_slice.tcl flow/settings/ha_slice.tcl $(FLOW_COMMON) $(SLICE_NETLIST) $(CELL_LIST)
-	$(call run_stage,$(SLICE_DIR),flow/floorplan_slice.tcl,$(SLICE_ENV),1_floorplan)
-
-$(SLICE_DIR)/2_scan.odb: flow/scan_slice.tcl $(SLICE_DIR)/1_floorplan.odb
-	$(call run_stage,$(SLICE_DIR),flow/scan_slice.tcl,$(SLICE_ENV),2_scan)
-
-$(SLICE_DIR)/3_pdn.odb: flow/pdn_slice.tcl $(SLICE_DIR)/2_scan.odb
-	$(call run_stage,$(SLICE_DIR),flow/pdn_slice.tcl,$(SLICE_ENV),3_pdn)
-
-$(SLICE_DIR)/4_stitch.odb: flow/stitch_slice.tcl flow/scan.tcl $(SLICE_DIR)/3_pdn.odb $(SLICE_SDC)
-	$(call run_stage,$(SLICE_DIR),flow/stitch_slice.tcl,$(SLICE_ENV),4_stitch)
-
-$(SLICE_DIR)/5_place.odb: flow/place_slice.tcl $(SLICE_DIR)/4_stitch.odb $(SLICE_SDC)
-	$(call run_stage,$(SLICE_DIR),flow/place_slice.tcl,$(SLICE_ENV),5_place)
+$(eval $(call layout_stage,$(SLICE_DIR)/1_floorplan.odb,$(SLICE_DIR)/1_floorplan.sha256,flow/floorplan_slice.tcl \
+  flow/settings/ha_slice.tcl $(FLOW_COMMON) $(SLICE_NETLIST) $(CELL_LIST),$(SLICE_DIR),flow/floorplan_slice.tcl,$(SLICE_ENV),1_floorplan))
+$(eval $(call layout_stage,$(SLICE_DIR)/2_scan.odb,$(SLICE_DIR)/2_scan.sha256,flow/scan_slice.tcl flow/scan.tcl \
+  $(SLICE_DIR)/1_floorplan.odb,$(SLICE_DIR),flow/scan_slice.tcl,$(SLICE_ENV),2_scan))
+$(eval $(call layout_stage,$(SLICE_DIR)/3_pdn.odb,$(SLICE_DIR)/3_pdn.sha256,flow/pdn_slice.tcl \
+  $(SLICE_DIR)/2_scan.odb,$(SLICE_DIR),flow/pdn_slice.tcl,$(SLICE_ENV),3_pdn))
+$(eval $(call layout_stage,$(SLICE_DIR)/4_stitch.odb,$(SLICE_DIR)/4_stitch.sha256,flow/stitch_slice.tcl flow/scan.tcl \
+  $(SLICE_DIR)/3_pdn.odb $(SLICE_SDC),$(SLICE_DIR),flow/stitch_slice.tcl,$(SLICE_ENV),4_stitch))
+$(eval $(call layout_stage,$(SLICE_DIR)/5_place.odb,$(SLICE_DIR)/5_place.sha256,flow/place_slice.tcl \
+  $(SLICE_DIR)/4_stitch.odb $(SLICE_SDC),$(SLICE_DIR),flow/place_slice.tcl,$(SLICE_ENV),5_place))
 
 # SLICE CLOCK TREE TO GDS
 layout-slice-final: $(SLICE_DIR)/final.gds
 
-$(SLICE_DIR)/6_cts.odb: flow/cts_slice.tcl flow/clock.tcl $(SLICE_DIR)/5_place.odb
-	$(call run_stage,$(SLICE_DIR),flow/cts_slice.tcl,$(SLICE_ENV),6_cts)
+$(eval $(call layout_stage,$(SLICE_DIR)/6_cts.odb,$(SLICE_DIR)/6_cts.sha256,flow/cts_slice.tcl flow/clock.tcl \
+  $(SLICE_DIR)/5_place.odb,$(SLICE_DIR),flow/cts_slice.tcl,$(SLICE_ENV),6_cts))
+$(eval $(call layout_stage,$(SLICE_DIR)/7_grt.odb,$(SLICE_DIR)/7_grt.sha256,flow/grt.tcl \
+  $(SLICE_DIR)/6_cts.odb,$(SLICE_DIR),flow/grt.tcl,$(SLICE_ENV),7_grt))
+$(eval $(call layout_stage,$(SLICE_DIR)/8_route.odb,$(SLICE_DIR)/8_route.sha256,flow/route.tcl \
+  $(SLICE_DIR)/7_grt.odb,$(SLICE_DIR),flow/route.tcl,$(SLICE_ENV),8_route))
+$(eval $(call layout_stage,$(SLICE_DIR)/8_eco.odb,$(SLICE_DIR)/8_eco.sha256,flow/eco.tcl \
+  $(SLICE_DIR)/8_route.odb,$(SLICE_DIR),flow/eco.tcl,$(SLICE_ENV),8_eco))
+$(eval $(call layout_stage,$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef,\
+  $(SLICE_DIR)/9_final.sha256,flow/final.tcl $(SLICE_DIR)/8_eco.odb,$(SLICE_DIR),flow/final.tcl,$(SLICE_ENV),9_final))
 
-$(SLICE_DIR)/7_grt.odb: flow/grt.tcl $(SLICE_DIR)/6_cts.odb
-	$(call run_stage,$(SLICE_DIR),flow/grt.tcl,$(SLICE_ENV),7_grt)
+$(SLICE_DIR)/10_gds.sha256: flow/merge_gds.py $(SLICE_DIR)/final.def FORCE
+	$(call stamp,$@,flow/merge_gds.py $(SLICE_DIR)/final.def,$(KIT_DIR))
 
-$(SLICE_DIR)/8_route.odb: flow/route.tcl $(SLICE_DIR)/7_grt.odb
-	$(call run_stage,$(SLICE_DIR),flow/route.tcl,$(SLICE_ENV),8_route)
-
-$(SLICE_DIR)/8_eco.odb: flow/eco.tcl $(SLICE_DIR)/8_route.odb
-	$(call run_stage,$(SLICE_DIR),flow/eco.tcl,$(SLICE_ENV),8_eco)
-
-$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef &: flow/final.tcl $(SLICE_DIR)/8_eco.odb
-	$(call run_stage,$(SLICE_DIR),flow/final.tcl,$(SLICE_ENV),9_final)
-
-$(SLICE_DIR)/final.gds: flow/merge_gds.py $(SLICE_DIR)/final.def
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/10_gds.sha256
 	$(call merge_gds,$(SLICE_DIR)/final.def,$@,,,$(SLICE_DIR)/logs/10_gds.log)
 
 # SLICE VIEWS
@@ -101,11 +108,12 @@ VIEW_CORNERS := SS FF TT
 
 layout-slice-views: $(SLICE_VIEWS)/ha_slice.lef $(VIEW_CORNERS:%=$(SLICE_VIEWS)/ha_slice_%.lib)
 
-$(SLICE_VIEWS)/ha_slice.lef $(SLICE_VIEWS)/ha_slice_SS.lib &: flow/views.tcl $(SLICE_DIR)/final.odb $(SLICE_SDC)
-	$(call run_stage,$(SLICE_DIR),flow/views.tcl,$(SLICE_ENV) SDC_PORT_DRIVERS=0 LAYOUT_CORNER=SS,11_views_SS)
-
-$(SLICE_VIEWS)/ha_slice_%.lib: flow/views.tcl $(SLICE_DIR)/final.odb $(SLICE_SDC)
-	$(call run_stage,$(SLICE_DIR),flow/views.tcl,$(SLICE_ENV) SDC_PORT_DRIVERS=0 LAYOUT_CORNER=$*,11_views_$*)
+$(eval $(call layout_stage,$(SLICE_VIEWS)/ha_slice.lef $(SLICE_VIEWS)/ha_slice_SS.lib,$(SLICE_DIR)/11_views_SS.sha256,\
+  flow/views.tcl $(SLICE_DIR)/final.odb $(SLICE_SDC),$(SLICE_DIR),flow/views.tcl,\
+  $(SLICE_ENV) SDC_PORT_DRIVERS=0 LAYOUT_CORNER=SS,11_views_SS))
+$(foreach corner,$(filter-out SS,$(VIEW_CORNERS)),$(eval $(call layout_stage,$(SLICE_VIEWS)/ha_slice_$(corner).lib,\
+  $(SLICE_DIR)/11_views_$(corner).sha256,flow/views.tcl $(SLICE_DIR)/final.odb $(SLICE_SDC),$(SLICE_DIR),flow/views.tcl,\
+  $(SLICE_ENV) SDC_PORT_DRIVERS=0 LAYOUT_CORNER=$(corner),11_views_$(corner))))
 
 # TOP
 layout-top: $(TOP_DIR)/5_place.odb
@@ -113,40 +121,36 @@ layout-top: $(TOP_DIR)/5_place.odb
 TOP_VIEWS := $(SLICE_VIEWS)/ha_slice.lef $(SLICE_VIEWS)/ha_slice_SS.lib
 TOP_VIEWS_ALL := $(TOP_VIEWS) $(SLICE_VIEWS)/ha_slice_FF.lib
 
-$(TOP_DIR)/1_floorplan.odb: flow/floorplan_top.tcl flow/settings/home_agent.tcl $(FLOW_COMMON) $(TOP_NETLIST) $(CELL_LIST) $(TOP_VIEWS)
-	$(call run_stage,$(TOP_DIR),flow/floorplan_top.tcl,$(TOP_ENV),1_floorplan)
-
-$(TOP_DIR)/2_scan.odb: flow/scan_top.tcl flow/scan.tcl $(TOP_DIR)/1_floorplan.odb
-	$(call run_stage,$(TOP_DIR),flow/scan_top.tcl,$(TOP_ENV),2_scan)
-
-$(TOP_DIR)/3_pdn.odb: flow/pdn_top.tcl $(TOP_DIR)/2_scan.odb
-	$(call run_stage,$(TOP_DIR),flow/pdn_top.tcl,$(TOP_ENV),3_pdn)
-
-$(TOP_DIR)/4_stitch.odb: flow/stitch_top.tcl flow/scan.tcl $(TOP_DIR)/3_pdn.odb $(TOP_SDC)
-	$(call run_stage,$(TOP_DIR),flow/stitch_top.tcl,$(TOP_ENV),4_stitch)
-
-$(TOP_DIR)/5_place.odb: flow/place_top.tcl $(TOP_DIR)/4_stitch.odb $(TOP_SDC)
-	$(call run_stage,$(TOP_DIR),flow/place_top.tcl,$(TOP_ENV),5_place)
+$(eval $(call layout_stage,$(TOP_DIR)/1_floorplan.odb,$(TOP_DIR)/1_floorplan.sha256,flow/floorplan_top.tcl \
+  flow/settings/home_agent.tcl $(FLOW_COMMON) $(TOP_NETLIST) $(CELL_LIST) $(TOP_VIEWS),$(TOP_DIR),flow/floorplan_top.tcl,\
+  $(TOP_ENV),1_floorplan))
+$(eval $(call layout_stage,$(TOP_DIR)/2_scan.odb,$(TOP_DIR)/2_scan.sha256,flow/scan_top.tcl flow/scan.tcl \
+  $(TOP_DIR)/1_floorplan.odb,$(TOP_DIR),flow/scan_top.tcl,$(TOP_ENV),2_scan))
+$(eval $(call layout_stage,$(TOP_DIR)/3_pdn.odb,$(TOP_DIR)/3_pdn.sha256,flow/pdn_top.tcl \
+  $(TOP_DIR)/2_scan.odb,$(TOP_DIR),flow/pdn_top.tcl,$(TOP_ENV),3_pdn))
+$(eval $(call layout_stage,$(TOP_DIR)/4_stitch.odb,$(TOP_DIR)/4_stitch.sha256,flow/stitch_top.tcl flow/scan.tcl \
+  $(TOP_DIR)/3_pdn.odb $(TOP_SDC),$(TOP_DIR),flow/stitch_top.tcl,$(TOP_ENV),4_stitch))
+$(eval $(call layout_stage,$(TOP_DIR)/5_place.odb,$(TOP_DIR)/5_place.sha256,flow/place_top.tcl \
+  $(TOP_DIR)/4_stitch.odb $(TOP_SDC),$(TOP_DIR),flow/place_top.tcl,$(TOP_ENV),5_place))
 
 # TOP CLOCK TREE TO GDS
 layout-top-final: $(TOP_DIR)/final.gds
 
-$(TOP_DIR)/6_cts.odb: flow/cts_top.tcl flow/clock.tcl $(TOP_DIR)/5_place.odb $(TOP_VIEWS_ALL)
-	$(call run_stage,$(TOP_DIR),flow/cts_top.tcl,$(TOP_ENV),6_cts)
+$(eval $(call layout_stage,$(TOP_DIR)/6_cts.odb,$(TOP_DIR)/6_cts.sha256,flow/cts_top.tcl flow/clock.tcl \
+  $(TOP_DIR)/5_place.odb $(TOP_VIEWS_ALL),$(TOP_DIR),flow/cts_top.tcl,$(TOP_ENV),6_cts))
+$(eval $(call layout_stage,$(TOP_DIR)/7_grt.odb,$(TOP_DIR)/7_grt.sha256,flow/grt.tcl \
+  $(TOP_DIR)/6_cts.odb,$(TOP_DIR),flow/grt.tcl,$(TOP_ENV),7_grt))
+$(eval $(call layout_stage,$(TOP_DIR)/8_route.odb,$(TOP_DIR)/8_route.sha256,flow/route.tcl \
+  $(TOP_DIR)/7_grt.odb,$(TOP_DIR),flow/route.tcl,$(TOP_ENV),8_route))
+$(eval $(call layout_stage,$(TOP_DIR)/8_eco.odb,$(TOP_DIR)/8_eco.sha256,flow/eco.tcl \
+  $(TOP_DIR)/8_route.odb,$(TOP_DIR),flow/eco.tcl,$(TOP_ENV),8_eco))
+$(eval $(call layout_stage,$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef,\
+  $(TOP_DIR)/9_final.sha256,flow/final.tcl $(TOP_DIR)/8_eco.odb,$(TOP_DIR),flow/final.tcl,$(TOP_ENV),9_final))
 
-$(TOP_DIR)/7_grt.odb: flow/grt.tcl $(TOP_DIR)/6_cts.odb
-	$(call run_stage,$(TOP_DIR),flow/grt.tcl,$(TOP_ENV),7_grt)
+$(TOP_DIR)/10_gds.sha256: flow/merge_gds.py $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds $(SLICE_VIEWS)/ha_slice.lef FORCE
+	$(call stamp,$@,flow/merge_gds.py $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds $(SLICE_VIEWS)/ha_slice.lef,$(KIT_DIR))
 
-$(TOP_DIR)/8_route.odb: flow/route.tcl $(TOP_DIR)/7_grt.odb
-	$(call run_stage,$(TOP_DIR),flow/route.tcl,$(TOP_ENV),8_route)
-
-$(TOP_DIR)/8_eco.odb: flow/eco.tcl $(TOP_DIR)/8_route.odb
-	$(call run_stage,$(TOP_DIR),flow/eco.tcl,$(TOP_ENV),8_eco)
-
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: flow/final.tcl $(TOP_DIR)/8_eco.odb
-	$(call run_stage,$(TOP_DIR),flow/final.tcl,$(TOP_ENV),9_final)
-
-$(TOP_DIR)/final.gds: flow/merge_gds.py $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds
+$(TOP_DIR)/final.gds: $(TOP_DIR)/10_gds.sha256
 	$(call merge_gds,$(TOP_DIR)/final.def,$@,$(SLICE_VIEWS)/ha_slice.lef,$(SLICE_DIR)/final.gds,$(TOP_DIR)/logs/10_gds.log)
 
 # TOP VIEWS
@@ -155,12 +159,10 @@ TOP_OWN_VIEWS := $(TOP_DIR)/views
 
 layout-top-views: $(TOP_OWN_VIEWS)/home_agent.lef $(VIEW_CORNERS:%=$(TOP_OWN_VIEWS)/home_agent_%.lib)
 
-$(TOP_OWN_VIEWS)/home_agent.lef $(TOP_OWN_VIEWS)/home_agent_SS.lib &: flow/views.tcl $(TOP_DIR)/final.odb $(TOP_SDC) \
-    $(SLICE_VIEWS)/ha_slice_SS.lib
-	$(call run_stage,$(TOP_DIR),flow/views.tcl,$(TOP_ENV) SDC_PORT_DRIVERS=0 LAYOUT_CORNER=SS,11_views_SS)
-
-$(TOP_OWN_VIEWS)/home_agent_%.lib: flow/views.tcl $(TOP_DIR)/final.odb $(TOP_SDC) $(SLICE_VIEWS)/ha_slice_%.lib
-	$(call run_stage,$(TOP_DIR),flow/views.tcl,$(TOP_ENV) SDC_PORT_DRIVERS=0 LAYOUT_CORNER=$*,11_views_$*)
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call layout_stage,$(if $(filter SS,$(corner)),$(TOP_OWN_VIEWS)/home_agent.lef) \
+  $(TOP_OWN_VIEWS)/home_agent_$(corner).lib,$(TOP_DIR)/11_views_$(corner).sha256,flow/views.tcl $(TOP_DIR)/final.odb \
+  $(TOP_SDC) $(SLICE_VIEWS)/ha_slice_$(corner).lib,$(TOP_DIR),flow/views.tcl,\
+  $(TOP_ENV) SDC_PORT_DRIVERS=0 LAYOUT_CORNER=$(corner),11_views_$(corner))))
 
 # HAND-OFF
 # GDS, abstract, Liberty per corner, netlist with its physical cells,
