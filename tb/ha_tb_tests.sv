@@ -722,6 +722,55 @@ package ha_tb_tests;
       ring_busy = 0;
     endtask
 
+    // Four recalls held in the queue of every cluster and let go together,
+    // so that sixteen acknowledgments for one slice arrive in four cycles.
+    // Four rounds move the slice's round-robin start.
+    static task automatic acknowledgment_bursts();
+      operation_t operation;
+      operation_t operations[$];
+      logic [33:0] lines[$];
+      host_request writes[$];
+      message_t expected[CLUSTERS][$];
+      bit held;
+      for (int round = 0; round < 4; round++) begin
+        lines.delete();
+        operations.delete();
+        for (int index = 0; index < 4; index++) lines.push_back(line_at(2, 190 + index, 23'(23'h5160 + round)));
+        for (int cluster = 0; cluster < CLUSTERS; cluster++)
+          foreach (lines[index]) begin
+            operation.kind = FILL_SHARED;
+            operation.cluster = cluster;
+            operation.line = lines[index];
+            operations.push_back(operation);
+          end
+        batch(operations);
+
+        // Grants taken and their credits home before the queues are held
+        repeat (30) @(posedge core_clock);
+        mark_messages();
+        for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+          recall_queue_hold[cluster] = 1;
+          expected[cluster].delete();
+        end
+        writes.delete();
+        foreach (lines[index]) begin
+          writes.push_back(predicted(1, lines[index]));
+          issue(writes[index], 0, 0);
+          for (int cluster = 0; cluster < CLUSTERS; cluster++) expected[cluster].push_back(message(RECALL_INV, lines[index]));
+        end
+        held = 0;
+        for (int waited = 0; waited < 500 && !held; waited++) begin
+          @(posedge core_clock);
+          held = 1;
+          for (int cluster = 0; cluster < CLUSTERS; cluster++) if (received[cluster].size() - marks[cluster] < 4) held = 0;
+        end
+        if (!check(held)) error("acknowledgment bursts: four recalls did not reach every cluster's queue");
+        for (int cluster = 0; cluster < CLUSTERS; cluster++) recall_queue_hold[cluster] = 0;
+        foreach (writes[index]) wait_answer(writes[index]);
+        compare_messages(expected, "acknowledgment bursts", -1);
+      end
+    endtask
+
     static task automatic test_smoke();
       logic [33:0] line_a;
       logic [33:0] line_b;
@@ -787,6 +836,7 @@ package ha_tb_tests;
       configure_every_slice();
       filter_address_sweep();
       acknowledgments_together();
+      acknowledgment_bursts();
 
       // Mixed traffic on every slice
       build_pool(pool, 2, 2, 8'hff, 23'h50);
@@ -901,11 +951,12 @@ package ha_tb_tests;
             lines.push_back(line_at(slice, base ^ (1 << bit_index), 23'(23'h8008 + 16 * bit_index + index)));
           end
         end
-        for (int pass = 0; pass < 3; pass++) begin
+        // Exclusive fills, the same lines taken over by the next cluster, then host reads and writes
+        for (int pass = 0; pass < 4; pass++) begin
           operations.delete();
           foreach (lines[index]) begin
-            operation.kind = pass == 0 ? FILL_EXCLUSIVE : (pass == 1 ? HOST_READ : HOST_WRITE);
-            operation.cluster = index % CLUSTERS;
+            operation.kind = pass < 2 ? FILL_EXCLUSIVE : (pass == 2 ? HOST_READ : HOST_WRITE);
+            operation.cluster = (index + (pass == 1 ? 1 : 0)) % CLUSTERS;
             operation.line = lines[index];
             operations.push_back(operation);
           end
@@ -1574,6 +1625,59 @@ package ha_tb_tests;
                      what, in_send_order, SLICES, overlapped, b_last));
     endtask
 
+    // An evicting fill in every slice behind 0 to 14 host writes held at the
+    // fabric, so that evictions start from every tracker entry. The victims
+    // are held by clusters 2 and 3 only.
+    static task automatic eviction_from_every_entry();
+      logic [33:0] lines[SLICES][8];
+      host_request writes[$];
+      outcome_t out;
+      message_t expected[CLUSTERS][$];
+      operation_t operation;
+      operation_t operations[$];
+      logic [33:0] line;
+      for (int slice = 0; slice < SLICES; slice++)
+        for (int index = 0; index < 8; index++) begin
+          lines[slice][index] = line_at(slice, 60, 23'(23'h3c0 + index));
+          operation.kind = FILL_SHARED;
+          operation.cluster = 2 + index % 2;
+          operation.line = lines[slice][index];
+          operations.push_back(operation);
+        end
+      batch(operations);
+
+      for (int busy = 0; busy < TRACKER_ENTRIES; busy++) begin
+        mark_messages();
+        for (int cluster = 0; cluster < CLUSTERS; cluster++) expected[cluster].delete();
+        writes.delete();
+        for (int index = 0; index < busy; index++)
+          for (int slice = 0; slice < SLICES; slice++) begin
+            line = fresh_line(1 << slice);
+            fabric_write_delay[line] = 400;
+            writes.push_back(predicted(1, line));
+            issue(writes[writes.size() - 1], 0, 0);
+          end
+        foreach (writes[index]) wait_accepted(writes[index]);
+        repeat (10) @(posedge core_clock);
+        for (int slice = 0; slice < SLICES; slice++) begin
+          line = line_at(slice, 60, 23'(23'h3d0 + busy));
+          out = filter.fill(2 + busy % 2, 0, line);
+          if (!check(out.evict && out.victim_holders[1:0] == 2'b00))
+            error($sformatf("eviction from every entry: the filter model gives no eviction of a line of clusters 2 and 3 in slice %0d", slice));
+          for (int cluster = 0; cluster < CLUSTERS; cluster++)
+            if (out.victim_holders[cluster]) expected[cluster].push_back(message(RECALL_INV, out.victim));
+          expected[2 + busy % 2].push_back(message(out.grant, line));
+          push_fill(2 + busy % 2, line, 0, 0);
+        end
+        wait_cluster_work();
+        foreach (writes[index]) begin
+          wait_answer(writes[index]);
+          fabric_write_delay.delete(writes[index].line);
+        end
+        compare_messages(expected, $sformatf("eviction behind %0d held writes", busy), -1);
+      end
+    endtask
+
     // R1, W2 and R3 of a line that a cluster holds exclusive and has written,
     // with its acknowledgment 1 to 20 cycles after the recall
     static task automatic read_write_read_of_owned_line();
@@ -1809,6 +1913,7 @@ package ha_tb_tests;
       fill_behind_write_and_set_writer(0, 1);
       fill_behind_write_and_set_writer(1, 0);
       fill_behind_write_and_set_writer(1, 1);
+      eviction_from_every_entry();
       drain(4000);
 
       // Fills, evictions and host traffic on the set together
