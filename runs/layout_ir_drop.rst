@@ -109,3 +109,57 @@ What was not done
 - Timing of both levels with the new grid, and the slice's other sign-off groups, were not run.
 
 A later run of sign-off's routing, drc and lvs checks on the slice of irfix-01 passed all three (routing 5 of 5, drc 3 of 3 on 36 of the die's 126 windows, lvs 7 of 7; folder build/irfix/so_slice_rdl2). The top's routing and drc checks on irfix-02 were not run again.
+
+The grid in the flow
+--------------------
+
+We then put the trial's fixes into the flow as its Fixes section lists them. The slice's power grid stage gives each line-buffer macro seven pairs of its own M5 straps, centred on the macro and joined to its M4 bars and to the core M6 straps, and the core M5 straps stop at the macros' halo. The same stage cuts every M6 supply pin into pieces of 10.8 um, the last keeping 13.18 um, 209 pins a rail, over continuous metal. The top's stage derives its M7 offset from the first piece of the slice's abstract, so that each VSS and VDD pair is centred on a piece, and lays 2 um M8 and M9 straps at a 6 um pitch with via arrays at a cut pitch of 0.228 um from M7 to M8 and 0.456 um from M8 to M9. We read the trial's two cut pitches as one for each of those two connections. The feed points were generated from the new top's DEF, 66 pads a rail, each feeding every strap wholly under it (187 strap segments and 1,683 points a rail).
+
+The top's stage stops when the grid cannot match the pieces. On the top of the main build, whose slice abstract has whole straps, it stopped with ``slice supply pin pieces are 207.576 um long, not the M7 pitch of 10.8 um``. On a scratch copy with the M7 offset moved by half a pitch it stopped with ``no VDD strap on M7 lands at the centre of the first supply pin piece of u_slice0``. In the new top every slice has 209 via arrays a rail between M6 and M7, the nearest 4.79 um from a joint between pieces.
+
+Run irgrid-01 took the slice from the power grid stage to GDS and its views, on the netlist and flow of 27f958c with these changes. Run irgrid-02 took the top around those views from its floorplan to GDS. Both were judged with ``signoff run --only grid,power,ir,routing,antenna,drc,lvs``.
+
+::
+
+   pass drop/VDD: 0.44814 % (at most 0.5), 3.14 mV at u_line_buffer.g_ram[3].u_ram.u_macro (192.478, 45.48)
+   pass drop/VSS: 0.436 % (at most 0.5), 3.05 mV at u_line_buffer.g_ram[3].u_ram.u_macro (192.478, 45.48)
+
+   pass drop/VDD: 0.42743 % (at most 2.5), 2.99 mV at port_buffer_327 (270.162, 177.93)
+   pass drop/VSS: 0.41571 % (at most 2.5), 2.91 mV at port_buffer_321 (270.162, 52.38)
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and rail
+     - before (%)
+     - trial (%)
+     - flow (%)
+     - share (%)
+   * - slice VDD
+     - 1.85
+     - 0.41
+     - 0.45
+     - 0.5
+   * - slice VSS
+     - 1.90
+     - 0.40
+     - 0.44
+     - 0.5
+   * - top VDD
+     - 11.27
+     - 0.44
+     - 0.43
+     - 2.5
+   * - top VSS
+     - 10.96
+     - 0.43
+     - 0.42
+     - 2.5
+
+Before is layout-31 and flowc-03, trial is irfix-01 and irfix-02, flow is irgrid-01 and irgrid-02. The slice's workload power was 63.27 mW, under the 63.5 mW that the top counts for each slice. The other groups on the slice passed: grid 7 of 7, routing 5 of 5, lvs 7 of 7, power 4 of 4, and drc 3 of 3 on 36 of the die's 126 windows (25,198 markers in 11 classes that the check counts as stock). On the top grid 7 of 7, routing 6 of 6, lvs 7 of 7 and power 4 of 4 passed (518.0 mW), and drc 3 of 3 on 308 of the die's 1,540 windows (233,311 markers in 14 stock classes), with no wire, via or pin of the database missing from the GDS. At the top the slices' own nodes read about 0.30%, and the worst points are the port buffers of the east strip. Each ir check failed only on its pending row, which is removed.
+
+The slice's flow timing after extraction was +34.0 ps setup and +6.7 ps hold, against +17.6 ps and +1.5 ps for the same netlist with the old grid, with no router violation. The top's was -59.3 ps setup and +6.0 ps hold (-61.5 ps and -3.5 ps before), so its slack stays open.
+
+The slice now reads 0.45% against the trial's 0.41%, with the line-buffer macros still the worst points, so its margin to the share is 0.05% (0.36 mV). The check still feeds the slice over each whole pin piece, and at the top it places each piece's current at the piece's centre, 0.34 um from a via. The drop along a piece between its via and its ends is therefore counted at neither level. By hand it is about 0.8 mV (0.43 mA a piece, fed at the centre of 10.8 um of 0.288 um M6 at 0.38 ohm a square), 0.11% of the supply, which would take the slice to about 0.56% against its 0.5% share, while the block stays far inside 3%.
+
+Not checked: timing of the slice and the top in sign-off's own groups, and the slice's drc on its other 90 windows. The runs were made before the slice's slew repair of f0a196b reached the flow, so the slice of main will differ from irgrid-01 in its cells, though not in its grid.

@@ -123,3 +123,7 @@ slice-elec-03,2026-12-20,782a224,ha_slice,final,23.7,0.0,6.5,0,0,5311.1,32660,"9
 slice-elec-03,2026-12-20,782a224,ha_slice,signoff,24.9,,6.3,,0,5311.1,32660,"electrical and slack: no pin over the slew limit, worst 261.2 ps at SS; placement, routing, clocks, drc (36 of 126 windows) and lvs pass; record layout_slice_electrical"
 clock-split-02,2026-12-20,782a224,both,checks,,,,,,,,"slice of slice-elec-03 under the top of layout-39: block 463.0/95.6 ps at SS; trunk 214.5/20.7, slice 248.5/74.9, top registers 0.0; fails a 72 ps slice share, passes 76"
 handoff-01,2026-12-20,27f958c,both,handoff,-61.5,,-3.6,,,,,"hand-off set of layout-39: constraints per mode on reference registers, every level and mode equal to the routed database in the router's timer; slice views within 4.6 ps of flat timing in the functional mode, up to 3.5 ps optimistic on hold out of a slice; record handoff_views"
+irgrid-01,2026-12-20,27f958c,ha_slice,final,34.0,0.0,6.7,0,0,5256.4,31664,"the grid of commits 691aed8 to b095641 in the flow on 27f958c: line-buffer macros' own M5 straps, M6 supply pins in 209 pieces a rail; record layout_ir_drop"
+irgrid-01,2026-12-20,27f958c,ha_slice,signoff,,,,,0,,,"ir VDD 0.448%, VSS 0.436% (at most 0.5); grid, power (63.27 mW), routing and lvs pass; drc passes on 36 of 126 windows"
+irgrid-02,2026-12-20,27f958c,home_agent,final,-59.3,-439.2,6.0,0,0,5784.1,39553,"top around irgrid-01 with the grid in the flow: M7 pairs centred on the slices' pin pieces, M8 and M9 2 um at 6 um; slack stays open"
+irgrid-02,2026-12-20,27f958c,home_agent,signoff,,,,,0,,,"ir VDD 0.427%, VSS 0.416% (at most 2.5) at 1,683 feed points a rail; grid, power (518.0 mW), routing and lvs pass; drc passes on 308 of 1540 windows"
