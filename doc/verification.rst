@@ -61,9 +61,9 @@ Each finding of *Design review* that needs a test has one here. The cases below 
    * - Case
      - Run
      - Check
-   * - A fill of line X that meets an older host write of X (fabric write outstanding) and an older fill of Y in X's set, with Y placed in a free way or evicting a slow victim
-     - ``fill_evict`` (``fill_behind_write_and_set_writer``)
-     - the grant of X comes after the write's fabric response and after the fill of Y, and X, Y and the victim end in the ways the filter model predicts
+   * - A fill of line X that meets an older host write of X (fabric write outstanding) and a fill of Y in X's set from another cluster, sent 1 to 8 cycles before or after it, with Y placed in a free way or evicting a slow victim
+     - ``fill_evict`` (``fill_behind_write_and_set_writer``, four passes)
+     - the grant of X comes after the write's fabric response, the order of the two grants is taken as the order in which the slice took the fills, X, Y and the victims end in the ways the filter model gives for that order, and a first fill that evicts is granted after its victim's acknowledgment
    * - A flipped tag bit that makes the way of line V, held exclusive, name line X of the same set
      - ``parity`` (``tag_bit_error``)
      - the host write of X recalls all four clusters and leaves the bad way as it was, and a later host read of V recalls its holder before the fabric read
@@ -133,3 +133,90 @@ Coverage and mutants
 --------------------
 
 Sign-off's coverage check holds the runs to 90% of the RTL's lines and branches at both levels. Its mutant check draws 30 mutants over all modules and 20 in control logic, and the runs must catch 85% and 70% of them. A surviving mutant gets a better check, never a change to the design.
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+We ran the mutant check on both levels with the committed draw and with the draw of seed 3. The runs named below and their survivor lists before and after are in the record *Mutant survivors at both levels*. Each survivor was read in the mutated netlist and run in the bench. Where the specification fixes an outcome that the mutant changes, a check was added. Where it does not, the reason is given. "Timing only" means that the mutant moves a transfer within the freedom that *Home agent interface* leaves, so no check written from it can fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 46
+
+   * - Mutant (run)
+     - Change
+     - Outcome
+   * - slice 9 (mutants-slice-1)
+     - a fabric write response is also written into the line buffer, into row 0 of the write's own slot
+     - equivalent. The slot holds only that write's data, which has left for the fabric before the response comes, a write completion carries zero data, and the next read in the slot writes both rows before either is read. A host write copy delayed by that cycle is waited for by the issue.
+   * - slice 12 (mutants-slice-1), top 17 (mutants-top-1)
+     - a line-buffer macro reads in every cycle
+     - equivalent. The fabric write-beat register and the response beat registers each take the macro output only in the cycle after their own read, so the extra reads are never used. Sign-off's rule for unused RAM reads did not finish on these levels.
+   * - slice 94 (mutants-slice-1), slice 8 (mutants-slice-s3-1)
+     - the status copy for the ring is renewed while its handshake is in flight
+     - timing only. The ring receives a newer status. Every field is a level or a sticky flag, and a status may be a few ring cycles old, so a newer value is one the design could have shown. The held-data rule of the crossing is not visible at the ports.
+   * - slice 104 (mutants-slice-1)
+     - the response descriptor of slot 3 is loaded in every cycle in which slot 3 is the lowest free slot
+     - equivalent. It is loaded only while slot 3 is free, the allocation that takes the slot loads it again in the next cycle, and the header is read for the response before the slot is released.
+   * - slice 111 (mutants-slice-1)
+     - host reads no longer take the fast issue path
+     - timing only. A read with nothing to wait for still issues in the next cycle through the ordinary issue select, so the latency (7 cycles) and the throughput (6.6 cycles a line) are as before. Only the order between reads of different lines that are ready in one cycle changes.
+   * - top 4 (mutants-top-1)
+     - cluster 3's acknowledgment credit counter spends an owed credit when a place is freed in the same cycle
+     - equivalent under the protocol. The four credits leave in the four cycles after the clear walk, and a place is freed only by an acknowledgment, which needs a recall of a line that a granted fill has put in the filter. None can exist that soon after a reset.
+   * - top 20 (mutants-top-1)
+     - the wavefront cell of cluster 1 at one diagonal ignores whether its row already has a grant (the row term, as read in the mutated netlist)
+     - timing only. A slice's message may then be taken by cluster 1 in the same cycle as by another cluster. Each destination of a message may take it in any cycle, so only the delivery time changes.
+   * - top 7 (mutants-top-s3-1)
+     - in slice 4, a write copied from the fourth place of the input queue is taken from the place two further on while the queue's head is at place 0 or 1
+     - not killed. It needs a write that recalls, in the fourth place, behind three queued writes that need no copy (held at a stalled fabric port), with the head at place 0 or 1. No run builds that queue.
+   * - top 13 (mutants-top-s3-1)
+     - the wavefront treats row 1 and column 1 as granted for the cells that follow one cell
+     - timing only, as for top 20. Fewer messages go out in some cycles, and the rotation of the rows moves the lost cells to other slices in the next cycle.
+   * - top 16 (mutants-top-s3-1)
+     - entry 0 of cluster 1's acknowledgment queue is loaded whenever the write pointer rests on it, push or not
+     - equivalent under the protocol. The entry still holds a waiting acknowledgment only when all four places are full, which with four credits takes four pushes in a row, and the round robin of each slice over four clusters takes the oldest of them no later than the cycle after the fourth push. ``acknowledgment_bursts`` in ``smoke`` drives this case, sixteen acknowledgments into one slice in four cycles.
+   * - top 20 (mutants-top-s3-1)
+     - slice 2's acknowledgment round robin never gives cluster 1 the priority
+     - timing only. Cluster 1 is still served whenever no cluster with priority asks, and no cluster has more than four acknowledgments to send, so none waits for good.
+   * - top 30 (mutants-top-s3-1)
+     - tracker entry 13 of slice 6 recalls an evicted line from cluster 1 as well
+     - killed by ``fill_evict`` (``eviction_from_every_entry``), which starts an eviction from every tracker entry of every slice behind 0 to 14 held writes, with victims held only by clusters 2 and 3 (run mutants-top-s3-2)
+   * - top 90 (mutants-top-s3-1)
+     - the snoop result of one line slot of slice 6 is also written in cycles without a decision
+     - not killed. The write then comes from the C-stage registers, which still hold the last decision that named the slot, so the same value is written again in every run. No case was found in which it differs.
+   * - top 107 (mutants-top-s3-1)
+     - one tracker entry of slice 6 leaves its filter-update wait when the update register is busy rather than when its update is loaded
+     - not killed. The entry's update can then be loaded twice. The second write either repeats the first or fails its tag check and replays the request, so only timing changes, as read from the RTL and not proved.
+   * - slice 0 (mutants-slice-s3-1)
+     - a hit in a higher way no longer loses to a hit in a lower way
+     - not killed. Two good ways of one set can hold the same tag only after a ring debug write, and the specification gives no outcome for such a set.
+   * - slice 16 (mutants-slice-s3-1)
+     - the victim search never reaches ways 6 and 7 by their not-recently-used bits
+     - killed by ``parity`` (``victim_in_upper_ways``), which writes a full set with the bit clear in ways 0 to 5 and expects the next fill to evict way 6 (runs mutants-slice-s3-2 and mutants-slice-s3-3)
+   * - slice 21 (mutants-slice-s3-1)
+     - line slot 15 is never freed
+     - not killed. A host request enters only while three slots are free, so 31 slots serve as well as 32 and only the moment of a wait can change. With the link stalled, every slice sent 30 or 31 reads to the fabric with and without the mutant (``credits``).
+   * - slice 22 (mutants-slice-s3-2)
+     - a fill's filter lookup reads its set with bit 4 clear
+     - killed by ``smoke`` (``filter_address_sweep``), in which every swept line is now taken over by the next cluster's exclusive fill, which must recall the first holder, for every set bit in both states (run mutants-slice-s3-3). ``random`` caught it by chance in mutants-slice-s3-1 but not in mutants-slice-s3-2.
+   * - slice 29 (mutants-slice-s3-1)
+     - a debug write also passes the debug read stage
+     - timing only. The write's acknowledgment crosses one or two core cycles early, the write is in the macro before any later ring access reaches the slice, and ``DEBUG_DATA`` is loaded only by reads.
+   * - slice 91 (mutants-slice-s3-1)
+     - the error flag of slot 21 is written by the completions of every other slot
+     - killed by ``credits``, which fills every slice's slots with reads while the link is stalled, with a fabric error on about half of them (runs mutants-slice-s3-2 and mutants-slice-s3-3)
+   * - slice 99 (mutants-slice-s3-1)
+     - ``DEBUG_COMMAND`` busy is cleared when any ring command crossing ends, a ``CONTROL`` write's included
+     - not killed. It shows only when a debug command is written in the three ring cycles in which a ``CONTROL`` write crosses, which the bench cannot aim at. The refused flag, which the same crossing could clear, is checked after a ``CONTROL`` write in ``parity``.
+   * - slice 108 (mutants-slice-s3-1)
+     - a filter update may start during the clear walk
+     - equivalent. No update can be pending then, because the tracker is reset and the ports stay closed until the walk ends.
+   * - slice 109 (mutants-slice-s3-1)
+     - input queue entry 2 reloads its fast-write flag in every cycle
+     - caught by ``workload`` in runs mutants-slice-s3-2 and mutants-slice-s3-3, where a fabric write carried other data than its host write, after the top's response column had changed the traffic's timing. No check aims at it.
+
+Two points came out of this work that the specification should settle.
+
+- A slice holds at most 30 responses while the link is stalled, because two line slots are kept for requests already in its pipeline. *Home agent interface* says that a host request waits only while every one of the 32 slots is taken. A check of 32 held responses fails on the design, so it is not in the bench.
+- The outcome of a lookup that finds two good ways with the same tag, which only a debug write can make, is not specified.
