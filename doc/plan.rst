@@ -788,6 +788,77 @@ We count 2,500 of the 3,531 tracks (71%) as usable after power straps and local 
 
 At its west edge a slice has 736 pins (378 inputs, 358 outputs) against 1,237 tracks of M4 and 928 of M6 in 59.4 um, 2,165 in all. The pins are kept two tracks apart, so they take 68% of the 1,082 places. Its east edge has 307 pins, 28% of them.
 
+Column repeaters
+~~~~~~~~~~~~~~~~
+
+The column's long nets run 100 to about 480 um, from the link and merge registers to the farthest slice pins and from the slices to the north strip. Left to itself, ``repair_design`` sizes every repeater to its own segment's load, so it strings x2 buffers about 50 um apart. In layout-39 the worst merge flag path ran through six of them at up to 163 ps of slew. We derive one repeater cell and one spacing instead, and the placement stage inserts them.
+
+A stage of a long chain is one buffer, one segment of wire and the next buffer's input. ``scripts/repeater_spacing.py`` times such a stage with the kit's SS Liberty, at the input slew that the segment before it delivers, and adds the wire's distributed RC delay. The gate sees its segment as a lumped load, which overstates its delay on long segments. The wire values are the kit's layer RC, from which the flow also estimates. Extraction with the sign-off's rules gives close values on the routed top of layout-39, taken as the median over the nets longer than 60 um with at least 90% of their length on the layer, vias included (9 nets on M5, 20 on M7).
+
+.. list-table:: Wire values
+   :header-rows: 1
+
+   * - Layer
+     - Estimate (ohm/um, fF/um)
+     - Extracted, layout-39 (ohm/um, fF/um)
+   * - M5
+     - 19.3, 0.172
+     - 21.2, 0.128
+   * - M7
+     - 12.5, 0.147
+     - 16.1, 0.145
+
+The cell list keeps ``BUFx2`` to ``BUFx12f`` and drops ``BUFx16f`` and ``BUFx24``. Delays at SS with the estimated wire values, LVT cells, end slew in parentheses:
+
+.. list-table:: Delay per 100 um (ps)
+   :header-rows: 1
+
+   * - Cell
+     - M5, 50 um
+     - M5, 100 um
+     - M5, 150 um
+     - M7, 100 um
+     - M7, 150 um
+   * - ``BUFx2``
+     - 109.6 (59)
+     - 91.8 (114)
+     - 89.5 (179)
+     - 78.2 (96)
+     - 73.0 (144)
+   * - ``BUFx4``
+     - 99.9 (37)
+     - 78.9 (71)
+     - 75.9 (121)
+     - 66.7 (57)
+     - 60.9 (88)
+   * - ``BUFx6f``
+     - 66.4 (27)
+     - 56.4 (59)
+     - 57.4 (107)
+     - 45.9 (43)
+     - 43.7 (72)
+   * - ``BUFx10``
+     - 69.9 (23)
+     - 57.3 (52)
+     - 57.9 (99)
+     - 46.3 (36)
+     - 43.6 (63)
+   * - ``BUFx12f``
+     - 59.0 (22)
+     - 50.5 (53)
+     - 52.1 (103)
+     - 39.7 (36)
+     - 38.3 (64)
+
+The upper layers' wire delay is small against a buffer's own delay at SS, so every cell has a flat optimum between 100 and 150 um. We take ``BUFx6f_ASAP7_75t_L`` every 100 um on either layer:
+
+- It is within 12% of ``BUFx12f``, the fastest cell kept, at about half its area and input capacitance (1.16 against 2.26 fF).
+- Its end slew stays under 60 ps on M5, so a segment that detours by half again still ends under 100 ps.
+- The RVT cells are about 25% slower, and the x2 chain that repair left costs 110 ps per 100 um, twice as much.
+- A 230 um run then takes three stages and about 130 ps, where the x2 chain took about 250 ps. With the extracted wire values the chosen stage gives 49 ps per 100 um on M5 and 48 on M7.
+
+The placement stage finds every top net with a single driver, no port and a load more than 100 um away. It lays a straight chain of these repeaters toward the farthest load in each direction, and hangs every load on the nearest point of its chain. The repairs that follow may buffer around them but do not resize or remove them, because area recovery at the clock tree once shrank them to x2 and strung new x2 buffers between them (run topcol-01).
+
 Clock tree
 ----------
 
