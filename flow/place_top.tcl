@@ -195,6 +195,227 @@ foreach port [list $scan_enable_port] {
 }
 close $report
 
+# FLAG REGISTERS
+# The merge arbiter reads each slice's flags through a register of the
+# column, which stands beside the arbiter logic that it feeds. The wire up
+# the column then has the first cycle and the arbitration the second. Next
+# to the slice pins, the registers left wire and arbitration in one cycle,
+# 73 ps short on global routes (run topcol-03). Every register that a flag
+# pin feeds, and the reset gate in front of it, is moved to the mean of its
+# loads, and the registers are fixed once legal.
+proc is_register {inst} {
+  return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
+}
+
+# The cells that a pin's net feeds, through at most depth levels of logic,
+# up to and including the first registers
+proc cone_to_registers {iterm depth} {
+  set cells {}
+  foreach load [[$iterm getNet] getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set cell [$load getInst]
+    lappend cells $cell
+    if {![is_register $cell] && $depth > 1} {
+      foreach output [$cell getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend cells {*}[cone_to_registers $output [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+set flag_registers {}
+foreach inst $slice_insts {
+  foreach pin_name $column_flag_pins {
+    set iterm [$inst findITerm $pin_name]
+    set cells [cone_to_registers $iterm 2]
+    set registers {}
+    foreach cell $cells {
+      if {[is_register $cell]} {
+        lappend registers $cell
+      }
+    }
+    if {[llength $registers] == 0} {
+      error "no register takes [$inst getName]/$pin_name"
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach register $registers {
+      foreach output [$register getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SI"} {
+              lassign [pin_location $load] load_x load_y
+              incr sum_x $load_x
+              incr sum_y $load_y
+              incr count
+            }
+          }
+        }
+      }
+    }
+    if {$count == 0} {
+      error "the registers of [$inst getName]/$pin_name drive nothing"
+    }
+    foreach cell $cells {
+      $cell setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      $cell setPlacementStatus PLACED
+    }
+    lappend flag_registers {*}$registers
+  }
+}
+
+# COLUMN REPEATERS
+# Nets that run along the column get repeaters of one derived cell at a
+# fixed spacing (see the plan's column wiring), since repair_design sizes
+# each repeater to its own segment's load and strings x2 buffers along
+# them. Each net with one driver and loads farther than the spacing gets a
+# straight chain toward its farthest load in each direction, and every
+# load hangs on the nearest point of its chain. Nets of ports are left to
+# the port buffers.
+proc slice_box_at {location} {
+  foreach inst $::slice_insts {
+    set box [$inst getBBox]
+    lassign $location x y
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return $box
+    }
+  }
+  return ""
+}
+
+proc clock_pins_on {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc repeat_net {net master reach} {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      if {$driver ne ""} {
+        return 0
+      }
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0} {
+    return 0
+  }
+  set origin [pin_location $driver]
+  lassign $origin x0 y0
+  set directions {}
+  foreach load $loads {
+    set location [pin_location $load]
+    lassign $location x y
+    if {abs($y - $y0) >= abs($x - $x0)} {
+      set direction [expr {$y >= $y0 ? "north" : "south"}]
+    } else {
+      set direction [expr {$x >= $x0 ? "east" : "west"}]
+    }
+    dict lappend directions $direction [list {*}$location $load]
+  }
+  set added 0
+  dict for {direction points} $directions {
+    set far ""
+    set far_distance -1
+    foreach point $points {
+      set length [distance $origin [lrange $point 0 1]]
+      if {$length > $far_distance} {
+        set far $point
+        set far_distance $length
+      }
+    }
+    set steps [expr {int(ceil(double($far_distance) / $reach))}]
+    if {$steps < 2} {
+      continue
+    }
+    lassign $far x1 y1
+    set nodes [list [list $x0 $y0 $net]]
+    set upstream $net
+    set lane [lindex $::column_lanes [expr {$::column_chains % [llength $::column_lanes]}]]
+    set phase [expr {0.125 * (($::column_chains / [llength $::column_lanes]) % 4)}]
+    incr ::column_chains
+    for {set step 1} {$step < $steps} {incr step} {
+      set fraction [expr {($step - $phase) / $steps}]
+      set location [list [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]]
+      if {$direction in {north south}} {
+        lset location 0 $lane
+      }
+      set box [slice_box_at $location]
+      if {$box ne ""} {
+        lset location 0 [expr {[$box xMin] - [dbu 4.0]}]
+      }
+      set name column_repeater_[incr ::column_repeaters]
+      set repeater [control_buffer $name $master $location]
+      [$repeater findITerm A] connect $upstream
+      set upstream [[$repeater findITerm Y] getNet]
+      lappend nodes [list {*}$location $upstream]
+      incr added
+    }
+    foreach point $points {
+      set best [lindex $nodes 0]
+      foreach node $nodes {
+        if {[distance [lrange $point 0 1] $node] < [distance [lrange $point 0 1] $best]} {
+          set best $node
+        }
+      }
+      set load [lindex $point 2]
+      if {[lindex $best 2] ne $net} {
+        $load disconnect
+        $load connect [lindex $best 2]
+      }
+    }
+  }
+  return $added
+}
+
+# Chains along the column take lanes across its width in turn, and their
+# repeaters are staggered along it. Straight chains put the repeaters of a
+# whole bus on one spot beside the slice pins, where detailed routing then
+# stalled, while the column's western half stayed empty (run topcol-04).
+set core [$block getCoreArea]
+set lane_west [expr {[$core xMin] + [dbu 2.0]}]
+set lane_east [expr {[[[lindex $slice_insts 0] getBBox] xMin] - [dbu [expr {[lindex $slice_halo 0] + $slice_pin_channel + 2.0}]]}]
+set column_lanes {}
+for {set x $lane_west} {$x <= $lane_east} {incr x [dbu $column_lane_pitch]} {
+  lappend column_lanes $x
+}
+set column_chains 0
+set column_repeaters 0
+set repeated_nets 0
+set reach [dbu $column_repeater_spacing]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0 || [$net isDoNotTouch]
+      || [clock_pins_on $net]} {
+    continue
+  }
+  if {[repeat_net $net $column_repeater $reach] > 0} {
+    incr repeated_nets
+  }
+}
+# Area recovery in later repairs shrank these to x2 and strung new x2
+# buffers between them, so they are kept as inserted.
+if {$column_repeaters > 0} {
+  set_dont_touch [get_cells column_repeater_*]
+}
+set report [open $::env(LAYOUT_OUT)/reports/5_place_column.rpt w]
+puts $report "$column_repeater every $column_repeater_spacing um: $column_repeaters repeaters on $repeated_nets nets"
+puts $report "[llength $flag_registers] flag registers beside the arbiter"
+close $report
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
@@ -207,6 +428,13 @@ set_placement_padding -global -left $place_pad -right $place_pad
 detailed_placement
 improve_placement
 check_placement
+set report [open $::env(LAYOUT_OUT)/reports/5_place_column.rpt a]
+foreach register $flag_registers {
+  $register setPlacementStatus FIRM
+  lassign [$register getLocation] x y
+  puts $report [format "%s %.2f %.2f" [$register getName] [microns $x] [microns $y]]
+}
+close $report
 global_connect
 
 write_stage 5_place

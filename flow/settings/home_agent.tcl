@@ -146,4 +146,10 @@ set place_density 0.5
 # column's long nets, so the top repairs after placement instead.
 set place_resize 0
 set place_repair_timing 1
+# Slice outputs whose column registers stand beside the arbiter
+set column_flag_pins {rsp_avail rsp_two}
+# Repeater and spacing for the column's long nets, derived in the plan
+set column_repeater BUFx6f_ASAP7_75t_L
+set column_repeater_spacing 100.0   ;# um
+set column_lane_pitch 4.0           ;# um between repeater lanes across the column
 set place_pad 1
