@@ -371,7 +371,7 @@ The request bus is registered once after the hash, in cycle 1 of the latency bud
 Response merge
 ~~~~~~~~~~~~~~
 
-The merge gives the link to one slice for a whole line, round-robin over the slices that have a line ready. The arbiter sits at the middle of the column beside the link register. Each slice's ``rsp_avail`` and ``rsp_two`` are registered in the column beside that slice's pins (``column_avail`` and ``column_two`` in ``u_merge``), and the arbiter works from these copies. It grants ahead, so the next line is granted while the current one is still in flight and back-to-back lines leave without a gap.
+The merge gives the link to one slice for a whole line, round-robin over the slices that have a line ready. The arbiter sits at the middle of the column beside the link register. Each slice's ``rsp_avail`` and ``rsp_two`` are registered in the column (``column_avail`` and ``column_two`` in ``u_merge``), and the arbiter works from these copies. The registers are placed beside the arbiter logic (see Column repeaters). It grants ahead, so the next line is granted while the current one is still in flight and back-to-back lines leave without a gap.
 
 The flags are registered because the arbiter once read them straight from the slice pins, up to 230 um away, and decided in the same cycle. Those paths missed setup by 37.5 ps in signoff-top-39. In the routed top of layout-39 the worst path left the slice pin at 616 ps, spent 405 ps in the column repeaters and 493 ps in the arbitration and the count, and missed by 61.5 ps in the flow's own extracted timing. A top register in that layout is clocked at about 440 ps and has its output about 72 ps later, so a column register beside the slice pins gains about 100 ps on the same wire and logic. The wire and the arbitration still share one cycle. A register beside the arbiter would split them, and each part would keep more than 400 ps of slack.
 
