@@ -191,6 +191,20 @@ Paths between the slices and the top's registers in the functional mode at SS, e
 
 The worst path out of a slice now has +248.6 ps (slice 6 into a lockup latch). The flag paths have +410.4 ps into the column registers and +26.2 ps from them into the arbiter, and the top's worst path (+8.3 ps) ends at ``u_merge.reserved[1]`` too, from the arbiter's own state. The request bus is not clean. Its nets fan out to all eight slices, each load hangs on its nearest chain point across the lane's offset, and ``repair_design`` splits those stubs with x2 and x3 load-slew buffers between the repeaters (``req_data[153]``: seven of them between two repeaters). A tap of the derived cell beside each slice's pins would remove them, and is not built.
 
+Sign-off
+--------
+
+``signoff run signoff/home_agent.toml -D layout=... --only slack,electrical`` on the layout of topcol-05 passed every slack and electrical item. Its only failure was the open item for the top's slack, under which nothing failed any more, and which is now removed. On layout-39 the same groups read -37.5 ps of setup and -3.5 ps of hold.
+
+::
+
+  PASS  electrical   13 of 13 items passed, 527 s
+  FAIL  slack        36 of 37 items passed, 528 s
+          fail pending/*: nothing fails under the pending row home_agent:slack: remove the row
+  figures: period_ns=1.111 setup_slack_ns=0.012423 hold_slack_ns=0.008232
+
+Flat timing across both levels (``make check-flat-timing``) still fails on topcol-05, at -41.1 ps on 25 of the top's ends at SS, worst at the cluster port ``cl_rcl_entry[1]``, and -4.1 ps of hold at FF inside slice 4. On layout-39 it read -57.9 ps, on the response merge.
+
 Placement of the flag registers
 -------------------------------
 
@@ -215,6 +229,7 @@ The setup gained here does not rest on that offset. The merge flag paths have mo
 Not checked
 -----------
 
-- Flat timing across both levels, and the whole sign-off of the top, were not run on these layouts. Sign-off's view of topcol-05 is in the runs table.
+- The whole sign-off of the top was not run on these layouts, only its slack and electrical groups on topcol-05.
+- Why flat timing misses at the cluster ports, where sign-off with the slice views passes, was not traced. The late top registers are one candidate, because the port budgets count from the mean clock arrival.
 - The slice has since changed on main (slew fix, line-buffer straps, supply pin pieces), and the top has not been built around it with these changes.
 - The clock offset above is open. The cause in the routes of the top registers' clock nets was not found.

@@ -127,3 +127,12 @@ irgrid-01,2026-12-20,27f958c,ha_slice,final,34.0,0.0,6.7,0,0,5256.4,31664,"the g
 irgrid-01,2026-12-20,27f958c,ha_slice,signoff,,,,,0,,,"ir VDD 0.448%, VSS 0.436% (at most 0.5); grid, power (63.27 mW), routing and lvs pass; drc passes on 36 of 126 windows"
 irgrid-02,2026-12-20,27f958c,home_agent,final,-59.3,-439.2,6.0,0,0,5784.1,39553,"top around irgrid-01 with the grid in the flow: M7 pairs centred on the slices' pin pieces, M8 and M9 2 um at 6 um; slack stays open"
 irgrid-02,2026-12-20,27f958c,home_agent,signoff,,,,,0,,,"ir VDD 0.427%, VSS 0.416% (at most 2.5) at 1,683 feed points a rail; grid, power (518.0 mW), routing and lvs pass; drc passes on 308 of 1540 windows"
+topcol-01,2026-12-20,27f958c,home_agent,final,-50.4,-189.0,2.3,0,0,5932.3,40865,"column repeaters (BUFx6f every 100 um) not held, not landed: repair shrank them to x2; merge paths +6.8 ps, recall message into u_recall.cl_rcl_addr[40] -50.4 ps through eight x2; record layout_top_columns"
+topcol-02,2026-12-20,27f958c,home_agent,grt,27.6,0.0,-35.1,0,,5415.2,33629,"repeaters held, straight chains, not landed; ECO route stalled at 6,000 to 9,000 violations beside slice 5 and was stopped"
+topcol-03,2026-12-20,44d8c6d,home_agent,grt,-73.3,-3286.0,-19.9,0,,5606.8,36279,"RTL of 8b6e934, flag registers beside the slice pins, not landed: column_avail[0] to reserved[1] -73.3 ps, wire and arbitration in one cycle; stopped"
+topcol-04,2026-12-20,44d8c6d,home_agent,grt,-175.5,-13543.4,-52.5,0,,5569.3,35639,"flag registers beside the arbiter, straight chains, not landed; flag paths met; ECO route failed with 9,081 violations beside slice 5"
+topcol-05,2026-12-20,ee18ff3,home_agent,grt,-38.5,-239.0,-40.9,0,,5628.8,36502,"repeater lanes 4 um apart across the column; 2.7% of the die over 100% on global routes against 4.9% in topcol-04"
+topcol-05,2026-12-20,ee18ff3,home_agent,final,8.3,0.0,8.5,0,0,6076.3,41023,"around the slice of layout-39; ECO route from 2,553 violations to none; worst column path +32.6 ps; record layout_top_columns"
+topcol-05,2026-12-20,ee18ff3,both,checks,,,,,,,,"make check-clock-latency fails: block 493.9/110.3 ps at SS, top registers 19.2 ps past the slices' span at SS and 8.8 ps at FF"
+topcol-05,2026-12-20,ee18ff3,home_agent,signoff,12.4,,8.2,,,6076.3,41023,"signoff --only slack,electrical on the topcol-05 layout: every slack item and electrical pass, setup +12.4 ps at SS, hold +8.2 ps at FF; record layout_top_columns"
+topcol-05,2026-12-20,ee18ff3,both,checks,-41.1,,-4.1,,,,,"make check-flat-timing fails: setup -41.1 ps at SS in func at cl_rcl_entry[1], 25 top ends; hold -4.1 ps at FF inside slice 4"
