@@ -213,9 +213,13 @@ SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_STEPS_DIR := $(SIGNOFF_OUT)/steps
 
+# --record writes each level's figures to runs/signoff.csv, for a run whose
+# figures are to be committed
+SIGNOFF_FLAGS ?=
+
 # Another layout folder is passed to the configurations, and another output
 # folder gets a folder for each level
-signoff_words = -j $(SIGNOFF_JOBS) $(if $(filter-out build/layout,$(LAYOUT_DIR)),-D layout=$(LAYOUT_DIR)) \
+signoff_words = -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(if $(filter-out build/layout,$(LAYOUT_DIR)),-D layout=$(LAYOUT_DIR)) \
   $(if $(filter-out build/signoff,$(SIGNOFF_OUT)),--out $(SIGNOFF_OUT)/$(1))
 
 # $(call signoff_step,NAME,COMMAND,VERDICT PATTERN[,PASS PATTERN]) runs one
