@@ -224,7 +224,7 @@ The top's registers came out later against the slices in every run with repeater
 
   clock_latency FAIL: block skew 110.3 ps at SS is over 100 ps; top registers outside the slices' span by 19.2 ps at SS is over 4 ps; top registers outside the slices' span by 8.8 ps at FF is over 4 ps
 
-The same ten tree levels lead to ``u_merge.reserved[1]`` in both layouts, and the difference builds up from the root. The wire from the ``clk`` pin to the root buffer takes 8.1 ps against 3.1, the output of the first level is 19 ps later, and the register's clock pin 28 ps later (1529.4 against 1501.3 ps at the next edge). The slice pins come 11.7 ps later, so about 11 ps of the loss is in the shared trunk and 17 ps in the registers' branches. The repeater lanes add vertical wires across the whole column, where the trunk runs, and we expect that the clock nets were routed longer around them. Their routes were not compared net by net.
+The same ten tree levels lead to ``u_merge.reserved[1]`` in both layouts, and the difference builds up from the root. The wire from the ``clk`` pin to the root buffer takes 8.1 ps against 3.1, the output of the first level is 19 ps later, and the register's clock pin 28 ps later (1529.4 against 1501.3 ps at the next edge). The slice pins come 11.7 ps later, so about 11 ps of the loss is in the shared trunk and 17 ps in the registers' branches. The tree builder also put the root buffer at (49.95, 225.45) um, 54 um south of where it stood in layout-39 (50.22, 279.18) and of the ``clk`` pin in the middle of the west edge. The repeater lanes add vertical wires across the whole column, where the trunk runs, and the clock nets may also have been routed longer around them. Their routes were not compared net by net.
 
 The setup gained here does not rest on that offset. The merge flag paths have more than 400 ps into the column registers, and a later top register costs the paths into the slices what it gives the paths out of them. No useful skew was set.
 
