@@ -6,16 +6,20 @@ source $::env(LAYOUT_SETTINGS)
 read_level_corners TT
 read_db $::env(LAYOUT_OUT)/8_route.odb
 set ::clock_tree_built 1
-read_mode_sdc func
 set_kit_parasitics
 apply_cell_list
 
 # PARASITICS OF THE ROUTE
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(LAYOUT_OUT)/8_route.spef
+# Extracted from the routed DEF as sign-off extracts them (extract.tcl). The
+# port references of the SDC are taken on them, and the SPEF is read again
+# after the SDC so that its output loads are timed.
+set spef $::env(LAYOUT_OUT)/8_route.spef
 foreach corner $level_corners {
-  read_spef -corner $corner $::env(LAYOUT_OUT)/8_route.spef
+  read_spef -corner $corner $spef
+}
+read_mode_sdc func
+foreach corner $level_corners {
+  read_spef -corner $corner $spef
 }
 
 set block [ord::get_db_block]
@@ -33,16 +37,16 @@ repair_design -slew_margin 5 -cap_margin 5 -match_cell_footprint
 
 # TIMING
 # Last misses on the extracted routes are repaired here, hold in both modes.
-# Cells keep their footprints, so that only new cells need room. The SPEF
-# is read again after each SDC, whose loads would otherwise be timed wrongly.
+# Cells keep their footprints, so that only new cells need room. The SPEF is
+# not read again for the shift mode: it no longer fits the nets that the
+# repairs changed, and the SDC sets the same output loads in both modes.
 repair_timing -setup -setup_margin 0 -match_cell_footprint
 repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint
 read_mode_sdc shift
-foreach corner $level_corners {
-  read_spef -corner $corner $::env(LAYOUT_OUT)/8_route.spef
-}
 repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint
 read_mode_sdc func
+set repaired_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set repaired_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 
 # PORT BUFFERS
 # Sign-off wants a buffer between every switching port and the logic it
@@ -143,8 +147,10 @@ set violations [route_violations $reports/8_eco_drc.rpt]
 write_stage 8_eco
 
 # REPORTS
-estimate_parasitics -placement
-write_summary 8_eco [list drc $violations port_buffers $port_buffers clock_buffers $clock_buffers]
+# The slack that the repairs left, with the changed nets estimated, is kept
+# apart from the stage's own. That of the new routes is the final stage's.
+write_summary 8_eco [list drc $violations port_buffers $port_buffers clock_buffers $clock_buffers \
+  repaired_wns_ps [format %.1f $repaired_setup] repaired_hold_ps [format %.1f $repaired_hold]] 0
 if {$violations > 0} {
   error "the ECO route leaves $violations violations"
 }

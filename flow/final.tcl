@@ -36,24 +36,12 @@ foreach net [$block getNets] {
 }
 puts "nets renamed apart from instances: $renamed"
 
-# The database and DEF are written before extraction, which drops the
-# router's patches.
 write_db $::env(LAYOUT_OUT)/final.odb
 write_def $::env(LAYOUT_OUT)/final.def
 write_verilog $::env(LAYOUT_OUT)/final.v
 
-# PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(LAYOUT_OUT)/final.spef
-foreach corner $timing_corners {
-  read_spef -corner $corner $::env(LAYOUT_OUT)/final.spef
-}
-
-# REPORTS
-report_modes 9_final
-report_clock_sinks $reports/9_final_clock.rpt
-write_summary 9_final [list drc $violations]
+# Extraction and timing follow from the DEF, as at sign-off (extract.tcl,
+# timing.tcl)
 if {$violations > 0} {
   error "the filled design has $violations router violations"
 }

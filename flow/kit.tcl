@@ -29,13 +29,22 @@ proc read_kit_lef {} {
 
 # Corner is SS, TT or FF. Where the kit has two dates of one library, the
 # older is the one the platform characterized its other groups with. Extra
-# words (-corner NAME) go to every read_liberty.
+# words (-corner NAME) go to every read_liberty. Stages that time as sign-off
+# does read the register libraries from LAYOUT_GATE_LIBERTY, whose copies
+# keep clock gates timed under case analysis.
 proc read_kit_liberty {corner args} {
   global platform_dir
   foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
       set files [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]]
-      read_liberty {*}$args [lindex $files 0]
+      set file [lindex $files 0]
+      if {$group eq "SEQ" && [info exists ::env(LAYOUT_GATE_LIBERTY)] && $::env(LAYOUT_GATE_LIBERTY) ne ""} {
+        set file $::env(LAYOUT_GATE_LIBERTY)/[file tail $file]
+        if {![file exists $file]} {
+          error "no clock gate copy $file"
+        }
+      }
+      read_liberty {*}$args $file
     }
   }
 
@@ -267,12 +276,15 @@ proc report_placement {stage} {
 }
 
 # Figures of a stage for the runs table, in the timer's unit (the second)
-# turned into ps, with extra words as further pairs
-proc write_summary {stage {extra {}}} {
+# turned into ps, with extra words as further pairs. A stage whose wires the
+# timer does not see as they stand leaves the slack out (timed 0).
+proc write_summary {stage {extra {}} {timed 1}} {
   set summary [open $::env(LAYOUT_OUT)/reports/$stage.rpt w]
-  puts $summary "wns_ps [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]"
-  puts $summary "tns_ps [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]]"
-  puts $summary "hold_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]"
+  if {$timed} {
+    puts $summary "wns_ps [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]"
+    puts $summary "tns_ps [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]]"
+    puts $summary "hold_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]"
+  }
   set cells 0
   set slvt 0
   set area 0.0
@@ -318,11 +330,19 @@ proc route_violations {path} {
   return $count
 }
 
-# Setup and hold paths of both modes, each read as sign-off reads it
-proc report_modes {stage} {
+# Setup and hold paths of both modes, each read as sign-off reads it. A
+# load that the SDC sets after the parasitics is timed wrongly until they
+# are read again, so the given SPEF is read after each SDC.
+proc report_modes {stage {spef ""}} {
+  global level_corners
   set reports $::env(LAYOUT_OUT)/reports
   foreach mode {shift func} {
     read_mode_sdc $mode
+    if {$spef ne ""} {
+      foreach corner $level_corners {
+        read_spef -corner $corner $spef
+      }
+    }
     report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
       -fields {capacitance slew input_pin net} -digits 1 > $reports/${stage}_${mode}_setup.rpt
     report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
