@@ -45,6 +45,28 @@ define run_stage
 	  || { tail -n 30 $(1)/logs/$(4).log; exit 1; }
 endef
 
+# Extraction and the final timing run in OpenROAD, as sign-off runs them.
+# The router's own extractor gave about 6% more capacitance, which cost the
+# top 19 ps on its worst path (record *Timing correlation between the flow
+# and sign-off*).
+OPENROAD_EXE ?= openroad
+define run_open_stage
+	@mkdir -p $(1)/logs $(1)/reports
+	@echo "layout: $(4)"
+	@$(3) LAYOUT_OUT=$(1) LAYOUT_DONT_USE=$(CELL_LIST) $(OPENROAD_EXE) -no_splash -exit -threads $(LAYOUT_THREADS) $(2) \
+	  > $(1)/logs/$(4).log 2>&1 || { tail -n 30 $(1)/logs/$(4).log; exit 1; }
+endef
+
+# CLOCK GATE VIEWS
+# Register libraries whose clock gates stay timed under case analysis, for
+# the stages that time as sign-off does
+GATE_LIBERTY_DIR := build/liberty
+GATE_LIBERTY := $(addprefix $(GATE_LIBERTY_DIR)/,$(notdir $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*VT_*_nldm_*.lib)))
+
+$(GATE_LIBERTY_DIR)/%.lib: $(KIT_DIR)/lib/NLDM/%.lib flow/gate_liberty.awk
+	@mkdir -p $(dir $@)
+	awk -f flow/gate_liberty.awk $< > $@
+
 SLICE_ENV := LAYOUT_SETTINGS=flow/settings/ha_slice.tcl LAYOUT_NETLIST=$(SLICE_NETLIST) LAYOUT_SDC=$(SLICE_SDC) \
   SIGNOFF_MODE=func
 TOP_ENV := LAYOUT_SETTINGS=flow/settings/home_agent.tcl LAYOUT_NETLIST=$(TOP_NETLIST) LAYOUT_SDC=$(TOP_SDC) \
@@ -65,6 +87,26 @@ $(2): $(3) FORCE
 	$$(call stamp,$$@,$(3),$(6) $$(PNR))
 $(1) &: $(2)
 	$$(call run_stage,$(4),$(5),$(6),$(7))
+endef
+
+# $(call extract_stage,FOLDER,STAGE,ENVIRONMENT) extracts a stage's DEF into
+# its SPEF
+define extract_stage
+$(1)/$(2)_extract.sha256: flow/extract.tcl flow/kit.tcl $(1)/$(2).odb FORCE
+	$$(call stamp,$$@,flow/extract.tcl flow/kit.tcl $(1)/$(2).odb,$(3) $$(OPENROAD_EXE))
+$(1)/$(2).spef: $(1)/$(2)_extract.sha256
+	$$(call run_open_stage,$(1),flow/extract.tcl,$(3) LAYOUT_STAGE=$(2),$(2)_extract)
+endef
+
+# $(call final_stage,FOLDER,ENVIRONMENT) fills the routed design, extracts it
+# and times it
+define final_stage
+$(1)/9_final.sha256: flow/final.tcl flow/extract.tcl flow/timing.tcl $(1)/8_eco.odb $(GATE_LIBERTY) FORCE
+	$$(call stamp,$$@,flow/final.tcl flow/extract.tcl flow/timing.tcl $(1)/8_eco.odb $(GATE_LIBERTY),$(2) $$(PNR) $$(OPENROAD_EXE))
+$(1)/final.odb $(1)/final.def $(1)/final.v $(1)/final.spef &: $(1)/9_final.sha256
+	$$(call run_stage,$(1),flow/final.tcl,$(2),9_final)
+	$$(call run_open_stage,$(1),flow/extract.tcl,$(2) LAYOUT_STAGE=final,9_extract)
+	$$(call run_open_stage,$(1),flow/timing.tcl,$(2) LAYOUT_GATE_LIBERTY=$(GATE_LIBERTY_DIR),9_timing)
 endef
 
 # SLICE
@@ -90,10 +132,10 @@ $(eval $(call layout_stage,$(SLICE_DIR)/7_grt.odb,$(SLICE_DIR)/7_grt.sha256,flow
   $(SLICE_DIR)/6_cts.odb,$(SLICE_DIR),flow/grt.tcl,$(SLICE_ENV),7_grt))
 $(eval $(call layout_stage,$(SLICE_DIR)/8_route.odb,$(SLICE_DIR)/8_route.sha256,flow/route.tcl \
   $(SLICE_DIR)/7_grt.odb,$(SLICE_DIR),flow/route.tcl,$(SLICE_ENV),8_route))
+$(eval $(call extract_stage,$(SLICE_DIR),8_route,$(SLICE_ENV)))
 $(eval $(call layout_stage,$(SLICE_DIR)/8_eco.odb,$(SLICE_DIR)/8_eco.sha256,flow/eco.tcl \
-  $(SLICE_DIR)/8_route.odb,$(SLICE_DIR),flow/eco.tcl,$(SLICE_ENV),8_eco))
-$(eval $(call layout_stage,$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef,\
-  $(SLICE_DIR)/9_final.sha256,flow/final.tcl $(SLICE_DIR)/8_eco.odb,$(SLICE_DIR),flow/final.tcl,$(SLICE_ENV),9_final))
+  $(SLICE_DIR)/8_route.odb $(SLICE_DIR)/8_route.spef $(GATE_LIBERTY),$(SLICE_DIR),flow/eco.tcl,$(SLICE_ENV) LAYOUT_GATE_LIBERTY=$(GATE_LIBERTY_DIR),8_eco))
+$(eval $(call final_stage,$(SLICE_DIR),$(SLICE_ENV)))
 
 $(SLICE_DIR)/10_gds.sha256: flow/merge_gds.py $(SLICE_DIR)/final.def FORCE
 	$(call stamp,$@,flow/merge_gds.py $(SLICE_DIR)/final.def,$(KIT_DIR))
@@ -142,10 +184,10 @@ $(eval $(call layout_stage,$(TOP_DIR)/7_grt.odb,$(TOP_DIR)/7_grt.sha256,flow/grt
   $(TOP_DIR)/6_cts.odb,$(TOP_DIR),flow/grt.tcl,$(TOP_ENV),7_grt))
 $(eval $(call layout_stage,$(TOP_DIR)/8_route.odb,$(TOP_DIR)/8_route.sha256,flow/route.tcl \
   $(TOP_DIR)/7_grt.odb,$(TOP_DIR),flow/route.tcl,$(TOP_ENV),8_route))
+$(eval $(call extract_stage,$(TOP_DIR),8_route,$(TOP_ENV)))
 $(eval $(call layout_stage,$(TOP_DIR)/8_eco.odb,$(TOP_DIR)/8_eco.sha256,flow/eco.tcl \
-  $(TOP_DIR)/8_route.odb,$(TOP_DIR),flow/eco.tcl,$(TOP_ENV),8_eco))
-$(eval $(call layout_stage,$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef,\
-  $(TOP_DIR)/9_final.sha256,flow/final.tcl $(TOP_DIR)/8_eco.odb,$(TOP_DIR),flow/final.tcl,$(TOP_ENV),9_final))
+  $(TOP_DIR)/8_route.odb $(TOP_DIR)/8_route.spef $(GATE_LIBERTY),$(TOP_DIR),flow/eco.tcl,$(TOP_ENV) LAYOUT_GATE_LIBERTY=$(GATE_LIBERTY_DIR),8_eco))
+$(eval $(call final_stage,$(TOP_DIR),$(TOP_ENV)))
 
 $(TOP_DIR)/10_gds.sha256: flow/merge_gds.py $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds $(SLICE_VIEWS)/ha_slice.lef FORCE
 	$(call stamp,$@,flow/merge_gds.py $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds $(SLICE_VIEWS)/ha_slice.lef,$(KIT_DIR))
