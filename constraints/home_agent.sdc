@@ -78,6 +78,16 @@ foreach macro {fakeram_256x64 fakeregfile_64x64} {
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
+# Flat timing names the top register nearest the mean arrival of the top's
+# own registers (port_reference, by clock), which is where sign-off of the
+# top counts from. Across the flat block at_mean_arrival would also count the
+# slices' registers.
+if {[info exists ::port_reference] && [dict exists $::port_reference clk]} {
+  set core_outside [list -clock clk -reference_pin [get_pins [dict get $::port_reference clk]]]
+}
+if {[info exists ::port_reference] && [dict exists $::port_reference ring_clk]} {
+  set ring_outside [list -clock ring_clk -reference_pin [get_pins [dict get $::port_reference ring_clk]]]
+}
 
 # Scan ports sit on the south edge beside the ring and take the same 40% of
 # their clock's period from the tester

@@ -3,7 +3,9 @@ set kit_dir $::env(FLOW_HOME)/platforms/asap7
 # LIBRARIES
 # Every group of each threshold at one corner, the older file where the kit
 # has two dates, and the SRAMs' typical-only views at every corner. Extra
-# words (-corner NAME) go to every read_liberty.
+# words (-corner NAME) go to every read_liberty. The register libraries come
+# from LAYOUT_GATE_LIBERTY where it is set, whose clock gates stay timed
+# under case analysis as at sign-off.
 proc read_corner_liberty {corner args} {
   global kit_dir
   foreach vt {LVT RVT SLVT} {
@@ -12,7 +14,11 @@ proc read_corner_liberty {corner args} {
       if {[llength $files] == 0} {
         error "no $group $vt library at $corner in the kit"
       }
-      read_liberty {*}$args [lindex $files 0]
+      set file [lindex $files 0]
+      if {$group eq "SEQ" && [info exists ::env(LAYOUT_GATE_LIBERTY)] && $::env(LAYOUT_GATE_LIBERTY) ne ""} {
+        set file $::env(LAYOUT_GATE_LIBERTY)/[file tail $file]
+      }
+      read_liberty {*}$args $file
     }
   }
   read_liberty {*}$args $kit_dir/lib/NLDM/fakeram_256x64.lib
