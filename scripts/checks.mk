@@ -120,12 +120,12 @@ endef
 
 FLAT_ENV = CHECK_SDC=$(CHECK_SDC) CHECK_TOP_NETLIST=$(word 1,$(CHECK_NETLISTS)) CHECK_SLICE_NETLIST=$(word 2,$(CHECK_NETLISTS)) \
   CHECK_TOP_SPEF=$(call check_spef,home_agent) CHECK_SLICE_SPEF=$(call check_spef,ha_slice) \
-  CHECK_ESTIMATE=$(CHECK_ESTIMATE) CHECK_SOURCES="$(CHECK_SOURCES)"
+  CHECK_ESTIMATE=$(CHECK_ESTIMATE) CHECK_SOURCES="$(CHECK_SOURCES)" LAYOUT_GATE_LIBERTY=$(GATE_LIBERTY_DIR)
 
-check-flat-timing: $(CHECK_NETLISTS)
+check-flat-timing: $(CHECK_NETLISTS) $(GATE_LIBERTY)
 	$(call timing_run,scripts/flat_timing.tcl,$(CHECKS_DIR)/flat_timing,flat_timing,$(FLAT_ENV))
 
-check-clock-latency: $(CHECK_NETLISTS)
+check-clock-latency: $(CHECK_NETLISTS) $(GATE_LIBERTY)
 	$(call timing_run,scripts/clock_latency.tcl,$(CHECKS_DIR)/clock_latency,clock_latency,$(FLAT_ENV))
 
 # CELL LIST ON THE LAYOUT
