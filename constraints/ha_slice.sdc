@@ -92,10 +92,20 @@ set top_register 778
 set fabric 620
 set ring_neighbour 6900
 
+# HOLD BUDGETS
+# At FF the inputs that a top register launches reached the slice at least
+# 39.6 ps after the mean clock arrival at the slice's registers, and the
+# fabric and scan inputs, which the top counts from its own registers' mean,
+# as early as 2.6 ps before it (flat timing of layout-39). Each budget keeps
+# 6 ps for hold inside the slice reading worse flat than alone, and the top
+# register's budget another 8 ps for changes to the top's tree.
+set top_register_hold 25
+set outside_hold -9
+
 # CLK: CONTROL AND RESET
 set inputs [get_ports {rst_n slice_id}]
 set_input_delay {*}$core_outside -max $top_register $inputs
-set_input_delay {*}$core_outside -min 0 $inputs
+set_input_delay {*}$core_outside -min $top_register_hold $inputs
 set outputs [get_ports init_done]
 set_output_delay {*}$core_outside -max $top_register $outputs
 set_output_delay {*}$core_outside -min 0 $outputs
@@ -103,7 +113,7 @@ set_output_delay {*}$core_outside -min 0 $outputs
 # CLK: REQUEST BUS
 set inputs [get_ports {req_valid req_beat req_write req_tag req_line req_data}]
 set_input_delay {*}$core_outside -max $top_register $inputs
-set_input_delay {*}$core_outside -min 0 $inputs
+set_input_delay {*}$core_outside -min $top_register_hold $inputs
 set outputs [get_ports req_credit]
 set_output_delay {*}$core_outside -max $top_register $outputs
 set_output_delay {*}$core_outside -min 0 $outputs
@@ -111,7 +121,7 @@ set_output_delay {*}$core_outside -min 0 $outputs
 # CLK: RESPONSE
 set inputs [get_ports rsp_grant]
 set_input_delay {*}$core_outside -max $top_register $inputs
-set_input_delay {*}$core_outside -min 0 $inputs
+set_input_delay {*}$core_outside -min $top_register_hold $inputs
 set outputs [get_ports {rsp_avail rsp_two rsp_valid rsp_hdr rsp_data}]
 set_output_delay {*}$core_outside -max $top_register $outputs
 set_output_delay {*}$core_outside -min 0 $outputs
@@ -119,7 +129,7 @@ set_output_delay {*}$core_outside -min 0 $outputs
 # CLK: RECALL, ACKNOWLEDGMENT AND FILL
 set inputs [get_ports {rcl_ready ack_valid ack_cluster ack_entry fill_valid fill_cluster fill_excl fill_line}]
 set_input_delay {*}$core_outside -max $top_register $inputs
-set_input_delay {*}$core_outside -min 0 $inputs
+set_input_delay {*}$core_outside -min $top_register_hold $inputs
 set outputs [get_ports {rcl_valid rcl_type rcl_dest rcl_line rcl_entry fill_credit}]
 set_output_delay {*}$core_outside -max $top_register $outputs
 set_output_delay {*}$core_outside -min 0 $outputs
@@ -127,7 +137,7 @@ set_output_delay {*}$core_outside -min 0 $outputs
 # CLK: MEMORY FABRIC
 set inputs [get_ports {mf_req_ready mf_rsp_valid mf_rsp_id mf_rsp_data mf_rsp_last mf_rsp_error}]
 set_input_delay {*}$core_outside -max $fabric $inputs
-set_input_delay {*}$core_outside -min 0 $inputs
+set_input_delay {*}$core_outside -min $outside_hold $inputs
 set outputs [get_ports {mf_req_valid mf_req_write mf_req_id mf_req_addr mf_req_data mf_req_last}]
 set_output_delay {*}$core_outside -max $fabric $outputs
 set_output_delay {*}$core_outside -min 0 $outputs
@@ -142,7 +152,7 @@ if {$test_controls eq "free"} {
 # CLK: CORE SCAN CHAINS
 set inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$core_outside -max $top_register $inputs
-set_input_delay {*}$core_outside -min 0 $inputs
+set_input_delay {*}$core_outside -min $outside_hold $inputs
 set outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay {*}$core_outside -max $top_register $outputs
 set_output_delay {*}$core_outside -min 0 $outputs

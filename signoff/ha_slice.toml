@@ -21,10 +21,12 @@ sdc = ["constraints/ha_slice.sdc"]
 # Port budgets of the slice, its share of each boundary cycle as the
 # constraints derive it: 620 ps outside for the fabric ports behind the east
 # strip, 6.9 ns for ring-clock ports, and 778 ps for every other port, which
-# meets a top register.
+# meets a top register. Hold counts 25 ps of the top register's launch and
+# wire, and the fabric and core scan inputs may come 9 ps before the slice's
+# mean clock arrival.
 [[timing.port]]
 name = "mf_*"
-input_ns = [0.0, 0.62]
+input_ns = [-0.009, 0.62]
 output_ns = [0.0, 0.62]
 
 [[timing.port]]
@@ -48,6 +50,10 @@ name = "scan_out[8]"
 output_ns = [0.0, 6.9]
 
 [[timing.port]]
+name = "scan_in*"
+input_ns = [-0.009, 0.778]
+
+[[timing.port]]
 name = "clk"
 driver = "BUFx8_ASAP7_75t_L"
 
@@ -57,7 +63,7 @@ driver = "BUFx8_ASAP7_75t_L"
 
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.778]
+input_ns = [0.025, 0.778]
 output_ns = [0.0, 0.778]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
