@@ -138,7 +138,8 @@ if {!$estimate} {
 # Earliest arrival at a slice's inputs on clk, counted from the mean clock
 # arrival at that slice's own registers, as the slice's minimum input delay
 # counts it. The core inputs come from the top's registers, the fabric
-# inputs (mf_*) from the block's own ports.
+# inputs (mf_*) from the block's own ports and the scan inputs through the
+# top's lockup latches.
 # Earliest arrival from a rising edge of the clock; empty where none comes,
 # as at a tied slice number
 proc early_arrival {pin clock corner} {
@@ -174,7 +175,13 @@ proc slice_input_delay {corner slices} {
       if {[get_property $port direction] ne "input" || [string match ring_* $name] || $name in {clk scan_in[8]}} {
         continue
       }
-      set group [expr {[string match mf_* $name] ? "fabric" : "core"}]
+      if {[string match mf_* $name]} {
+        set group fabric
+      } elseif {[string match scan_in* $name]} {
+        set group scan
+      } else {
+        set group core
+      }
       set net [get_nets -quiet $slice/$name]
       if {$net eq ""} {
         error "no net $slice/$name inside the slice"
