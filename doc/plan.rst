@@ -910,6 +910,34 @@ Every macro input needs 50 ps of hold in the macro views, and the kit's delay ce
 
 The offset shrinks at FF with the rest of the tree. Buffer delays in the kit's Liberty at FF are 0.57 to 0.59 of those at SS (``BUFx2``, ``BUFx4``), so the branch is about 17 ps early at FF. The hold at a macro input is then 50 ps plus 8 ps of uncertainty, less 17 ps, against a launch of 30 to 37 ps (``SDFHx1`` clock to output at FF). Each of the 864 macro inputs of a slice (296 on the filter macros, 568 on the line-buffer macros) needs one or two ``BUFx2`` (12 to 14 ps each at FF), where it would need three to six without the early branch. These hold buffers are counted in the slice's cell estimate. The macro's hold figure comes from a typical-only view, so this is an estimate until the placed slice is checked at FF.
 
+Hold at the slice boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every slice input goes to a register, and most are launched by a register of the top, so the hold of a boundary path follows from where the two are clocked. Each level counts its port delays from the mean clock arrival at its own registers. The top balances its registers to the slices at SS, and at FF the slices' own means spread from 228.8 ps (slice 5) to 248.5 ps (slice 4) after the ``clk`` pin (run hold-budget-01, flat timing of layout-39), so a top register can launch ahead of the slice that captures.
+
+The budget is what the top delivers at FF, counted from the capturing slice's mean, less a margin. A top register delivers its clock-to-output and the buffered wire of the column, less whatever its clock leads that mean. The fabric inputs come from the block's own ports at the top's mean, through the east strip's port buffers, and bring almost nothing. The scan inputs come through the top's lockup latches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Earliest at FF in layout-39 (ps)
+     - Minimum input delay (ps)
+   * - ``req_*``, ``fill_*``, ``ack_*``, ``rsp_grant``, ``rcl_ready``, ``rst_n``, ``slice_id``
+     - 39.6
+     - 25
+   * - ``mf_*``
+     - -2.6
+     - -9
+   * - ``scan_in[0]`` to ``scan_in[7]``
+     - 0.6
+     - -9
+   * - ring inputs
+     - not measured
+     - 0
+
+Each budget keeps 6 ps under the measured figure, because hold inside a block reads 4 to 6 ps worse in flat timing than in the block's own timing. The top register's budget keeps 8 ps more for changes to the top's tree. The fabric and scan inputs take a negative budget, so the slice makes up the few picoseconds by which the top's reference can lead its own. The top is held to the budgets through the slice's views, whose hold check at each input includes the slice's buffers, and flat timing checks the pair in both modes at SS and FF.
+
 ``ring_clk`` enters at the south edge and has its own small tree to the ring nodes, built with the same cells.
 
 Power
@@ -963,6 +991,8 @@ The locked limits hold the periods, uncertainty, port budgets, cell counts (twic
 - a four-state simulation in which no control output is unknown after reset
 
 The outline joins the limits as a die-area goal at RTL freeze.
+
+Flat timing times the block as one netlist with both levels' parasitics, at SS and FF in both modes, with the top's constraints. Its port delays count from the top's register nearest the mean arrival of the top's own registers, one corner at a time, which is where the top's sign-off counts from. Across the flat block ``at_mean_arrival`` would take in the slices' registers as well.
 
 On the placed levels (run checks-01, record *Project checks on the placed levels*) the scan shift, the four-state check after reset and the cell list passed. Flat timing, an estimate with ideal clocks, met setup by 43.6 ps and missed hold by 9.3 ps before hold repair. The insertion check failed because neither level had a clock tree. Both stay open in ``signoff/pending``.
 
