@@ -136,3 +136,12 @@ topcol-05,2026-12-20,ee18ff3,home_agent,final,8.3,0.0,8.5,0,0,6076.3,41023,"arou
 topcol-05,2026-12-20,ee18ff3,both,checks,,,,,,,,"make check-clock-latency fails: block 493.9/110.3 ps at SS, top registers 19.2 ps past the slices' span at SS and 8.8 ps at FF"
 topcol-05,2026-12-20,ee18ff3,home_agent,signoff,12.4,,8.2,,,6076.3,41023,"signoff --only slack,electrical on the topcol-05 layout: every slack item and electrical pass, setup +12.4 ps at SS, hold +8.2 ps at FF; record layout_top_columns"
 topcol-05,2026-12-20,ee18ff3,both,checks,-41.1,,-4.1,,,,,"make check-flat-timing fails: setup -41.1 ps at SS in func at cl_rcl_entry[1], 25 top ends; hold -4.1 ps at FF inside slice 4"
+timing-01,2026-12-20,065b75f,ha_slice,final,12.7,0.0,1.6,,0,5298.3,32332,"ECO and final stages with the new timing on the routes of layout-39: extraction and final timing in OpenROAD as at sign-off; record timing_correlation"
+signoff-timing-01,2026-12-20,065b75f,ha_slice,signoff,13.1,,1.6,,,5298.3,32332,"signoff --only slack on timing-01: within 0.5 ps of the flow on every path compared"
+timing-02,2026-12-20,065b75f,home_agent,final,-29.0,-91.9,-3.3,,0,5771.9,39916,"ECO and final stages with the new timing on the routes of layout-39: the ECO left +1.6/-7.6 ps by its own view, its route took the request bus into slice 7 to -29.0 ps"
+signoff-timing-02,2026-12-20,065b75f,home_agent,signoff,-29.0,,-3.4,,,5771.9,39916,"signoff --only slack on timing-02: the same worst paths as the flow, within 0.1 ps"
+hold-budget-01,2026-12-20,a094fab,both,checks,-57.9,,-3.1,,,,,"flat timing of layout-39 counted from the top's own registers: hold -3.1 ps in slice 4 on mf_rsp_id[22] (-6.4 before); slice inputs at FF: core >= 39.6 ps after their slice's mean, fabric >= -2.6, scan >= 0.6"
+hold-budget-02,2026-12-20,1822934,ha_slice,final,24.9,0.0,5.4,,0,5282.3,32395,"slice with hold budgets of 25 and -9 ps, main at 8aeb606: 855 port-input hold buffers (968 in layout-39), 229 on inputs from top registers (512)"
+signoff-hold-budget-02,2026-12-20,1822934,ha_slice,signoff,26.3,,5.9,,,5282.3,32395,"signoff --only slack, then sdc,constrained,exceptions: all pass with the new port minimums"
+hold-budget-03,2026-12-20,1822934,home_agent,final,15.6,0.0,8.4,,0,5968.9,41141,"top of main at 8aeb606 around hold-budget-02: 37 hold buffers on fabric inputs into slices (1,221 in layout-39)"
+hold-budget-04,2026-12-20,798fecb,both,checks,-13.5,,5.8,,,,,"flat timing of hold-budget-02/03: hold passes in both modes (+5.8 ps at FF), setup -13.5 ps at scan_out[14]; inputs at FF: core >= 31.6, fabric >= 1.3, scan >= 21.1 ps"
