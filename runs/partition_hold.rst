@@ -130,7 +130,7 @@ Run hold-budget-04 timed the slice of hold-budget-02 under the top of hold-budge
      - 0.6
      - 21.1 (budget -9)
 
-Hold passes flat in both modes, and every input group arrives inside its budget with 6.6 ps or more to spare. The fabric path into slice 4 that missed is now padded inside the slice. The slice's own sign-off reads +26.3 ps setup and +5.9 ps hold on hold-budget-02 (run signoff-hold-budget-02), and its sdc, constrained and exceptions groups pass with the new port minimums.
+Hold passes flat in both modes, and every input group arrives inside its budget with 6.6 ps or more to spare. The fabric path into slice 4 that missed is now padded inside the slice. The top's own sign-off on hold-budget-03 passes every slack item at +14.6 ps setup and +8.4 ps hold (run signoff-hold-budget-03), where its final stage read +15.6 ps and +8.4 ps. The slice's own sign-off reads +26.3 ps setup and +5.9 ps hold on hold-budget-02 (run signoff-hold-budget-02), and its sdc, constrained and exceptions groups pass with the new port minimums.
 
 The flat run fails setup at 2 output ports of the top, worst ``scan_out[14]`` at -13.5 ps in the functional mode at SS, where the top's own final timing reads +22.1 ps on the same path. The launch is the same in both (489.5 ps at the launching register's clock pin). The difference is in the capture: both reference registers sit within 1 ps of the top registers' mean (451.7 ps, mid of early and late), but the router's timer, which runs flat timing, counts the output delay from the reference pin's early arrival (418.9 ps) with 27.4 ps of pessimism removed, while OpenSTA, which sign-off runs, counts it from the late arrival (481.7 ps). An output port of the top therefore reads about 35 ps worse flat than at sign-off. The -41.1 ps of run topcol-05 is also at an output port (``cl_rcl_entry[1]``) and may have the same cause, which we did not check. Flat timing would have to run in OpenSTA to judge output ports as sign-off does, and we did not make that change.
 

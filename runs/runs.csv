@@ -145,3 +145,4 @@ hold-budget-02,2026-12-20,1822934,ha_slice,final,24.9,0.0,5.4,,0,5282.3,32395,"s
 signoff-hold-budget-02,2026-12-20,1822934,ha_slice,signoff,26.3,,5.9,,,5282.3,32395,"signoff --only slack, then sdc,constrained,exceptions: all pass with the new port minimums"
 hold-budget-03,2026-12-20,1822934,home_agent,final,15.6,0.0,8.4,,0,5968.9,41141,"top of main at 8aeb606 around hold-budget-02: 37 hold buffers on fabric inputs into slices (1,221 in layout-39)"
 hold-budget-04,2026-12-20,798fecb,both,checks,-13.5,,5.8,,,,,"flat timing of hold-budget-02/03: hold passes in both modes (+5.8 ps at FF), setup -13.5 ps at scan_out[14]; inputs at FF: core >= 31.6, fabric >= 1.3, scan >= 21.1 ps"
+signoff-hold-budget-03,2026-12-20,1822934,home_agent,signoff,14.6,,8.4,,,5968.9,41141,"signoff --only slack on hold-budget-03: every slack item passes (+14.6 ps at scan_in[10] into slice 4, flow +15.6; hold +8.4 ps, flow +8.4); only the then pending slack row failed, as having nothing under it"
