@@ -169,10 +169,10 @@ We ran the mutant check on both levels with the committed draw and with the draw
      - timing only. A slice's message may then be taken by cluster 1 in the same cycle as by another cluster. Each destination of a message may take it in any cycle, so only the delivery time changes.
    * - top 7 (mutants-top-s3-1)
      - in slice 4, a write copied from the fourth place of the input queue is taken from the place two further on while the queue's head is at place 0 or 1
-     - not killed. It needs a write that recalls, in the fourth place, behind three queued writes that need no copy (held at a stalled fabric port), with the head at place 0 or 1. No run builds that queue.
+     - not killed. It needs a write that recalls, in the fourth place, behind three queued writes that need no copy, with the head at place 0 or 1. A trial that held such writes at a stalled fabric port, with the head moved through its four places, did not catch it, and was not kept.
    * - top 13 (mutants-top-s3-1)
-     - the wavefront treats row 1 and column 1 as granted for the cells that follow one cell
-     - timing only, as for top 20. Fewer messages go out in some cycles, and the rotation of the rows moves the lost cells to other slices in the next cycle.
+     - grant bit 5 (place 1, cluster 1) is taken as set in the free-row and free-column terms of the later diagonals
+     - timing only, as read from the RTL. Place 1 can then send only to cluster 1, and cluster 1 take only from place 1, in a cycle. The rows rotate by one place a cycle, so every slice reaches place 1 within eight cycles and no message waits for good.
    * - top 16 (mutants-top-s3-1)
      - entry 0 of cluster 1's acknowledgment queue is loaded whenever the write pointer rests on it, push or not
      - equivalent under the protocol. The entry still holds a waiting acknowledgment only when all four places are full, which with four credits takes four pushes in a row, and the round robin of each slice over four clusters takes the oldest of them no later than the cycle after the fourth push. ``acknowledgment_bursts`` in ``smoke`` drives this case, sixteen acknowledgments into one slice in four cycles.
@@ -184,7 +184,7 @@ We ran the mutant check on both levels with the committed draw and with the draw
      - killed by ``fill_evict`` (``eviction_from_every_entry``), which starts an eviction from every tracker entry of every slice behind 0 to 14 held writes, with victims held only by clusters 2 and 3 (run mutants-top-s3-2)
    * - top 90 (mutants-top-s3-1)
      - the snoop result of one line slot of slice 6 is also written in cycles without a decision
-     - not killed. The write then comes from the C-stage registers, which still hold the last decision that named the slot, so the same value is written again in every run. No case was found in which it differs.
+     - not killed, and not worked out in full. The extra write takes the C-stage registers, which after the slot's own decision hold that decision until the next one, so in the cases read it repeats the same value. Whether a later decision can name the busy slot was not settled.
    * - top 107 (mutants-top-s3-1)
      - one tracker entry of slice 6 leaves its filter-update wait when the update register is busy rather than when its update is loaded
      - not killed. The entry's update can then be loaded twice. The second write either repeats the first or fails its tag check and replays the request, so only timing changes, as read from the RTL and not proved.

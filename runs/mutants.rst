@@ -48,13 +48,20 @@ We ran sign-off's mutant check on both levels, with the committed draw and with 
      - a3cd903
      - 26 of 30, passes (1 set aside)
      - 18 of 20
+   * - mutants-top-s3-2
+     - ``home_agent``
+     - seed 3
+     - a3cd903
+     - 26 of 30, passes (2 by a hang, 1 equivalent)
+     - 18 of 20 (1 by a hang)
 
-The first seed-3 runs failed the bar of 85% over all modules, and the last slice run passes it::
+The first seed-3 runs failed the bar of 85% over all modules, and the last run of each level passes it::
 
-   FAIL  mutants      1 of 2 items passed, 602 s
+   FAIL  mutants      1 of 2 items passed, 602 s     (mutants-slice-s3-1)
            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
 
-   PASS  mutants      2 of 2 items passed, 719 s
+   PASS  mutants      2 of 2 items passed, 719 s      (mutants-slice-s3-3)
+   PASS  mutants      2 of 2 items passed, 1844 s     (mutants-top-s3-2)
 
 Survivors
 ---------
@@ -76,7 +83,7 @@ Survivors
      - 0, 8, 21, 29, 99, 108 (mutants-slice-s3-3)
    * - top, seed 3
      - 7, 13, 16, 20, 30, 90, 107 (mutants-top-s3-1)
-     -
+     - 7, 13, 16, 20, 90, 107 (mutants-top-s3-2)
 
 Cause and fix
 -------------
@@ -84,18 +91,18 @@ Cause and fix
 Most survivors change nothing at the ports, or move a transfer within the freedom that the specification leaves. The verification plan gives the reason for each. Four gave way to new checks.
 
 - Slice 16 stopped the victim search at way 5. Fills alone always leave the not-recently-used bit set in way 0 or 1, so no run reached ways 6 and 7. ``victim_in_upper_ways`` in ``parity`` writes a set through the ring with the bit clear in ways 0 to 5, and the mutant then leaves the fill without a grant.
-- Slice 91 let other slots' completions write one slot's error flag. With the link always ready the slots are reused from the lowest, so slot 21 was never reached. ``credits`` now stalls the link until every slice holds 30 or more read responses, with a fabric error on about half of the reads, and the mutant turns statuses 1 into 0 and back.
+- Slice 91 let other slots' completions write one slot's error flag. With the link always ready the slots are reused from the lowest, so high slots such as 21 were seldom in use. ``credits`` now stalls the link until every slice holds 30 or more read responses, with a fabric error on about half of the reads, and the mutant turns statuses 1 into 0 and back.
 - Top 30 made tracker entry 13 of slice 6 recall a victim from cluster 1 as well. ``eviction_from_every_entry`` in ``fill_evict`` holds 0 to 14 writes at the fabric in every slice before each evicting fill, and the mutant's extra recall is reported behind 13 held writes.
 - Slice 22 (fill lookups read the wrong set when set bit 4 is high) was caught by chance in mutants-slice-s3-1 and survived mutants-slice-s3-2, after the top's response timing changed. ``filter_address_sweep`` in ``smoke`` now has every swept line taken over by the next cluster's exclusive fill, which must recall the first.
 
 Slice 109 was caught in mutants-slice-s3-2 by ``workload`` (fabric write data differ from the host write), though no check aims at it.
 
-Before the bench was changed, the two-order fill check was run once on a copy of the RTL whose set-writer compare ignores parked entries. ``fill_evict`` failed, with extra recalls in the pass with X sent first and the eviction, and the stimulus check that fewer than half of the slices took the fills in the order sent. The copy was not committed.
+The two-order fill check was seen to fail once, on a copy of the RTL whose set-writer compare ignores parked entries, built outside the repository. ``fill_evict`` then reported unexpected recalls in the pass with X sent first and an eviction, and in both passes with X sent first that no slice took the fills in the order sent.
 
 What is open
 ------------
 
 - With the link stalled, each slice sent 30 or 31 reads to the fabric (``credits``, with and without mutant 21), so a slice holds 30 responses and keeps two line slots for its pipeline. *Home agent interface* says that a host request waits only while all 32 are taken. A check of 32 fails on the design and is not in the bench.
 - Slice 99 is not killed. It needs a debug command written within the three ring cycles in which a ``CONTROL`` write crosses.
-- Top 7 is not killed. It needs a recalling write in the fourth place of a slice's input queue behind three writes held at a stalled fabric port.
+- Top 7 is not killed. It needs a recalling write in the fourth place of a slice's input queue behind three writes that need no copy. A trial with three writes held at a stalled fabric port ahead of the recalling write, the queue's head moved through its four places, passed on the mutated design of mutants-top-s3-1 and was not kept.
 - The committed draws were not run again after the new checks, and neither were the gate-level runs.
