@@ -152,6 +152,12 @@ We ran the mutant check on both levels with the committed draw and with the draw
    * - slice 12 (mutants-slice-1), top 17 (mutants-top-1)
      - a line-buffer macro reads in every cycle
      - equivalent. The fabric write-beat register and the response beat registers each take the macro output only in the cycle after their own read, so the extra reads are never used. Sign-off's rule for unused RAM reads did not finish on these levels.
+   * - slice 2 (mutants-slice-2)
+     - a slice's line stays offered to the response arbiter without the two-cycle pause after each offer
+     - equivalent at the block's ports since the response column of 8b6e934, which keeps a granted slice out of three decisions. With the arbiter before it, the line was granted twice and ``first_cycle`` caught it (run mutants-slice-1).
+   * - slice 26 (mutants-slice-2)
+     - tracker entry 6's data-ready flag is inverted, so a write that takes its data through the line buffer issues before its copy or never
+     - not killed in mutants-slice-2. ``random`` caught it in mutants-slice-1 (a fabric write carried other data than its host write), and the changed response timing of the top moved that traffic. A trial with a recalling host write from every tracker entry did not catch it and was not kept.
    * - slice 94 (mutants-slice-1), slice 8 (mutants-slice-s3-1)
      - the status copy for the ring is renewed while its handshake is in flight
      - timing only. The ring receives a newer status. Every field is a level or a sticky flag, and a status may be a few ring cycles old, so a newer value is one the design could have shown. The held-data rule of the crossing is not visible at the ports.

@@ -54,6 +54,12 @@ We ran sign-off's mutant check on both levels, with the committed draw and with 
      - a3cd903
      - 26 of 30, passes (2 by a hang, 1 equivalent)
      - 18 of 20 (1 by a hang)
+   * - mutants-slice-2
+     - ``ha_slice``
+     - committed
+     - a3cd903
+     - 26 of 30, passes (1 set aside)
+     - 17 of 20 (2 equivalent)
 
 The first seed-3 runs failed the bar of 85% over all modules, and the last run of each level passes it::
 
@@ -74,7 +80,7 @@ Survivors
      - After
    * - slice, committed
      - 9, 12, 94, 104, 111 (mutants-slice-1)
-     - not run again; no check was added for these
+     - 2, 9, 12, 26, 94, 104, 111 (mutants-slice-2)
    * - top, committed
      - 4, 17, 20 (mutants-top-1)
      - not run again; no check was added for these
@@ -97,6 +103,11 @@ Most survivors change nothing at the ports, or move a transfer within the freedo
 
 Slice 109 was caught in mutants-slice-s3-2 by ``workload`` (fabric write data differ from the host write), though no check aims at it.
 
+Two mutants of the committed slice draw that were caught in mutants-slice-1 survive mutants-slice-2. Both runs hold the same slice RTL, and the top's response column of 8b6e934 lies between them.
+
+- Slice 2 keeps a slice's line offered to the response arbiter without the two-cycle pause after each offer. In mutants-slice-1 the old arbiter then granted a line twice (``first_cycle``: "response with tag 0003, which no outstanding request has"). The new arbiter keeps a granted slice out of three decisions, so the top no longer shows it. It now changes nothing at the block's ports.
+- Slice 26 inverts the data-ready flag of tracker entry 6, which lets a write that took its data through the line buffer issue before its copy or never. ``random`` caught it in mutants-slice-1 (fabric write data differ from the host write) and not in mutants-slice-2, whose traffic met other timing. A trial that sent a recalling host write from every tracker entry behind held writes did not catch it and was not kept.
+
 The two-order fill check was seen to fail once, on a copy of the RTL whose set-writer compare ignores parked entries, built outside the repository. ``fill_evict`` then reported unexpected recalls in the pass with X sent first and an eviction, and in both passes with X sent first that no slice took the fills in the order sent.
 
 What is open
@@ -105,4 +116,15 @@ What is open
 - With the link stalled, each slice sent 30 or 31 reads to the fabric (``credits``, with and without mutant 21), so a slice holds 30 responses and keeps two line slots for its pipeline. *Home agent interface* says that a host request waits only while all 32 are taken. A check of 32 fails on the design and is not in the bench.
 - Slice 99 is not killed. It needs a debug command written within the three ring cycles in which a ``CONTROL`` write crosses.
 - Top 7 is not killed. It needs a recalling write in the fourth place of a slice's input queue behind three writes that need no copy. A trial with three writes held at a stalled fabric port ahead of the recalling write, the queue's head moved through its four places, passed on the mutated design of mutants-top-s3-1 and was not kept.
-- The committed draws were not run again after the new checks, and neither were the gate-level runs.
+- Slice 26 is open, as above.
+- The committed top draw was not run again after the new checks (its run had not finished when this record was written), and the gate-level runs were not repeated either.
+
+Coverage
+--------
+
+Sign-off's coverage check on commit a3cd903 (runs coverage-slice-1 and coverage-top-1) passes at both levels::
+
+   ha_slice     lines 99.214 % (at least 90), 1010 of 1018 covered
+                branches 99.072 % (at least 90), 427 of 431 covered
+   home_agent   lines 99.392 % (at least 90), 1307 of 1315 covered
+                branches 99.074 % (at least 90), 535 of 540 covered
