@@ -228,10 +228,17 @@ The same ten tree levels lead to ``u_merge.reserved[1]`` in both layouts, and th
 
 The setup gained here does not rest on that offset. The merge flag paths have more than 400 ps into the column registers, and a later top register costs the paths into the slices what it gives the paths out of them. No useful skew was set.
 
+Around the new slice
+--------------------
+
+Run topcol-06 is main's flow at 1881997 around the slice then on main (its slew fix, line-buffer straps and supply pin pieces). The top routes clean and the column paths meet, but sign-off's slack fails on four cluster port ends (-22.7 ps setup at SS, worst ``cl_fill_addr[30]`` into the fill queue) and on ``mf_rsp_id[37]`` into slice 7 (-1.6 ps hold at FF), and one clock gate's ``SE`` pin is over the slew limit (0.377 ns). The port nets were left out of the repeaters, so ``cl_fill_addr[30]`` still crosses the column through ten x3 and x4 load-slew buffers (385 ps). The clock check fails there too, at 101.7 ps of block skew with the top's registers 21.0 ps past the slices' span.
+
+Run topcol-07 repeated the port nets as well. The cluster acknowledgment port then missed by 86.4 ps into its queue's clock gate at the tree and by 72.5 ps after extraction, so that change was not kept.
+
 Not checked
 -----------
 
 - The whole sign-off of the top was not run on these layouts, only its slack and electrical groups on topcol-05.
 - Why flat timing misses at the cluster ports, where sign-off with the slice views passes, was not traced. The late top registers are one candidate, because the port budgets count from the mean clock arrival.
-- The slice has since changed on main (slew fix, line-buffer straps, supply pin pieces), and the top has not been built around it with these changes.
+- Only topcol-06 was built around the slice of main, and its failures above are open.
 - The clock offset above is open. The cause in the routes of the top registers' clock nets was not found.

@@ -146,3 +146,6 @@ signoff-hold-budget-02,2026-12-20,1822934,ha_slice,signoff,26.3,,5.9,,,5282.3,32
 hold-budget-03,2026-12-20,1822934,home_agent,final,15.6,0.0,8.4,,0,5968.9,41141,"top of main at 8aeb606 around hold-budget-02: 37 hold buffers on fabric inputs into slices (1,221 in layout-39)"
 hold-budget-04,2026-12-20,798fecb,both,checks,-13.5,,5.8,,,,,"flat timing of hold-budget-02/03: hold passes in both modes (+5.8 ps at FF), setup -13.5 ps at scan_out[14]; inputs at FF: core >= 31.6, fabric >= 1.3, scan >= 21.1 ps"
 signoff-hold-budget-03,2026-12-20,1822934,home_agent,signoff,14.6,,8.4,,,5968.9,41141,"signoff --only slack on hold-budget-03: every slack item passes (+14.6 ps at scan_in[10] into slice 4, flow +15.6; hold +8.4 ps, flow +8.4); only the then pending slack row failed, as having nothing under it"
+topcol-06,2026-12-20,1881997,home_agent,final,-17.0,-65.4,-0.6,0,0,6090.0,42045,"main's flow around main's new slice: cluster port cl_fill_addr[30] into the fill queue -17.0 ps; record layout_top_columns"
+topcol-06,2026-12-20,1881997,home_agent,signoff,-22.7,,-1.6,,,6090.0,42045,"signoff --only slack,electrical: setup -22.7 ps on 4 cluster port ends, hold -1.6 ps on mf_rsp_id[37] into slice 7, slew 0.377 ns at a clock gate's SE; clock check fails at 101.7 ps block skew"
+topcol-07,2026-12-20,1881997,home_agent,final,-72.5,-89.4,7.2,0,0,6188.0,42082,"trial, not landed: port nets repeated too; the cluster acknowledgment port into its clock gate -86.4 ps at the tree"
