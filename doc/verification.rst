@@ -154,7 +154,7 @@ We ran the mutant check on both levels with the committed draw and with the draw
      - equivalent. The fabric write-beat register and the response beat registers each take the macro output only in the cycle after their own read, so the extra reads are never used. Sign-off's rule for unused RAM reads did not finish on these levels.
    * - slice 2 (mutants-slice-2)
      - a slice's line stays offered to the response arbiter without the two-cycle pause after each offer
-     - equivalent at the block's ports since the response column of 8b6e934, which keeps a granted slice out of three decisions. With the arbiter before it, the line was granted twice and ``first_cycle`` caught it (run mutants-slice-1).
+     - not killed, and no longer seen at the block's ports since the response column of 8b6e934, which keeps a granted slice out of three decisions. With the arbiter before it, a line was answered twice and ``first_cycle`` caught it (run mutants-slice-1).
    * - slice 26 (mutants-slice-2)
      - tracker entry 6's data-ready flag is inverted, so a write that takes its data through the line buffer issues before its copy or never
      - not killed in mutants-slice-2. ``random`` caught it in mutants-slice-1 (a fabric write carried other data than its host write), and the changed response timing of the top moved that traffic. A trial with a recalling host write from every tracker entry did not catch it and was not kept.

@@ -105,7 +105,7 @@ Slice 109 was caught in mutants-slice-s3-2 by ``workload`` (fabric write data di
 
 Two mutants of the committed slice draw that were caught in mutants-slice-1 survive mutants-slice-2. Both runs hold the same slice RTL, and the top's response column of 8b6e934 lies between them.
 
-- Slice 2 keeps a slice's line offered to the response arbiter without the two-cycle pause after each offer. In mutants-slice-1 the old arbiter then granted a line twice (``first_cycle``: "response with tag 0003, which no outstanding request has"). The new arbiter keeps a granted slice out of three decisions, so the top no longer shows it. It now changes nothing at the block's ports.
+- Slice 2 keeps a slice's line offered to the response arbiter without the two-cycle pause after each offer. In mutants-slice-1 the old arbiter then answered a line twice (``first_cycle``: "response with tag 0003, which no outstanding request has"). The new arbiter keeps a granted slice out of three decisions, so the top no longer shows it. It now changes nothing at the block's ports.
 - Slice 26 inverts the data-ready flag of tracker entry 6, which lets a write that took its data through the line buffer issue before its copy or never. ``random`` caught it in mutants-slice-1 (fabric write data differ from the host write) and not in mutants-slice-2, whose traffic met other timing. A trial that sent a recalling host write from every tracker entry behind held writes did not catch it and was not kept.
 
 The two-order fill check was seen to fail once, on a copy of the RTL whose set-writer compare ignores parked entries, built outside the repository. ``fill_evict`` then reported unexpected recalls in the pass with X sent first and an eviction, and in both passes with X sent first that no slice took the fills in the order sent.
