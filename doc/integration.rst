@@ -3,7 +3,7 @@ Home agent integration
 
 The home agent is a hard block of 271.62 um by 543.24 um with 64 SRAM macros, built as eight hardened slices (``ha_slice``, 209.736 um by 59.4 um) stacked under a top (``home_agent``). The routed layout of run layout-39 holds 32,332 cells in each slice and 39,870 in the top, 298,526 in all. The accelerator carries two instances, one per host link. Each instance connects its link to eight fabric ports and to all four device cache clusters, and has its own configuration ring. These notes say what the parent must provide around each instance and what it receives from us. Port behaviour is specified in *Home agent interface*, and the build of the block in *Home agent plan*.
 
-Every figure names the run that made it. Run handoff-01 is the hand-off set that ``make handoff`` wrote from the routed databases of layout-39, rebuilt at commit 27f958c, and run clock-split-01 timed the same layouts flat.
+Every figure names the run that made it. Run handoff-01 is the hand-off set that ``make handoff`` wrote from the routed databases of layout-39, rebuilt at commit 27f958c, and run clock-split-01 timed the same layouts flat. Run handoff-02 is the hand-off set of both levels laid out again at commit 0af25fa, with the slice's slew repair and the power grid of runs irgrid-01 and irgrid-02 in the flow.
 
 Two instances
 -------------
@@ -87,6 +87,8 @@ The parent's clock tree ends at each instance's ``clk`` pin. The top's trunk run
 
 The block meets its targets of 595 ps of insertion and 100 ps of skew. The SRAMs lead the slice registers' mean by 43.6 ps at SS and 24.9 ps at FF.
 
+The rebuild of run handoff-02 misses the skew target. Its top's trunk reaches the slice pins at up to 244.1 ps with 29.8 ps of skew, and its top registers sit up to 37.6 ps past the slices' latest sink, so the block reads 520.1 ps of insertion and 124.9 ps of skew at SS (``make check-clock-latency``). That top is open, and the figures above hold for layout-39.
+
 The memory subsystem's neighbours balance their trees against these sinks, which lie 369 to 463 ps after the ``clk`` pin at SS and 218 to 281 ps at FF. The port budgets count from the mean clock arrival at the block's registers, midway between early and late, which is 414.8 ps at SS, 304.1 ps at TT and 241.5 ps at FF (run handoff-01). A neighbour whose own tree puts its registers at that arrival sees the budgets below unchanged. We record the insertion of each build with its run, so the parent can balance against the measured value.
 
 The parent's constraints must treat ``clk`` and ``ring_clk`` as asynchronous. Every crossing between them inside the block goes through a synchronizer, and the parent must add no path between the two domains through the block's pins.
@@ -94,7 +96,7 @@ The parent's constraints must treat ``clk`` and ``ring_clk`` as asynchronous. Ev
 Pins
 ----
 
-The pins of both levels below are counted from the hand-off abstracts of run handoff-01. Signal pins sit on the horizontal layers M4 and M6 on the west and east edges and on the vertical layers M5 and M7 on the north and south edges.
+The pins of both levels below are counted from the hand-off abstracts of run handoff-02. Signal pins sit on the horizontal layers M4 and M6 on the west and east edges and on the vertical layers M5 and M7 on the north and south edges.
 
 .. list-table:: Pins of ``home_agent``, 271.62 um by 543.24 um
    :header-rows: 1
@@ -106,7 +108,7 @@ The pins of both levels below are counted from the hand-off abstracts of run han
    * - west
      - host link request and response, ``clk`` and ``rst_n`` in the middle
      - 646
-     - 382 on M4, 264 on M6
+     - 371 on M4, 275 on M6
    * - east
      - fabric request and response, eight ports of 307 pins, each beside its slice
      - 2,456
@@ -114,14 +116,14 @@ The pins of both levels below are counted from the hand-off abstracts of run han
    * - north
      - recall, acknowledgment and fill channels of the four clusters
      - 372
-     - 213 on M5, 159 on M7
+     - 221 on M5, 151 on M7
    * - south
      - ring, ``ring_clk``, ``ring_rst_n``, scan and test
      - 58
-     - 33 on M5, 25 on M7
+     - 35 on M5, 23 on M7
    * - top face
-     - ``VDD`` and ``VSS``
-     - 11 straps a rail
+     - ``VDD`` and ``VSS``, 2 um straps running north to south, a pair every 6 um
+     - 45 straps a rail
      - M9
 
 .. list-table:: Pins of ``ha_slice``, 209.736 um by 59.4 um
@@ -140,13 +142,13 @@ The pins of both levels below are counted from the hand-off abstracts of run han
      - 307
      - 183 on M4, 124 on M6
    * - top face
-     - ``VDD`` and ``VSS``
-     - 11 straps a rail
+     - ``VDD`` and ``VSS``, pieces of 10.8 um along the straps (the last of each strap 13.18 um)
+     - 209 pieces a rail
      - M6
 
 The abstract of each level blocks every layer that it uses over its whole outline, from the threshold layers up to M6 in the slice and M9 in the top.
 
-The slice's supply pins are its M6 straps, which the top reaches from its M7 straps above them. Sign-off's IR check feeds a hardened block at one point in the middle of each of its pin shapes. With whole straps as pins, each slice's current entered the top's grid at 11 points a rail on one column, although in silicon it enters over the whole slice through the M5 straps every 5.4 um (record *Static IR drop at both levels*). The slice's M6 supply pins are therefore cut into pieces of one top M7 pitch (10.8 um), so that the check spreads the current as the layout does. The metal under the pieces stays continuous, and the top centres a pair of M7 straps on every piece. The abstract of run handoff-01 predates the change and still shows whole straps.
+The slice's supply pins are its M6 straps, which the top reaches from its M7 straps above them. Sign-off's IR check feeds a hardened block at one point in the middle of each of its pin shapes. With whole straps as pins, each slice's current entered the top's grid at 11 points a rail on one column, although in silicon it enters over the whole slice through the M5 straps every 5.4 um (record *Static IR drop at both levels*). The slice's M6 supply pins are therefore cut into pieces of one top M7 pitch (10.8 um), so that the check spreads the current as the layout does. The metal under the pieces stays continuous, and the top centres a pair of M7 straps on every piece. The abstracts of run handoff-01 predate the change and show 11 whole straps a rail at both levels.
 
 Port and partition budgets
 --------------------------
@@ -221,7 +223,7 @@ The block has one supply pair, ``VDD`` and ``VSS``. Its signals use M1 to M7, an
 
 The block is fed from C4 pads through segments of its M9 straps that lie under the pads. The M9 straps are 2 um wide and run north to south, a VSS and VDD pair every 6 um, and each whole strap is a pin of the abstract. The pad size and pitch behind our feed points are an assumption for the chip's bump plan, not taken from it. We assume a 16 um pad of each rail at most 50 um apart over the whole outline, 6 by 11 or 66 a rail, each centred on a strap of its rail and feeding every strap of that rail that lies wholly under it (three straps for most pads). The top's IR check must be run again once the bump map is known. Inside each slice the supply metal is continuous. Its M6 straps run the slice's full width, and only the pins of its abstract are cut into pieces, for the reason given under Pins.
 
-The static IR limit is 3% per rail, split as 0.5% for a slice and 2.5% for the top, because the drops of the two levels add. The 3% counts from the pad to the cell, at the typical corner's 0.7 V. Any drop in the package and bumps is outside it and belongs to the parent's budget. Sign-off feeds the top at points every 2 um on its M9 straps under 16 um C4 pads, which stand at most 50 um apart on each rail (``signoff/home_agent_power.toml``, written by ``scripts/power_sources.py``). The parent's bump map must give the block at least that pad size and pitch.
+The static IR limit is 3% per rail, split as 0.5% for a slice and 2.5% for the top, because the drops of the two levels add. The 3% counts from the pad to the cell, at the typical corner's 0.7 V. Any drop in the package and bumps is outside it and belongs to the parent's budget. Sign-off feeds the top at points every 2 um along the straps under the assumed pads (``signoff/home_agent_power.toml``, written by ``scripts/power_sources.py`` from the top's DEF).
 
 For the drop, each ``fakeram_256x64`` counts 4 mW and each ``fakeregfile_64x64`` 3 mW, 224 mW an instance, on top of what its typical-only view gives at the workload's activity. A line-buffer macro thus counts about 8 mW (record *Static IR drop at both levels*).
 
@@ -233,16 +235,13 @@ For the drop, each ``fakeram_256x64`` counts 4 mW and each ``fakeregfile_64x64``
      - Run
    * - one slice, bench workload
      - 63.3
-     - signoff-slice-39
-   * - eight slices with their macros, in the top
-     - 506.8
-     - signoff-top-37
+     - irgrid-01
    * - top's own cells
      - 10.6
      - signoff-top-37
-   * - block
-     - 517.4
-     - signoff-top-37
+   * - block, each slice counted at 63.5 mW
+     - 518.0
+     - irgrid-02
 
 The top's run counts each slice at the power of a slice run (``macro_mw.ha_slice`` in the top's configuration), so the block's figure rests on the slice's bench workload. The macros' share rests on their typical-only views.
 
@@ -343,11 +342,11 @@ Read-back
 
 ``make handoff`` passes only when every file reads back alone. In run handoff-01:
 
-- the router's timer read each level and mode from the hand-off netlist, parasitics and constraints, and its worst setup and hold slack at SS, TT and FF equalled the routed database's to the 0.01 ps printed, the top's included (-61.5 ps setup at SS and -3.6 ps hold at FF in the functional mode);
+- the router's timer read each level and mode from the hand-off netlist, parasitics and constraints, and its worst setup and hold slack at SS, TT and FF equalled the routed database's to the 0.01 ps printed, the top's included (-61.5 ps setup at SS and -3.6 ps hold at FF in the functional mode), and so did run handoff-02, whose slice abstract has the supply pin pieces;
 - OpenSTA read every Liberty view in a session of its own without a warning and found the abstract's pins in each, and it read each level's netlist and parasitics with each mode's constraints, the constraints without a warning;
 - OpenSTA's worst slack differs from the router's, by up to 20 ps in the top's functional setup at TT, because its delay calculation gives some cells other delays, and in the shift mode by the clock gates (section "Test").
 
-The top's boundary paths through the slice views were compared once with flat timing, the slice's netlist and parasitics under every slice (run handoff-01, record *Hand-off views of layout-39*). In the functional mode the slack through the views lies within 4.6 ps of flat slack. The views are optimistic by up to 3.5 ps on hold from a slice into the top and by up to 3.3 ps on setup into a slice. The views are written in the functional mode only, so in the shift mode they keep arcs that ``scan_en`` blocks, and read setup out of a slice up to 241 ps worse than flat at the 10 ns shift period.
+The top's boundary paths through the slice views were compared once with flat timing, the slice's netlist and parasitics under every slice (run handoff-01, record *Hand-off views of layout-39*). In the functional mode the slack through the views lies within 4.6 ps of flat slack. The views are optimistic by up to 3.5 ps on hold from a slice into the top and by up to 3.3 ps on setup into a slice. Run handoff-02 read within 3.8 ps, and at most 2.8 ps optimistic. The views are written in the functional mode only, so in the shift mode they keep arcs that ``scan_en`` blocks, and read setup out of a slice up to 241 ps worse than flat at the 10 ns shift period.
 
 Typical-only SRAM views
 -----------------------
