@@ -112,10 +112,32 @@ Slice views against flat timing
 
 The views are within 4.6 ps of flat timing in the functional mode. They are up to 3.5 ps optimistic on hold out of a slice and up to 3.3 ps on setup into one, so a top that closes hold through the views with less margin than that can still miss flat. The shift mode shows the same hold figures, but setup out of a slice reads up to 241.5 ps worse through the views (627.1 against 868.5 ps at SS), because the views are written in the functional mode and keep arcs that ``scan_en`` blocks. At the 10 ns shift period this costs nothing.
 
+On the current flow (handoff-02)
+--------------------------------
+
+We laid both levels out again at commit 0af25fa, whose flow has the slice's slew repair and the power grid of runs irgrid-01 and irgrid-02, and wrote the set from the new databases (38 minutes of layout at four threads, 2.5 minutes for the set). The slice's abstract now has 209 supply pin pieces a rail on M6, and the top's 45 M9 straps a rail. Every read-back passed again:
+
+::
+
+  handoff_check: ha_slice func SS setup 22.33 ps (database 22.33), hold 13.90 ps (database 13.90)
+  handoff_check: home_agent func SS setup -91.15 ps (database -91.15), hold 24.63 ps (database 24.63)
+  handoff_check: home_agent func FF setup 162.95 ps (database 162.95), hold 2.14 ps (database 2.14)
+  handoff PASS: 22 files in build/handoff, 6 Liberty views read back, 4 levels and modes equal to the routed databases
+
+OpenSTA read the top's functional setup at SS as -65.7 ps against -91.2 ps. Through the slice views the boundary slack lay within 3.8 ps of flat timing in the functional mode, at most 2.8 ps optimistic (hold out of a slice at SS), and the shift mode again read setup out of a slice up to 232.4 ps worse.
+
+The new top misses the clock split, which the check on these layouts reports:
+
+::
+
+  clock_latency FAIL: block skew 124.9 ps at SS is over 100 ps; top trunk skew 29.8 ps at SS is over 22 ps; top registers outside the slices' span by 37.6 ps at SS is over 2 ps; top trunk latency 244.1 ps at SS is over 230 ps; top trunk skew 27.0 ps at FF is over 22 ps; top registers outside the slices' span by 18.8 ps at FF is over 2 ps
+
+Its setup at SS (-91.2 ps in the flow's extraction, -42.2 ps into slice 7 through the views) is worse than layout-39's. Both are the closure's and were not pursued here.
+
 Not checked
 -----------
 
 - The GDS of both levels holds empty cells for both SRAMs, since the kit has no layout for them. DRC and LVS of the hand-off GDS were not run here.
-- The abstract and the parasitics predate the slice's supply pins in pieces, which are not yet in the flow.
+- The set of handoff-01 predates the slice's supply pins in pieces. Handoff-02 has them, but its top has not been judged by sign-off.
 - No hold budget between the levels exists yet, so the boundary hold figures above are not judged against one.
 - OpenSTA's figures are recorded, not judged. The shift mode's registers behind clock gates are untimed in it.
