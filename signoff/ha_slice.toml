@@ -1,4 +1,4 @@
-include = "signoff/ha_slice.limits.toml"
+include = ["signoff/ha_slice.limits.toml", "signoff/ha_slice_power.toml"]
 design = "designs/ha_slice.json"
 
 # Layout folder, so that a trial layout can be judged with -D layout=FOLDER
