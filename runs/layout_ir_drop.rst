@@ -163,3 +163,17 @@ The slice's flow timing after extraction was +34.0 ps setup and +6.7 ps hold, ag
 The slice now reads 0.45% against the trial's 0.41%, with the line-buffer macros still the worst points, so its margin to the share is 0.05% (0.36 mV). The check still feeds the slice over each whole pin piece, and at the top it places each piece's current at the piece's centre, 0.34 um from a via. The drop along a piece between its via and its ends is therefore counted at neither level. By hand it is about 0.8 mV (0.43 mA a piece, fed at the centre of 10.8 um of 0.288 um M6 at 0.38 ohm a square), 0.11% of the supply, which would take the slice to about 0.56% against its 0.5% share, while the block stays far inside 3%.
 
 Not checked: timing of the slice and the top in sign-off's own groups, and the slice's drc on its other 90 windows. The runs were made before the slice's slew repair of f0a196b reached the flow, so the slice of main will differ from irgrid-01 in its cells, though not in its grid.
+
+Feeding the slice at the top's vias
+-----------------------------------
+
+The slice's check fed every M6 pin piece as an ideal source over its whole length, and the top's check puts each piece's current at the piece's centre. In the chip the top feeds a piece only through the M6-M7 via array of the M7 pair centred on it, so the M6 between that via and the ends of the piece was counted at neither level. ``scripts/slice_power_sources.py`` now writes the slice's feed points into ``signoff/ha_slice_power.toml``, one point a rail on each piece, at the centre of the top's M7 strap over it. The VSS strap of a pair lies 0.336 um left of the piece's centre and the VDD strap 0.336 um right of it, since pdngen starts a pair with ground. Given a top's DEF, the script also checks that every point lies under an M7 strap of its net over every slice. It stopped with ``no VSS strap on M7 under the feed point (6.144, 54.513) of u_slice3`` on a copy of the irgrid-02 top with that slice moved 0.54 um east, and with ``VSS has no pin pieces on M6`` on a slice DEF written before the power grid.
+
+Run irgrid-03 built the slice of main (0af25fa) to GDS with 4 threads. Its grid is that of irgrid-01. Fed at the vias, it reads:
+
+::
+
+   fail drop/VDD: 0.74414 % (at most 0.5), 5.21 mV at u_line_buffer.g_ram[3].u_ram.u_macro (192.478, 45.48)
+   fail drop/VSS: 0.76243 % (at most 0.5), 5.34 mV at u_line_buffer.g_ram[3].u_ram.u_macro (192.478, 45.48)
+
+The same feed points on the layout of irgrid-01 gave the same figures, against 0.448% and 0.436% when fed over whole pieces. The added drop is 2.1 mV at the line-buffer macros, not the 0.8 mV estimated for a uniform take-off. Each line-buffer macro draws about 11 mA a rail into the five M6 straps of each rail over its 8.4 um width, and that current runs along the M6 to vias up to 5.4 um away. Elsewhere in the slice the added drop averages 0.07 mV. The row ``ha_slice:ir`` is back in signoff/pending with these figures.

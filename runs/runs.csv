@@ -150,3 +150,5 @@ topcol-06,2026-12-20,1881997,home_agent,final,-17.0,-65.4,-0.6,0,0,6090.0,42045,
 topcol-06,2026-12-20,1881997,home_agent,signoff,-22.7,,-1.6,,,6090.0,42045,"signoff --only slack,electrical: setup -22.7 ps on 4 cluster port ends, hold -1.6 ps on mf_rsp_id[37] into slice 7, slew 0.377 ns at a clock gate's SE; clock check fails at 101.7 ps block skew"
 topcol-07,2026-12-20,1881997,home_agent,final,-72.5,-89.4,7.2,0,0,6188.0,42082,"trial, not landed: port nets repeated too; the cluster acknowledgment port into its clock gate -86.4 ps at the tree"
 handoff-02,2026-12-20,0af25fa,both,handoff,-91.2,,2.1,,,,,"both levels laid out again with the grid of irgrid-01/02 and the slice slew repair: every level and mode equal to the routed database; views within 3.8 ps of flat timing in the functional mode; the new top misses the clock split (block skew 124.9 ps at SS, trunk 244.1/29.8 ps); record handoff_views"
+irgrid-03,2026-12-20,0af25fa,ha_slice,final,23.9,0.0,3.8,0,0,5286.3,31995,"slice of main, grid as irgrid-01, 4 threads; record layout_ir_drop"
+irgrid-03,2026-12-20,0af25fa,ha_slice,signoff,,,,,,,,"ir VDD 0.744%, VSS 0.762% (at most 0.5) fed at the top's M6-M7 vias, 209 points a rail; power 63.25 mW"
