@@ -60,6 +60,12 @@ We ran sign-off's mutant check on both levels, with the committed draw and with 
      - a3cd903
      - 26 of 30, passes (1 set aside)
      - 17 of 20 (2 equivalent)
+   * - mutants-top-2
+     - ``home_agent``
+     - committed
+     - a3cd903
+     - 27 of 30, passes (1 equivalent)
+     - 20 of 20 (2 equivalent)
 
 The first seed-3 runs failed the bar of 85% over all modules, and the last run of each level passes it::
 
@@ -83,7 +89,7 @@ Survivors
      - 2, 9, 12, 26, 94, 104, 111 (mutants-slice-2)
    * - top, committed
      - 4, 17, 20 (mutants-top-1)
-     - not run again; no check was added for these
+     - 4, 17, 20 (mutants-top-2)
    * - slice, seed 3
      - 0, 8, 16, 21, 29, 91, 99, 108, 109 (mutants-slice-s3-1)
      - 0, 8, 21, 29, 99, 108 (mutants-slice-s3-3)
@@ -117,7 +123,7 @@ What is open
 - Slice 99 is not killed. It needs a debug command written within the three ring cycles in which a ``CONTROL`` write crosses.
 - Top 7 is not killed. It needs a recalling write in the fourth place of a slice's input queue behind three writes that need no copy. A trial with three writes held at a stalled fabric port ahead of the recalling write, the queue's head moved through its four places, passed on the mutated design of mutants-top-s3-1 and was not kept.
 - Slice 26 is open, as above.
-- The committed top draw was not run again after the new checks (its run had not finished when this record was written), and the gate-level runs were not repeated either.
+- The gate-level runs were not repeated after the new checks.
 
 Coverage
 --------
