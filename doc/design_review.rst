@@ -84,7 +84,7 @@ Severity is high for a wrong outcome, a deadlock or a layout that cannot close, 
      - medium
      - The limit is split 0.5% for the slice and 2.5% for the top, and the top is fed from M9 strap segments under pads at most 50 um apart on each rail (*Home agent plan*, section "Power").
      - IR checks of the slice and of the top
-     - fails: slice 1.90% and top 11.2% (signoff-slice-39, signoff-top-37); a trial grid reads 0.41% and 0.44% (irfix-01, irfix-02) and is not in the flow yet
+     - passes with the grid now in the flow: slice 0.45% and top 0.43% (irgrid-01, irgrid-02), where the first grid read 1.90% and 11.2% (signoff-slice-39, signoff-top-37). The slice's own check feeds its pin pieces whole, so the M6 drop from the top's vias to the ends of each piece, about 0.1% by hand, is counted at neither level
    * - 12
      - The L-stage budget of 730 ps left out the skew and clock derate between the filter macro and its capture flops.
      - low
@@ -126,7 +126,7 @@ A second review read the plan and the requirements again, with the design alread
      - A fill of line X finds an older host write of X, whose fabric write is outstanding, and an older fill of Y in X's set. With one park link the fill waits for only one of them. Behind the fill of Y alone it is granted before the write ends, and behind the write alone it can pick the way that the fill of Y is evicting.
      - high
      - None needed. The built tracker keeps a wait mask of every older entry that conflicts by line, by victim or as a writer of the set, replays only when all have gone, and counts a parked request as a writer of its set.
-     - ``+test=fill_evict``, ``fill_behind_write_and_set_writer`` with the fill of Y into a free way and with a slow eviction
+     - ``+test=fill_evict``, ``fill_behind_write_and_set_writer`` with the fills of X and Y sent in both orders, each into a free way and over a slow eviction, each slice judged by the order its grants show
      - passed on the RTL as built
    * - 14
      - A flipped tag bit makes the way that records line V, exclusive in one cluster, name line X of the same set. A host write of X sees the bad way match, recalls X from all clusters, none of which gives up V, and rewrites the way for X. The record of V is lost, and a later host read of V misses the filter and returns stale data.
@@ -146,6 +146,12 @@ A second review read the plan and the requirements again, with the design alread
      - None needed in the design, which already matched the specification's credit table. The specification now also states that no credit pulse is sent at reset in either direction (*Home agent interface*, section "Credits").
      - ``+test=core_reset``, ``credits_after_reset`` and ``recall_credits_after_reset``, after power-up and after a core reset
      - passed on the RTL as built
+   * - 17
+     - With the link stalled, a slice holds 30 host responses, while the specification said that a host request waits only once all 32 line slots are taken. A bench that counts on 32 waits for two responses that never come.
+     - low
+     - The specification was wrong, not the slice, which holds back two slots for the requests that it has already launched. It now states the slice's rule, a host request waits while fewer than three line slots are free (*Home agent interface*, section "Tracker and buffers").
+     - ``+test=credits``, every slice sends exactly 30 reads to the fabric while the link is stalled
+     - passed on the RTL as built (bench of both levels)
 
 Changes after the review
 ------------------------

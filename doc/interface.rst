@@ -389,7 +389,7 @@ Fills, evictions and recall updates that write one filter set are carried out on
 Tracker and buffers
 ~~~~~~~~~~~~~~~~~~~
 
-Each slice has ``TRACKER_ENTRIES`` tracker entries (the ``ID`` register gives the number) and 32 line slots. A new request waits in the slice's input queue while every entry is busy, or, for a host request, while every line slot is taken. Responses wait in the slice when the link is not ready. None of this changes any outcome, only when it is seen.
+Each slice has ``TRACKER_ENTRIES`` tracker entries (the ``ID`` register gives the number) and 32 line slots. A new request waits in the slice's input queue while every entry is busy, or, for a host request, while fewer than three line slots are free. Up to two requests already past the input queue may still take a slot, so a slice holds at most 30 host responses while the link is not ready. Responses wait in the slice when the link is not ready. None of this changes any outcome, only when it is seen.
 
 Without contention and without a recall, a host request reaches its slice's fabric port at most 9 cycles after it was accepted at ``link_req_*``. With one slice kept busy by reads that need no recall, the slice issues a line at least every ``99 / TRACKER_ENTRIES`` cycles on average, given the fabric's 96-cycle round trip from the acceptance of a read to its last response beat.
 

@@ -2207,6 +2207,7 @@ package ha_tb_tests;
       logic [33:0] line;
       host_request request;
       longint start;
+      int stalled_reads;
       bit ready_dropped;
       fill_command_t command;
       traffic_settings(1);
@@ -2275,8 +2276,19 @@ package ha_tb_tests;
         issue(make_request(0, line), 0, 0);
       end
       repeat (1500) @(posedge core_clock);
-      for (int slice = 0; slice < SLICES; slice++)
+      // Each slice fills 30 line slots, and the response merge holds at
+      // most three whole lines that have left their slices
+      stalled_reads = 0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        stalled_reads += fabric_read_cycles[slice].size();
+        if (!check(fabric_read_cycles[slice].size() >= LINE_SLOTS - 2))
+          error($sformatf("credits: slice %0d sent %0d reads to the fabric with the link stalled, where its line slots allow %0d",
+                          slice, fabric_read_cycles[slice].size(), LINE_SLOTS - 2));
         note($sformatf("credits: slice %0d sent %0d reads to the fabric with the link stalled", slice, fabric_read_cycles[slice].size()));
+      end
+      if (!check(stalled_reads <= SLICES * (LINE_SLOTS - 2) + 3))
+        error($sformatf("credits: %0d reads reached the fabric with the link stalled, more than %0d line slots and three lines in the merge",
+                        stalled_reads, SLICES * (LINE_SLOTS - 2)));
       record_fabric_reads = 0;
       rsp_ready_percent = 100;
       drain(20000);
