@@ -77,16 +77,23 @@ proc unannotated_drivers {} {
     if {$section eq ""} {
       error "unread line in the annotation report: $name"
     }
+    set port 0
     set object [get_pins -quiet $name]
     if {$object eq ""} {
       set object [get_ports -quiet $name]
+      set port 1
     } elseif {[string match TIE* [get_property [get_lib_cells -of_objects [get_cells -of_objects $object]] name]]} {
       continue
     }
     if {$object eq ""} {
       error "the annotation report names $name, which is no pin or port"
     }
-    set net [get_nets -quiet -of_objects $object]
+    # OpenSTA finds no net of a port, but a port's net has its name
+    if {$port} {
+      set net [get_nets -quiet $name]
+    } else {
+      set net [get_nets -quiet -of_objects $object]
+    }
     if {$net ne "" && [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
       lappend found $name
     }
