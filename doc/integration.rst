@@ -197,7 +197,21 @@ Inside the block the slice's constraints split each path between a slice and the
      - 6,900 of the 10 ns period
      - 3,067
 
-No hold budget between the levels is set yet. Both levels hold every boundary input and output to a minimum delay of zero, so each closes hold on its own as if the other level's path were instant, and no hold share is given to either side. The hold margins that the routed levels leave at the boundary are measured below, but they are not a budget.
+Inside the block the hold of each boundary path is split as well. The slice takes a minimum input delay that the top must deliver at FF, counted from the capturing slice's mean clock arrival (*Home agent plan*, section "Hold at the slice boundary", runs hold-budget-01 to hold-budget-04):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice inputs
+     - Minimum input delay at FF (ps)
+   * - ``req_*``, ``fill_*``, ``ack_*``, ``rsp_grant``, ``rcl_ready``, ``rst_n``, ``slice_id``
+     - 25
+   * - ``mf_*`` and ``scan_in[0]`` to ``scan_in[7]``
+     - -9
+   * - ring inputs
+     - 0
+
+The block's own ports keep a minimum delay of zero, so the parent's paths must meet hold with the pins changing right at the clock edge. The boundary figures below come from layout-39, before these budgets.
 
 The boundary paths of the routed levels were timed through the slice views and flat (run handoff-01, record *Hand-off views of layout-39*). Worst slack over the eight slices, in the functional mode:
 
