@@ -15,7 +15,7 @@ SRAM_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeregfile_64x64.sv
 CELL_MODELS := $(CHECKS_DIR)/models/asap7_cells.v
 
 .PHONY: checks check-scan check-scan-slice check-scan-top check-reset check-flat-timing check-clock-latency \
-  check-cells-layout check-cases check-scan-case check-reset-case check-flat-timing-case check-clock-latency-case check-clock-skew-case
+  check-cells-layout check-cases check-scan-case check-reset-case check-flat-timing-case check-flat-timing-unread-case check-clock-latency-case check-clock-skew-case
 
 # LEVELS
 # Each level is checked on the first of these databases that its folder
@@ -106,7 +106,7 @@ check-reset: $(CELL_MODELS)
 
 # FLAT TIMING AND CLOCK INSERTION
 # The top's netlist with the slice's under every slice instance, each with
-# its parasitics, timed in one session at SS and FF.
+# its parasitics. Clock insertion is measured in one session at SS and FF.
 # $(call timing_run,SCRIPT,FOLDER,NAME,ENVIRONMENT)
 define timing_run
 	@mkdir -p $(2)
@@ -122,8 +122,45 @@ FLAT_ENV = CHECK_SDC=$(CHECK_SDC) CHECK_TOP_NETLIST=$(word 1,$(CHECK_NETLISTS)) 
   CHECK_TOP_SPEF=$(call check_spef,home_agent) CHECK_SLICE_SPEF=$(call check_spef,ha_slice) \
   CHECK_ESTIMATE=$(CHECK_ESTIMATE) CHECK_SOURCES="$(CHECK_SOURCES)" LAYOUT_GATE_LIBERTY=$(GATE_LIBERTY_DIR)
 
+# Flat timing runs in OpenSTA, the timer that sign-off runs. The router's
+# timer counts an output delay from its reference register's early arrival
+# for setup, where OpenSTA takes the late one, so the top's output ports
+# read up to 35 ps worse there. Each corner has a session of its own, as at
+# sign-off, and the two run side by side on half the threads each.
+STA ?= sta
+FLAT_CORNERS := SS FF
+FLAT_THREADS := $(shell expr $(CHECK_THREADS) / 2 \| 1)
+
+# $(call flat_timing,FOLDER,ENVIRONMENT,SOURCES) passes only if every corner
+# gave its own PASS and its session ended cleanly
+define flat_timing
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@for corner in $(FLAT_CORNERS); do \
+	  ( $(2) CHECK_CORNER=$$corner $(STA) -no_splash -exit -threads $(FLAT_THREADS) scripts/flat_timing.tcl \
+	    > $(1)/$$corner.log 2>&1; echo $$? > $(1)/$$corner.status ) & \
+	done; wait
+	@verdict=PASS; words=""; \
+	for corner in $(FLAT_CORNERS); do \
+	  grep -h '^flat_timing: ' $(1)/$$corner.log; \
+	  line=$$(grep -h '^flat_timing \(PASS\|FAIL\): ' $(1)/$$corner.log | tail -n 1); \
+	  status=$$(cat $(1)/$$corner.status 2> /dev/null); \
+	  case "$$line" in \
+	    "flat_timing PASS: "*) if [ "$$status" != 0 ]; then verdict=FAIL; \
+	      line="flat_timing FAIL: $$corner: the session passed but ended with status $$status"; fi;; \
+	    "flat_timing FAIL: "*) verdict=FAIL;; \
+	    *) verdict=FAIL; line="flat_timing FAIL: $$corner: the run stopped without a verdict ($(1)/$$corner.log)";; \
+	  esac; \
+	  words="$${words:+$$words; }$${line#flat_timing *: }"; \
+	done; \
+	echo "flat_timing $$verdict: $$words ($(3))" | tee $(1)/result.txt; \
+	test $$verdict = PASS
+endef
+
+FLAT_KIND = $(if $(filter 1,$(CHECK_ESTIMATE)),estimate from $(CHECK_SOURCES) with ideal clocks and estimated parasitics,on $(CHECK_SOURCES))
+
 check-flat-timing: $(CHECK_NETLISTS) $(GATE_LIBERTY)
-	$(call timing_run,scripts/flat_timing.tcl,$(CHECKS_DIR)/flat_timing,flat_timing,$(FLAT_ENV))
+	$(call flat_timing,$(CHECKS_DIR)/flat_timing,$(FLAT_ENV),$(FLAT_KIND))
 
 check-clock-latency: $(CHECK_NETLISTS) $(GATE_LIBERTY)
 	$(call timing_run,scripts/clock_latency.tcl,$(CHECKS_DIR)/clock_latency,clock_latency,$(FLAT_ENV))
@@ -184,8 +221,14 @@ CASE_TIMING_ENV := CHECK_SDC=tests/cases/timing.sdc CHECK_TOP_NETLIST=tests/case
   CHECK_SLICE_NETLIST=tests/cases/timing_slice.v CHECK_TOP_SPEF=none CHECK_SLICE_SPEF=none CHECK_ESTIMATE=0 \
   CHECK_SOURCES="tests/cases/timing_top.v"
 
-check-flat-timing-case:
-	$(call timing_run,scripts/flat_timing.tcl,$(CASES_DIR)/flat_timing,flat_timing,$(CASE_TIMING_ENV))
+check-flat-timing-case: $(GATE_LIBERTY)
+	$(call flat_timing,$(CASES_DIR)/flat_timing,$(CASE_TIMING_ENV) LAYOUT_GATE_LIBERTY=$(GATE_LIBERTY_DIR),tests/cases/timing_top.v)
+
+# The same hierarchy with the top's parasitics missing, so that no session
+# can time it
+check-flat-timing-unread-case: $(GATE_LIBERTY)
+	$(call flat_timing,$(CASES_DIR)/flat_timing_unread,$(subst CHECK_TOP_SPEF=none,CHECK_TOP_SPEF=$(CASES_DIR)/absent.spef,$(CASE_TIMING_ENV)) \
+	  LAYOUT_GATE_LIBERTY=$(GATE_LIBERTY_DIR),tests/cases/timing_top.v)
 
 check-clock-latency-case:
 	$(call timing_run,scripts/clock_latency.tcl,$(CASES_DIR)/clock_latency,clock_latency,$(CASE_TIMING_ENV))
@@ -201,7 +244,8 @@ check-cases: build/celllist/dont_use.txt
 	@mkdir -p $(CASES_DIR)
 	$(call expect_failure,$(MAKE) --no-print-directory check-scan-case,$(CASES_DIR)/scan.log,chain 1 shifts out after 2 cycles)
 	$(call expect_failure,$(MAKE) --no-print-directory check-reset-case,$(CASES_DIR)/reset.log,first cl_fill_credit\[0\] unknown)
-	$(call expect_failure,$(MAKE) --no-print-directory check-flat-timing-case,$(CASES_DIR)/flat_timing.log,flat_timing FAIL: setup -)
+	$(call expect_failure,$(MAKE) --no-print-directory check-flat-timing-case,$(CASES_DIR)/flat_timing.log,flat_timing FAIL: SS: setup -[0-9.]* ps in func .*; FF: setup -)
+	$(call expect_failure,$(MAKE) --no-print-directory check-flat-timing-unread-case,$(CASES_DIR)/flat_timing_unread.log,flat_timing FAIL: SS: the run stopped without a verdict)
 	$(call expect_failure,$(MAKE) --no-print-directory check-clock-latency-case,$(CASES_DIR)/clock_latency.log,block latency [0-9.]* ps at SS is over 595 ps)
 	$(call expect_failure,$(MAKE) --no-print-directory check-clock-skew-case,$(CASES_DIR)/clock_skew.log,block skew [0-9.]* ps at SS is over 100 ps)
 	$(call expect_failure,$(PYTHON) scripts/check_cells.py tests/cases/layout_hold_buffer.def --dont-use $<,$(CASES_DIR)/layout_hold_buffer.log,1 instances of 1 banned cells)

@@ -1,44 +1,40 @@
 source [file dirname [info script]]/timing_setup.tcl
 
+set corner [environment CHECK_CORNER]
 set modes [environment CHECK_MODES "func shift"]
-set corners [environment CHECK_CORNERS "SS FF"]
 set estimate [environment CHECK_ESTIMATE]
 set sources [environment CHECK_SOURCES]
 
 # DESIGN
-define_corners {*}$corners
-foreach corner $corners {
-  read_corner_liberty $corner -corner $corner
-}
+# One corner a session, as sign-off times each corner
+read_corner_liberty $corner
 set top_spef [environment CHECK_TOP_SPEF]
 set slices [read_flat_design [environment CHECK_TOP_NETLIST] [environment CHECK_SLICE_NETLIST] \
   $top_spef [environment CHECK_SLICE_SPEF] ha_slice]
 if {$top_spef ne "none"} {
   set bare [unannotated_drivers]
   if {[llength $bare] > 0} {
-    puts "flat_timing FAIL: [llength $bare] loaded nets have no parasitics, such as the one driven by [lindex $bare 0]"
+    puts "flat_timing FAIL: $corner: [llength $bare] loaded nets have no parasitics, such as the one driven by [lindex $bare 0]"
     exit 1
   }
 }
 
-# Worst slack and its endpoint on one side at one corner
-proc worst {side corner slices} {
-  set ends [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack]
+# Worst slack and its endpoint on one side
+proc worst {side slices} {
+  set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
   if {[llength $ends] == 0} {
-    error "no constrained $side path at $corner"
+    error "no constrained $side path"
   }
   set end [lindex $ends 0]
   set pin [get_property $end endpoint]
   return [list [get_property $end slack] [get_full_name $pin] [level_of $pin $slices]]
 }
 
-# Failing endpoints on one side at one corner, counted by level with the
-# worst slack of each
-proc failing_ends {side corner slices} {
+# Failing endpoints on one side, counted by level with the worst slack of each
+proc failing_ends {side slices} {
   set counts {}
   set worst {}
-  foreach end [find_timing_paths -path_delay $side -scenes $corner -slack_max -0.0001 \
-                 -group_path_count 1000000 -endpoint_path_count 1] {
+  foreach end [find_timing_paths -path_delay $side -slack_max -0.0001 -group_path_count 1000000 -endpoint_path_count 1] {
     set level [level_of [get_property $end endpoint] $slices]
     set slack [get_property $end slack]
     dict incr counts $level
@@ -53,32 +49,50 @@ proc failing_ends {side corner slices} {
   return [join $words ", "]
 }
 
+# Early and late arrival of one edge of the clock at a pin, less the edge's
+# own time; empty where that edge does not arrive
+proc clock_arrival {pin clock edge} {
+  set name [get_name $clock]
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if {$edge eq "rise"} {
+    set pattern "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)"
+    set edge_time 0.0
+  } else {
+    set pattern "\\($name v\\) r \\S+ f (\[-0-9.\]+):(\[-0-9.\]+)"
+    set edge_time [expr {[get_property $clock period] / 2.0}]
+  }
+  if {![regexp $pattern $text -> early late]} {
+    return ""
+  }
+  return [list [expr {$early - $edge_time}] [expr {$late - $edge_time}]]
+}
+
 # PORT REFERENCE
-# Sign-off of the top counts its port delays from the mean clock arrival at
-# the top's own registers, where the slices are blocks. Here at_mean_arrival
-# would take in every slice register too, so the SDC is given the top's
-# register nearest that mean (port_reference), one corner at a time.
-proc top_reference {clock corner slices} {
+# Sign-off of the top counts its port delays from the register nearest the
+# mean clock arrival of the top's own registers and latches, each taken
+# midway between early and late on its active edge, clock gates left out.
+# The slices are blocks there, so their registers do not count. Here the
+# SDC is given that register (port_reference, by clock), and the timer then
+# takes its early or late arrival as sign-off's does.
+proc top_reference {clock slices} {
   set name [get_name $clock]
   set arrivals {}
   set missing 0
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    if {[level_of $pin $slices] ne "top"} {
-      continue
+  foreach {kind edge} {-edge_triggered rise -edge_triggered fall -level_sensitive rise -level_sensitive fall} {
+    foreach pin [all_registers $kind -${edge}_clock $clock -clock_pins] {
+      if {[level_of $pin $slices] ne "top" || [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+      }
+      set times [clock_arrival $pin $clock $edge]
+      if {$times eq ""} {
+        incr missing
+        continue
+      }
+      dict set arrivals [get_full_name $pin] [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
     }
-    set lib_cell [get_lib_cells -quiet -of_objects [get_cells -of_objects $pin]]
-    if {$lib_cell eq "" || [get_property $lib_cell is_clock_gate]} {
-      continue
-    }
-    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-    if {![regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-      incr missing
-      continue
-    }
-    dict set arrivals $pin [expr {($early + $late) / 2.0}]
   }
   if {$missing > 0} {
-    error "$missing of the top's $name registers have no rising arrival at $corner"
+    error "$missing of the top's $name registers have no arrival on their active edge"
   }
   if {[dict size $arrivals] == 0} {
     puts "flat_timing: $name reaches no register of the top, so its ports keep the SDC's own reference"
@@ -86,25 +100,33 @@ proc top_reference {clock corner slices} {
   }
   set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
   set nearest ""
-  dict for {pin time} $arrivals {
-    if {$nearest eq "" || abs($time - $mean) < $offset} {
+  foreach pin [lsort [dict keys $arrivals]] {
+    set times [clock_arrival [get_pins $pin] $clock rise]
+    if {$times eq ""} {
+      continue
+    }
+    set offset [expr {abs(([lindex $times 0] + [lindex $times 1]) / 2.0 - $mean)}]
+    if {$nearest eq "" || $offset < $least} {
       set nearest $pin
-      set offset [expr {abs($time - $mean)}]
+      set least $offset
     }
   }
-  puts "flat_timing: $name reference at $corner [get_full_name $nearest], [picoseconds $offset] ps off the mean of [dict size $arrivals] top registers"
-  return [get_full_name $nearest]
+  puts "flat_timing: $::corner $name reference $nearest, [picoseconds $least] ps off the mean\
+    of [dict size $arrivals] top registers ([picoseconds $mean] ps)"
+  return $nearest
 }
 
-# Routed levels have their trees, so the port delays of the constraints
-# count from the mean clock arrival as sign-off's do. Before the tree they
-# count from the ideal edge.
-if {!$estimate} {
-  set ::clock_tree_built 1
-}
-
+# Routed levels have their trees, so the port delays count from the top's
+# register nearest the mean (port_reference). The SDC is read on ideal
+# clocks, since its own search for a reference would span every register of
+# the flat block and its answer is replaced here anyway. Before the tree the
+# clocks stay ideal and the delays count from the ideal edge.
 proc read_mode_constraints {mode} {
   set ::SIGNOFF_MODE $mode
+  set ::clock_tree_built 0
+  if {[llength [all_clocks]] > 0} {
+    unset_propagated_clock [all_clocks]
+  }
   read_sdc [environment CHECK_SDC]
 
   # SLICE CROSSINGS
@@ -115,22 +137,8 @@ proc read_mode_constraints {mode} {
   # No hold relation between the asynchronous clocks
   set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
-  # Placed levels have no tree yet, so their clocks stay ideal
   if {!$::estimate} {
     set_propagated_clock [all_clocks]
-  }
-}
-
-set references {}
-if {!$estimate} {
-  read_mode_constraints [lindex $modes 0]
-  foreach corner $corners {
-    foreach clock [all_clocks] {
-      set pin [top_reference $clock $corner $slices]
-      if {$pin ne ""} {
-        dict set references $corner [get_name $clock] $pin
-      }
-    }
   }
 }
 
@@ -142,8 +150,8 @@ if {!$estimate} {
 # top's lockup latches.
 # Earliest arrival from a rising edge of the clock; empty where none comes,
 # as at a tied slice number
-proc early_arrival {pin clock corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+proc early_arrival {pin clock} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
   if {![regexp "\\($clock \\^\\) r (\\S+):\\S+ f (\\S+):\\S+" $text -> rise fall]} {
     return ""
   }
@@ -154,22 +162,23 @@ proc early_arrival {pin clock corner} {
   return [tcl::mathfunc::min {*}$times]
 }
 
-proc slice_input_delay {corner slices} {
-  set least {}
-  foreach slice $slices {
-    set sum 0.0
-    set count 0
-    foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
-      if {[level_of $pin [list $slice]] ne $slice} {
-        continue
-      }
-      with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-      if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        set sum [expr {$sum + ($early + $late) / 2.0}]
-        incr count
-      }
+proc slice_input_delay {slices} {
+  set clock [get_clocks clk]
+  set sums {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set slice [level_of $pin $slices]
+    if {$slice eq "top"} {
+      continue
     }
-    set mean [expr {$sum / $count}]
+    set times [clock_arrival $pin $clock rise]
+    if {$times ne ""} {
+      dict lappend sums $slice [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+    }
+  }
+  set least {}
+  set unclocked 0
+  foreach slice $slices {
+    set mean [expr {[tcl::mathop::+ {*}[dict get $sums $slice]] / [llength [dict get $sums $slice]]}]
     foreach port [get_pins $slice/*] {
       set name [get_name $port]
       if {[get_property $port direction] ne "input" || [string match ring_* $name] || $name in {clk scan_in[8]}} {
@@ -190,9 +199,9 @@ proc slice_input_delay {corner slices} {
         if {[get_property $load direction] ne "input" || [get_property $load is_hierarchical]} {
           continue
         }
-        set arrival [early_arrival $load clk $corner]
+        set arrival [early_arrival $load clk]
         if {$arrival eq ""} {
-          dict incr ::unclocked_inputs $corner
+          incr unclocked
           continue
         }
         set delay [expr {$arrival - $mean}]
@@ -202,49 +211,67 @@ proc slice_input_delay {corner slices} {
       }
     }
   }
+  dict set least unclocked $unclocked
   return $least
 }
 
 set results {}
 set failures {}
+# Each mode starts from the reference of the mode before, and is read again
+# only where its own registers give another one. OpenSTA cannot move an
+# input delay to another clock once it has a reference pin, so the first
+# reading has none.
+set ::port_reference {}
 foreach mode $modes {
-  foreach corner $corners {
-    if {[dict exists $references $corner]} {
-      set ::port_reference [dict get $references $corner]
-    }
-    read_mode_constraints $mode
-    lassign [worst max $corner $slices] setup setup_end setup_level
-    lassign [worst min $corner $slices] hold hold_end hold_level
-    set line [format "%s %s setup %s ps at %s (%s), hold %s ps at %s (%s)" $mode $corner \
-      [picoseconds $setup] $setup_end $setup_level [picoseconds $hold] $hold_end $hold_level]
-    puts "flat_timing: $line"
-    if {!$estimate && $mode eq "func"} {
-      set ::unclocked_inputs [dict create $corner 0]
-      dict for {group least} [slice_input_delay $corner $slices] {
-        lassign $least delay load
-        puts "flat_timing: $mode $corner slice $group inputs arrive at least [picoseconds $delay] ps after their slice's mean register arrival, at $load"
+  read_mode_constraints $mode
+  if {!$estimate} {
+    set references {}
+    foreach clock [all_clocks] {
+      set pin [top_reference $clock $slices]
+      if {$pin ne ""} {
+        dict set references [get_name $clock] $pin
       }
-      puts "flat_timing: $mode $corner [dict get $::unclocked_inputs $corner] slice input loads see no clk arrival"
     }
-    lappend results [list $mode $corner $setup $hold]
-    if {$setup < 0} {
-      lappend failures "setup [picoseconds $setup] ps at $corner in $mode ($setup_level)"
-      puts "flat_timing: $mode $corner setup fails at [failing_ends max $corner $slices]"
+    if {$references ne $::port_reference} {
+      set ::port_reference $references
+      read_mode_constraints $mode
     }
-    if {$hold < 0} {
-      lappend failures "hold [picoseconds $hold] ps at $corner in $mode ($hold_level)"
-      puts "flat_timing: $mode $corner hold fails at [failing_ends min $corner $slices]"
+  }
+
+  lassign [worst max $slices] setup setup_end setup_level
+  lassign [worst min $slices] hold hold_end hold_level
+  set line [format "%s %s setup %s ps at %s (%s), hold %s ps at %s (%s)" $mode $corner \
+    [picoseconds $setup] $setup_end $setup_level [picoseconds $hold] $hold_end $hold_level]
+  puts "flat_timing: $line"
+  if {!$estimate && $mode eq "func"} {
+    set least [slice_input_delay $slices]
+    foreach group {core fabric scan} {
+      if {![dict exists $least $group]} {
+        continue
+      }
+      lassign [dict get $least $group] delay load
+      puts "flat_timing: $mode $corner slice $group inputs arrive at least [picoseconds $delay] ps after\
+        their slice's mean register arrival, at $load"
     }
+    puts "flat_timing: $mode $corner [dict get $least unclocked] slice input loads see no clk arrival"
+  }
+  lappend results [list $mode $setup $hold]
+  if {$setup < 0} {
+    lappend failures "setup [picoseconds $setup] ps in $mode ($setup_level)"
+    puts "flat_timing: $mode $corner setup fails at [failing_ends max $slices]"
+  }
+  if {$hold < 0} {
+    lappend failures "hold [picoseconds $hold] ps in $mode ($hold_level)"
+    puts "flat_timing: $mode $corner hold fails at [failing_ends min $slices]"
   }
 }
 
 # VERDICT
-set worst_setup [tcl::mathfunc::min {*}[lmap result $results {lindex $result 2}]]
-set worst_hold [tcl::mathfunc::min {*}[lmap result $results {lindex $result 3}]]
-set kind [expr {$estimate ? "estimate from $sources with ideal clocks and estimated parasitics" : "on $sources"}]
-set figures "worst setup [picoseconds $worst_setup] ps, worst hold [picoseconds $worst_hold] ps over [join $modes /] at [join $corners /]"
+set worst_setup [tcl::mathfunc::min {*}[lmap result $results {lindex $result 1}]]
+set worst_hold [tcl::mathfunc::min {*}[lmap result $results {lindex $result 2}]]
+set figures "worst setup [picoseconds $worst_setup] ps, worst hold [picoseconds $worst_hold] ps over [join $modes /]"
 if {[llength $failures] > 0} {
-  puts "flat_timing FAIL: [join $failures {; }] ($figures, $kind)"
+  puts "flat_timing FAIL: $corner: [join $failures {; }] ($figures)"
   exit 1
 }
-puts "flat_timing PASS: $figures ($kind)"
+puts "flat_timing PASS: $corner: $figures"
