@@ -152,3 +152,5 @@ topcol-07,2026-12-20,1881997,home_agent,final,-72.5,-89.4,7.2,0,0,6188.0,42082,"
 handoff-02,2026-12-20,0af25fa,both,handoff,-91.2,,2.1,,,,,"both levels laid out again with the grid of irgrid-01/02 and the slice slew repair: every level and mode equal to the routed database; views within 3.8 ps of flat timing in the functional mode; the new top misses the clock split (block skew 124.9 ps at SS, trunk 244.1/29.8 ps); record handoff_views"
 irgrid-03,2026-12-20,0af25fa,ha_slice,final,23.9,0.0,3.8,0,0,5286.3,31995,"slice of main, grid as irgrid-01, 4 threads; record layout_ir_drop"
 irgrid-03,2026-12-20,0af25fa,ha_slice,signoff,,,,,,,,"ir VDD 0.744%, VSS 0.762% (at most 0.5) fed at the top's M6-M7 vias, 209 points a rail; power 63.25 mW"
+flat-01,2026-12-20,dd92b15,both,checks,12.0,,5.9,,,,,"flat timing in OpenSTA on the databases of hold-budget-04: passes at SS and FF in both modes; scan_out[14] +23.1 ps as at sign-off, where the router's timer read -13.5; reference registers equal sign-off's; record flat_timing"
+flat-02,2026-12-20,dd92b15,both,checks,-66.3,,2.1,,,,,"make check-flat-timing on the layouts of handoff-02: setup -66.3 ps at SS in func on 21 ends (cluster inputs, acknowledgment queue, cl_rcl_addr[49] -55.2, request bus into slice 7 -39.1); the router's timer read -90.5 at cl_rcl_addr[49]; hold +2.1 ps at FF; record flat_timing"
