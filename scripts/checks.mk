@@ -192,7 +192,8 @@ check-cells-layout: build/celllist/dont_use.txt
 	test $$failed -eq 0
 
 # ALL
-CHECK_STEPS := check-scan-slice check-scan-top check-reset check-entries check-flat-timing check-clock-latency check-cells-layout
+CHECK_STEPS := check-scan-slice check-scan-top check-reset check-entries check-flat-timing check-clock-latency check-cells-layout \
+  layout-check
 
 checks:
 	@passed=0; failed=0; \
