@@ -375,9 +375,10 @@ proc read_level_corners {{extra {}}} {
 # PORT BUFFERS
 # A port that switches and meets logic gets a buffer of its own next to its
 # pin. An input meets logic when it has several loads or one that is neither
-# a buffer nor a register, an output when its net has other loads or its
-# driver is neither. Inputs feed all their loads through the new buffer,
-# outputs take their driver through it.
+# a buffer nor an inverter, an output when its net has other loads or its
+# driver is neither. A register counts as logic, as at sign-off, so an input
+# that only feeds a flop's D pin gets a buffer too. Inputs feed all their
+# loads through the new buffer, outputs take their driver through it.
 proc buffer_bare_ports {master} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -400,8 +401,7 @@ proc buffer_bare_ports {master} {
     set bare [expr {[llength $iterms] > 1}]
     if {!$bare} {
       set lib_cell [lindex [get_lib_cells -quiet */[[[[lindex $iterms 0] getInst] getMaster] getName]] 0]
-      if {$lib_cell eq "" || !([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]
-                                || [get_property $lib_cell is_sequential])} {
+      if {$lib_cell eq "" || !([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])} {
         set bare 1
       }
     }
