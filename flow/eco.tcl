@@ -2,6 +2,125 @@ source [file dirname [info script]]/kit.tcl
 source [file dirname [info script]]/clock.tcl
 source $::env(LAYOUT_SETTINGS)
 
+# Legalizes the cells that are not in the set given (a dict of instances)
+# with every other cell locked, and routes their nets again, which the
+# caller opened with global_route -start_incremental. Returns the router's
+# violations, written to the report named.
+proc route_new_cells {before report} {
+  global drt_iterations bottom_routing_layer top_routing_layer drt_seed
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before $inst] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  global_connect
+  foreach inst [$block getInsts] {
+    if {![dict exists $before $inst]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  global_route -end_incremental
+
+  set path $::env(LAYOUT_OUT)/reports/$report.rpt
+  detailed_route -output_drc $path -droute_end_iter $drt_iterations \
+    -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer \
+    -or_seed $drt_seed -verbose 1 {*}[tool_options detailed_route]
+  return [route_violations $path]
+}
+
+# A two-pin net that breaks a slew or load limit on a route far longer than
+# its pins' spread gets a buffer at the point of that route farthest from
+# both pins. Repair would put it on the straight line between them, which
+# between the filter macros leaves each half to climb over them and back.
+# Returns the count.
+proc buffer_detours {master ratio} {
+  with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators}
+  set nets {}
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $report] {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net ne "NULL"} {
+        dict set nets $net 1
+      }
+    }
+  }
+
+  set block [ord::get_db_block]
+  set count 0
+  set index 0
+  foreach net [dict keys $nets] {
+    set iterms [$net getITerms]
+    set wire [$net getWire]
+    if {[llength $iterms] != 2 || [llength [$net getBTerms]] > 0 || $wire eq "NULL"
+        || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    set load [lindex $iterms [expr {[lindex $iterms 0] eq $driver}]]
+    lassign [$driver getAvgXY] - driver_x driver_y
+    lassign [$load getAvgXY] - load_x load_y
+    set spread [expr {abs($driver_x - $load_x) + abs($driver_y - $load_y)}]
+    if {[$wire getLength] < $ratio * $spread} {
+      continue
+    }
+
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set best -1
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} {
+        continue
+      }
+      lassign [$decoder getPoint] x y
+      set reach [expr {min(abs($x - $driver_x) + abs($y - $driver_y), abs($x - $load_x) + abs($y - $load_y))}]
+      if {$reach > $best} {
+        set best $reach
+        set buffer_x $x
+        set buffer_y $y
+      }
+    }
+
+    while {[$block findInst eco_detour_buffer_$index] ne "NULL"} {
+      incr index
+    }
+    set name eco_detour_buffer_$index
+    set out [odb::dbNet_create $block $name]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $load disconnect
+    $load connect $out
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $out
+    $inst setLocation $buffer_x $buffer_y
+    $inst setPlacementStatus PLACED
+    incr count
+  }
+  return $count
+}
+
+proc instance_set {} {
+  set insts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set insts $inst 1
+  }
+  return $insts
+}
+
 # Clock slew is judged at TT, so the ECO reads that corner too
 read_level_corners TT
 read_db $::env(LAYOUT_OUT)/8_route.odb
@@ -23,16 +142,14 @@ foreach corner $level_corners {
 }
 
 set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before $inst 1
-}
+set before [instance_set]
 global_route -start_incremental
 
 # SLEW AND CAPACITANCE
 # A few nets exceed the library's limits only on their extracted wires (a
 # top net at 0.42 ns against 0.32 in run layout-37, a slice buffer input at
 # 0.34 in layout-35); they are repaired before timing.
+set detour_buffers [buffer_detours $eco_detour_buffer $eco_detour_ratio]
 repair_design -slew_margin 5 -cap_margin 5 -match_cell_footprint
 
 # TIMING
@@ -110,39 +227,41 @@ dict for {net iterms} $slow_sinks {
 puts "ECO: $port_buffers port buffers, $renamed_port_nets port nets renamed, $clock_buffers clock buffers"
 
 # LEGALIZE AND ROUTE
-# Only the new cells move: the rest are locked while they are legalized.
-set moved {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before $inst] || [$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  $inst setPlacementStatus LOCKED
-  lappend moved $inst
-}
-set_placement_padding -global -left 0 -right 0
-detailed_placement
-foreach inst $moved {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-global_connect
-foreach inst [$block getInsts] {
-  if {![dict exists $before $inst]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-}
-global_route -end_incremental
+set violations [route_new_cells $before 8_eco_drc]
 
-set reports $::env(LAYOUT_OUT)/reports
-detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter $drt_iterations \
-  -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer \
-  -or_seed $drt_seed -verbose 1 {*}[tool_options detailed_route]
-set violations [route_violations $reports/8_eco_drc.rpt]
+# SLEW ON THE ECO ROUTES
+# A buffer that repair places between the filter macros gets a route that
+# climbs over them, up to three times its estimate (233 um for 74 um and
+# 0.43 ns in record *Port buffers and slew after the ECO route*). The routed
+# design is therefore extracted again and its slew and load misses repaired
+# on those wires, for a few rounds. The router's extraction reads about 10%
+# more slew than sign-off's on such a net, so the rounds err on the safe side.
+set tech [ord::get_db_tech]
+foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+  [$tech findLayer $cut] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+set eco_spef $::env(LAYOUT_OUT)/8_eco_slew.spef
+set slew_rounds 0
+while {1} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $eco_spef
+  foreach corner $level_corners {
+    read_spef -corner $corner $eco_spef
+  }
+  set slew_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "ECO: $slew_misses slew and capacitance misses after $slew_rounds rounds, $detour_buffers detour buffers"
+  if {$slew_misses == 0 || $slew_rounds == $eco_slew_rounds || $violations > 0} {
+    break
+  }
+  report_check_types -max_slew -max_capacitance -violators
+  incr slew_rounds
+  set before [instance_set]
+  global_route -start_incremental
+  incr detour_buffers [buffer_detours $eco_detour_buffer $eco_detour_ratio]
+  repair_design -slew_margin 5 -cap_margin 5 -match_cell_footprint
+  set violations [route_new_cells $before 8_eco_slew_drc]
+}
 
 write_stage 8_eco
 
@@ -150,7 +269,8 @@ write_stage 8_eco
 # The slack that the repairs left, with the changed nets estimated, is kept
 # apart from the stage's own. That of the new routes is the final stage's.
 write_summary 8_eco [list drc $violations port_buffers $port_buffers clock_buffers $clock_buffers \
-  repaired_wns_ps [format %.1f $repaired_setup] repaired_hold_ps [format %.1f $repaired_hold]] 0
+  repaired_wns_ps [format %.1f $repaired_setup] repaired_hold_ps [format %.1f $repaired_hold] \
+  detour_buffers $detour_buffers slew_rounds $slew_rounds slew_misses $slew_misses] 0
 if {$violations > 0} {
   error "the ECO route leaves $violations violations"
 }

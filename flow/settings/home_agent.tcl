@@ -136,6 +136,9 @@ set drt_retry_below 200             ;# violations left that a second call takes 
 set eco_clock_slew 55.0             ;# ps at TT, under sign-off's 60 ps
 set eco_hold_margin 2.0             ;# ps
 set port_buffer BUFx6f_ASAP7_75t_L
+set eco_slew_rounds 2               ;# repairs on the ECO routes
+set eco_detour_buffer BUFx6f_ASAP7_75t_L
+set eco_detour_ratio 1.5            ;# route over pin spread
 
 # FILL
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
