@@ -154,3 +154,8 @@ irgrid-03,2026-12-20,0af25fa,ha_slice,final,23.9,0.0,3.8,0,0,5286.3,31995,"slice
 irgrid-03,2026-12-20,0af25fa,ha_slice,signoff,,,,,,,,"ir VDD 0.744%, VSS 0.762% (at most 0.5) fed at the top's M6-M7 vias, 209 points a rail; power 63.25 mW"
 flat-01,2026-12-20,dd92b15,both,checks,12.0,,5.9,,,,,"flat timing in OpenSTA on the databases of hold-budget-04: passes at SS and FF in both modes; scan_out[14] +23.1 ps as at sign-off, where the router's timer read -13.5; reference registers equal sign-off's; record flat_timing"
 flat-02,2026-12-20,dd92b15,both,checks,-66.3,,2.1,,,,,"make check-flat-timing on the layouts of handoff-02: setup -66.3 ps at SS in func on 21 ends (cluster inputs, acknowledgment queue, cl_rcl_addr[49] -55.2, request bus into slice 7 -39.1); the router's timer read -90.5 at cl_rcl_addr[49]; hold +2.1 ps at FF; record flat_timing"
+eco-slew-01,2026-12-20,5d767b9,ha_slice,eco,,,,,0,,,"trial ECO script on the routes of b500e1b, slew rounds with repair alone: 3, 1 and 1 misses in the router's extraction; repair put a BUFx12 between filter macros 2 and 3, routed 264.8 um to load_slew11378; record layout_slice_eco_slew"
+eco-slew-02,2026-12-20,5d767b9,ha_slice,eco,,,,,0,,,"trial ECO script on the same routes with the detour buffer: 63 port buffers, one detour buffer at (59.0, 44.0) um above the filter macros, no miss on the first ECO route"
+eco-slew-03,2026-12-20,2421308,ha_slice,eco,34.6,,2.5,,0,5271.0,31958,"from the floorplan on 4 threads, routes before the ECO the same file as those of b500e1b; 63 port buffers, 1 detour buffer, no slew round needed; placement estimate"
+eco-slew-03,2026-12-20,2421308,ha_slice,final,34.8,0.0,2.2,,0,5271.0,31958,"extracted, both modes and corners; no slew or capacitance miss in the flow's report"
+eco-slew-03,2026-12-20,2421308,ha_slice,signoff,34.1,,2.2,,,,,"signoff --only electrical,slack,routing,lvs: all pass, electrical 13 of 13, worst slew 277.9 ps at SS (was 433.1 ps and 51 bare ports at b500e1b)"
