@@ -67,6 +67,6 @@ Not checked
 -----------
 
 - Sign-off judged eco-slew-03 in the four groups above only. DRC, clocks, equivalence and the rest were not run on it.
-- The top runs the same ECO script, but no top was built with it. Its ECO of b500e1b added 1,047 port buffers, and after that ECO no top port has a register as its only load or driver, so the new rule adds none there. What the slew rounds and detour buffers do at the top has not been seen.
+- The top runs the same ECO script, but no top was built with it from its floorplan. Run eco-slew-04 ran the new ECO stage alone on the top's routes of b500e1b, with the slice views of that run. It added the same 1,047 port buffers, no detour buffer, and found no slew or load miss on its own routes, so no round ran. Its DEF is the same file as that of b500e1b. The top's sign-off was not run on it.
 - A port net that a round buffers keeps no port name on its own net, unlike the ECO's own port buffers. No round has buffered one.
 - The detour buffer takes only two-pin nets. A net with several loads is left to repair alone.

@@ -159,3 +159,4 @@ eco-slew-02,2026-12-20,5d767b9,ha_slice,eco,,,,,0,,,"trial ECO script on the sam
 eco-slew-03,2026-12-20,2421308,ha_slice,eco,34.6,,2.5,,0,5271.0,31958,"from the floorplan on 4 threads, routes before the ECO the same file as those of b500e1b; 63 port buffers, 1 detour buffer, no slew round needed; placement estimate"
 eco-slew-03,2026-12-20,2421308,ha_slice,final,34.8,0.0,2.2,,0,5271.0,31958,"extracted, both modes and corners; no slew or capacitance miss in the flow's report"
 eco-slew-03,2026-12-20,2421308,ha_slice,signoff,34.1,,2.2,,,,,"signoff --only electrical,slack,routing,lvs: all pass, electrical 13 of 13, worst slew 277.9 ps at SS (was 433.1 ps and 51 bare ports at b500e1b)"
+eco-slew-04,2026-12-20,6747623,home_agent,eco,,,,,0,,,"ECO stage alone on the top's routes of b500e1b: 1,047 port buffers as before, no detour buffer, no slew or load miss on the ECO routes in the router's extraction; DEF the same file as b500e1b's"
