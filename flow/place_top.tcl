@@ -12,6 +12,67 @@ apply_cell_list
 global_placement -timing_driven -incremental -keep_resize_below_overflow $place_resize \
   -density $place_density
 
+# CLOCK GATE GROUPS
+# The chains are stitched on an earlier placement, and a chain neighbour
+# can pull one register far from the rest of its clock gate's group (a fill
+# queue register 318 um south of its entry in run topcol-06). The gate then
+# stands between them, is clocked early for its long branch, and the
+# enable from the cluster port misses. A register much farther from its
+# group's median than the rest of the group is moved to that median, and
+# the gate with it.
+proc median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+set block [ord::get_db_block]
+set report [open $::env(LAYOUT_OUT)/reports/5_place_groups.rpt w]
+set moved_registers 0
+foreach gate [$block getInsts] {
+  set output [$gate findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set registers {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      lappend registers [$iterm getInst]
+    }
+  }
+  if {[llength $registers] < 4} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach register $registers {
+    lassign [$register getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set center_x [median $xs]
+  set center_y [median $ys]
+  set distances [lmap x $xs y $ys {expr {abs($x - $center_x) + abs($y - $center_y)}}]
+  set spread [lindex [lsort -integer $distances] [expr {int(0.9 * ([llength $distances] - 1))}]]
+  set limit [expr {max([dbu $clock_group_reach], $clock_group_spread * $spread)}]
+  set moved 0
+  foreach register $registers distance $distances {
+    if {$distance > $limit} {
+      puts $report [format "%s %.1f um from %.2f %.2f" [$register getName] [microns $distance] \
+        [microns $center_x] [microns $center_y]]
+      $register setLocation $center_x $center_y
+      $register setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  if {$moved > 0} {
+    $gate setLocation $center_x $center_y
+    $gate setPlacementStatus PLACED
+    incr moved_registers $moved
+  }
+}
+puts $report "$moved_registers registers moved to their clock gate's group"
+close $report
+
 # TEST CONTROLS
 # Sign-off holds scan_en and test_mode in every mode, so no repair ever
 # buffers them. Each gets a trunk up the west column with a buffer beside

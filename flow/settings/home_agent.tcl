@@ -149,6 +149,10 @@ set place_density 0.5
 # column's long nets, so the top repairs after placement instead.
 set place_resize 0
 set place_repair_timing 1
+# A register this far from its clock gate's group, and more than three
+# times the group's own spread, is taken back to it
+set clock_group_reach 50.0          ;# um
+set clock_group_spread 3
 # Slice outputs whose column registers stand beside the arbiter
 set column_flag_pins {rsp_avail rsp_two}
 # Repeater and spacing for the column's long nets, derived in the plan
