@@ -12,3 +12,12 @@ dict set tool_options global_route_hold {-hold_missed_only}
 proc tool_reports {stage} {
   report_failing_paths -max_count 30 > $::env(LAYOUT_OUT)/reports/${stage}_failing.rpt
 }
+
+# ROUTING
+# Nets held to a greatest length (net name and um), which the routers take
+# first and give way last
+proc tool_hold_lengths {lengths} {
+  dict for {net length} $lengths {
+    set_net_routing -max_length $length [get_nets $net]
+  }
+}
