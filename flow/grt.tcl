@@ -24,6 +24,27 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
+
+# CLOCK TRUNK
+# A trunk net to four slice pins took 333 um of wire for 187 um between its
+# pins round the crowded column, and clocked slices 4 to 7 about 60 ps late
+# (run topfix-01). The tree's nets with few loads are held near their
+# bounding box, so that the router takes them first.
+if {[info exists grt_trunk_fanout] && [info procs tool_hold_lengths] ne ""} {
+  set trunk_lengths {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > $grt_trunk_fanout + 1} {
+      continue
+    }
+    set box [$net getTermBBox]
+    set span [microns [expr {[$box dx] + [$box dy]}]]
+    if {$span >= $grt_trunk_span} {
+      dict set trunk_lengths [$net getName] [expr {$grt_trunk_stretch * $span}]
+    }
+  }
+  tool_hold_lengths $trunk_lengths
+}
+
 file mkdir $::env(LAYOUT_OUT)/reports
 set overflow [global_route_overflow -congestion_iterations $grt_iterations -allow_congestion -verbose \
   -critical_nets_percentage $grt_critical_nets -congestion_report_file $::env(LAYOUT_OUT)/reports/7_grt_congestion.rpt]

@@ -110,6 +110,11 @@ set clock_sink_blocks {
 set grt_adjustments {M2 0.0 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
 set grt_macro_adjustments {}      ;# layer and share kept back over every macro
 set grt_iterations 100
+# Clock nets with at most this many loads and this span are held to the
+# stretch of their span
+set grt_trunk_fanout 6
+set grt_trunk_span 30.0             ;# um
+set grt_trunk_stretch 1.25
 # Weighted by slack, the router kept a passing ring net in the gcell beside
 # slice 5's densest request pins and left that edge one track short; by
 # congestion alone the same placement routes with no overflow.
