@@ -19,7 +19,12 @@ foreach master $cts_buffers {
 # takes as the insertion delay of their clock pins. The top's registers are
 # therefore clocked later than the slice pins by about that latency, and
 # every register of the block sees the edge at about the same time.
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer {*}[tool_options clock_tree]
+# A net of the trunk that ran 113 um from its buffer to slice 7's leaf
+# reached it with 168 ps of slew once routed, and clocked slices 4 to 7 up
+# to 60 ps after slices 0 to 3 (run topfix-02). Tree buffers therefore stand
+# at most about one slice pitch apart.
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -distance_between_buffers $cts_buffer_distance {*}[tool_options clock_tree]
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 estimate_parasitics -placement

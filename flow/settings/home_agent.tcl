@@ -98,6 +98,7 @@ set timing_corners {SS FF}
 set clock_wire_layer M5
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffer_distance 60.0         ;# um
 set cts_setup_margin 0
 set cts_hold_margin 10
 # Clock, masters and pins of the sinks that are not registers, for reports
