@@ -1,0 +1,156 @@
+Closing the top around the slice of main (topfix-01 to topfix-03)
+=================================================================
+
+Run topcol-06 left the top around the slice of main with four setup misses at the cluster ports, a clock gate's ``SE`` pin over the slew limit, a hold miss on a fabric input into slice 7 and a clock check that failed on the block's skew, the top trunk's skew and the top registers' place against the slices' span (record *Column repeaters and the merge flag registers*). The runs here are the top of main's flow at b500e1b and the commits of this record, built with 4 threads around the slice and views of topcol-06.
+
+Registers pulled out of their clock gate's group
+-------------------------------------------------
+
+All four setup misses of topcol-06 ended on two fill and acknowledgment queue entries, and the slew miss was on the clock gate of one of them:
+
+::
+
+  u_fill.g_cluster[0].u_queue.g_entry[3].value[30]$_DFF_P_/D   -22.7
+  u_ack.g_cluster[0].u_queue.g_entry[3].u_gate.u_icg/ENA        -20.3
+  u_ack.g_cluster[0].u_queue.g_entry[3].value[0]$_DFF_P_/D      -12.2
+  u_fill.g_cluster[0].u_queue.g_entry[3].u_gate.u_icg/ENA       -11.8
+
+The next worst end had +12.6 ps. Every queue entry stands within about 25 um of its median at y = 380 to 420 um, except three registers. ``value[0]`` of the acknowledgment entry stood at (43.5, 24.3) um, 403 um south of its entry, between a scan neighbour at y = 55 um and the scan output logic in the south strip. ``value[30]`` of the fill entry stood at y = 82 um and ``value[24]`` of fill cluster 3's entry 0 at y = 144 um, each beside its chain neighbours. The chains are stitched on an earlier placement, and the last global placement let the chain wires pull these registers away. Each gate then stood halfway (y = 229, 253 and 294 um) with a subtree of three levels below it. The tree clocked the acknowledgment entry's gate 132 ps before the gates of the entries beside it, so its enable from the north-edge port had that much less time. ``value[24]`` was also the latest top register of the tree (471.7 ps at SS).
+
+The placement stage now measures, after global placement, how far each gate's registers stand from their median. A register farther than 50 um and farther than three times the distance that holds 90% of the group goes back to the median, and the gate with it. In topfix-01 this moved the same three registers (``5_place_groups.rpt``):
+
+::
+
+  u_ack.g_cluster\[0\].u_queue.g_entry\[3\].value\[0\]$_DFF_P_ 427.9 um from 28.89 411.75
+  u_fill.g_cluster\[0\].u_queue.g_entry\[3\].value\[30\]$_DFF_P_ 335.3 um from 27.65 397.56
+  u_fill.g_cluster\[3\].u_queue.g_entry\[0\].value\[24\]$_DFF_P_ 257.6 um from 17.47 389.38
+  3 registers moved to their clock gate's group
+
+Sign-off of topfix-01 then passed setup at every corner (+16.1 ps at SS, ``scan_in[14]`` into slice 4) and every electrical item. The port nets were not repeated.
+
+Slice clock pins late after routing
+-----------------------------------
+
+The tree of topfix-01 differs from that of topcol-06, and after routing it clocked slices 4 to 7 about 60 ps after slices 0 to 3. The check failed with the top trunk at 319.3 ps and 72.4 ps of skew, and sign-off's hold failed by 43.2 ps at FF on ``mf_rsp_id[37]`` into slice 7 and on 70 other ends. At the tree stage the eight pins were within 15 ps of each other. The growth sat on one net, ``clknet_2_2__f_clk``, from a ``BUFx6f`` at y = 363 um to the leaf buffers of the four northern slices. Its pins span 187 um, and the router took it 333 um round the crowded column, west across M6 and down M7 tracks at x = 15 to 33 um. The leaf buffers of slices 4 to 7 came 60 to 65 ps later than estimated, those of slices 0 to 3 about 5 ps.
+
+Two changes followed:
+
+- Global routing holds every clock net with at most six loads and a span of at least 30 um to 1.25 times its span, and routes these nets first (topfix-02). The trunk net then took 229 um, and slice 5's pin came 56 ps earlier. Slices 4, 6 and 7 stayed 45 to 60 ps late, since the far end of the net still saw 168 ps of slew and 54 ps of wire from its ``BUFx6f``.
+- The tree builder keeps its buffers at most 60 um apart (topfix-03), so that no trunk net runs from one buffer to the pins of several slices. The slice pins then came within 21 ps of each other after routing, and the block's skew fell to 80.5 ps.
+
+.. list-table:: Clock check at SS and FF (``make check-clock-latency``), ps
+   :header-rows: 1
+
+   * - Run
+     - Block skew SS / FF
+     - Top trunk latency, skew SS
+     - Top trunk skew FF
+     - Top registers outside the span SS / FF
+     - Block latency SS
+   * - topcol-06
+     - 101.7 / 62.7
+     - 214.0, 24.2
+     - 26.4
+     - 21.0 / 3.7
+     - 471.9
+   * - topfix-01
+     - 129.6 / 89.7
+     - 319.3, 72.4
+     - 57.0
+     - 0.0 / 0.0
+     - 557.3
+   * - topfix-02
+     - 126.4 / 92.2
+     - 311.1, 67.9
+     - 58.7
+     - 0.0 / 0.0
+     - 550 (rounded)
+   * - topfix-03
+     - 80.5 / 49.1
+     - 244.3, 24.2
+     - 17.3
+     - 0.0 / 0.0
+     - 481.2
+
+::
+
+  clock_latency FAIL: top trunk skew 24.2 ps at SS is over 22 ps; top trunk latency 244.3 ps at SS is over 230 ps
+
+Stage figures
+-------------
+
+.. list-table:: Setup / hold in ps at SS and FF, from the flow's reports
+   :header-rows: 1
+
+   * - Run
+     - Placement
+     - Tree
+     - Global route
+     - Final, extracted
+     - Cells (final)
+   * - topcol-06
+     - +76.5 / -6.6
+     - +0.6 / -6.2
+     - -62.2 / -31.4
+     - -17.0 / -0.6
+     - 42,045
+   * - topfix-01
+     - +73.9 / -6.6
+     - +55.5 / -10.3
+     - -52.3 / -94.6
+     - +14.7 / -43.5
+     - 41,550
+   * - topfix-02
+     - as topfix-01
+     - as topfix-01
+     - -48.2 / -65.9
+     - -2.1 / -44.2
+     - 41,656
+   * - topfix-03
+     - as topfix-01
+     - +33.7 / -18.3
+     - -34.3 / -16.6
+     - +6.8 / -13.4
+     - 40,334
+
+A trial with the buffers at most 80 um apart (topfix-04) spread the slice pins over 37 ps on detailed routes, against 21 ps at 60 um, and was stopped before the ECO.
+
+Sign-off
+--------
+
+``signoff run signoff/home_agent.toml -D layout=... --only slack,electrical,clocks`` on the layouts of topfix-01 and topfix-03. Electrical passed in both, and only the pending row for it failed, as having nothing under it. Setup passed at every corner in both. Hold missed only on fabric inputs into the slices:
+
+::
+
+  topfix-01  fail hold/func/FF: -0.043222 ns (at least 0), mf_rsp_id[37] to u_slice7/mf_rsp_id[2]; 71 of 17360 endpoints miss
+  topfix-03  fail hold/func/FF: -0.013148 ns (at least 0), mf_rsp_id[37] to u_slice7/mf_rsp_id[2]; 42 of 17360 endpoints miss
+
+.. list-table:: Sign-off, ps
+   :header-rows: 1
+
+   * - Run
+     - Setup at SS
+     - Hold at FF
+     - Electrical
+   * - topcol-06
+     - -22.7 (``cl_fill_addr[30]``)
+     - -1.6
+     - ``SE`` at 0.377 ns
+   * - topfix-01
+     - +16.1 (``scan_in[14]``)
+     - -43.2
+     - pass
+   * - topfix-03
+     - +6.1 (``cl_rcl_addr[88]``)
+     - -13.1
+     - pass
+
+The fabric inputs have 307 ps of setup slack or more, so the hold miss is not a window that setup closes. At FF the top's registers, from whose mean the port delays count, come 88 ps after slice 7's clock pin, and the slice asks for 111 ps of hold at the pin.
+
+Not checked
+-----------
+
+- topfix-01 differs from topcol-06 in more than the placement step. Its tree and its hold repair came out differently (27,417 cells after placement against 32,705), so the clock and hold figures of the two runs do not compare one change at a time.
+- The hold repairs of the tree stage and the ECO stopped short on the fabric input ends (RSZ-0064), with setup slack to spare, and why they do not pad these nets between a port and a slice pin was not traced.
+- The top trunk still misses its share. The 60 um limit added levels to the trunk, and trunk latency and skew were not balanced by hand.
+- Flat timing, the whole sign-off and the ring clock's tree, whose latency rose with the buffer limit, were not checked on these layouts.
