@@ -160,12 +160,12 @@ eco-slew-03,2026-12-20,2421308,ha_slice,eco,34.6,,2.5,,0,5271.0,31958,"from the 
 eco-slew-03,2026-12-20,2421308,ha_slice,final,34.8,0.0,2.2,,0,5271.0,31958,"extracted, both modes and corners; no slew or capacitance miss in the flow's report"
 eco-slew-03,2026-12-20,2421308,ha_slice,signoff,34.1,,2.2,,,,,"signoff --only electrical,slack,routing,lvs: all pass, electrical 13 of 13, worst slew 277.9 ps at SS (was 433.1 ps and 51 bare ports at b500e1b)"
 eco-slew-04,2026-12-20,6747623,home_agent,eco,,,,,0,,,"ECO stage alone on the top's routes of b500e1b: 1,047 port buffers as before, no detour buffer, no slew or load miss on the ECO routes in the router's extraction; DEF the same file as b500e1b's"
-topfix-01,2026-12-20,c375b3a,home_agent,final,14.7,0.0,-43.5,0,0,6154.2,41550,"main's flow with the stray registers of three clock gate groups moved back to their groups; slices 4 to 7 clocked about 60 ps late after routing; record layout_top_closure"
-topfix-01,2026-12-20,c375b3a,home_agent,signoff,16.1,,-43.2,,,6154.2,41550,"signoff --only slack,electrical: setup and electrical pass at every corner (+16.1 ps at SS, scan_in[14] into slice 4); hold -43.2 ps at FF on mf_rsp_id[37] into slice 7, 71 ends"
-topfix-01,2026-12-20,c375b3a,both,checks,,,,,,,,"make check-clock-latency fails: block 557.3/129.6 ps at SS, top trunk 319.3/72.4 ps; top registers inside the slices' span"
-topfix-02,2026-12-20,7e1dd48,home_agent,final,-2.1,-2.1,-44.2,0,0,6159.8,41656,"clock nets of few loads held near their span on global routes: trunk net to slices 4 to 7 from 333 to 229 um; slices 4, 6 and 7 still 45 to 60 ps late"
-topfix-02,2026-12-20,7e1dd48,both,checks,,,,,,,,"make check-clock-latency fails: block 550/126.4 ps at SS, top trunk 311.1/67.9 ps"
-topfix-03,2026-12-20,465ea00,home_agent,final,6.8,0.0,-13.4,0,0,6068.3,40334,"tree buffers at most 60 um apart: slice pins within 21 ps after routing; hold -13.4 ps at FF on mf_rsp_id[37] into slice 7"
-topfix-03,2026-12-20,465ea00,home_agent,signoff,6.1,,-13.1,,,6068.3,40334,"signoff --only slack,electrical,clocks: setup passes at every corner (+6.1 ps at SS, cl_rcl_addr[88]), electrical passes; hold -13.1 ps at FF on mf_rsp_id[37] into slice 7, 42 fabric input ends"
-topfix-03,2026-12-20,465ea00,both,checks,,,,,,,,"make check-clock-latency fails only on the top trunk: 244.3/24.2 ps at SS against 230/22; block 481.2/80.5 ps at SS, 49.1 ps at FF; top registers inside the slices' span"
-topfix-04,2026-12-20,465ea00,home_agent,route,,,,0,,,,"trial, not landed: tree buffers at most 80 um apart; slice pins spread over 37 ps on detailed routes against 21 ps at 60 um; stopped before the ECO"
+topfix-01,2026-12-20,a1b97a4,home_agent,final,14.7,0.0,-43.5,0,0,6154.2,41550,"main's flow with the stray registers of three clock gate groups moved back to their groups; slices 4 to 7 clocked about 60 ps late after routing; record layout_top_closure"
+topfix-01,2026-12-20,a1b97a4,home_agent,signoff,16.1,,-43.2,,,6154.2,41550,"signoff --only slack,electrical: setup and electrical pass at every corner (+16.1 ps at SS, scan_in[14] into slice 4); hold -43.2 ps at FF on mf_rsp_id[37] into slice 7, 71 ends"
+topfix-01,2026-12-20,a1b97a4,both,checks,,,,,,,,"make check-clock-latency fails: block 557.3/129.6 ps at SS, top trunk 319.3/72.4 ps; top registers inside the slices' span"
+topfix-02,2026-12-20,57e9e8e,home_agent,final,-2.1,-2.1,-44.2,0,0,6159.8,41656,"clock nets of few loads held near their span on global routes: trunk net to slices 4 to 7 from 333 to 229 um; slices 4, 6 and 7 still 45 to 60 ps late"
+topfix-02,2026-12-20,57e9e8e,both,checks,,,,,,,,"make check-clock-latency fails: block 550/126.4 ps at SS, top trunk 311.1/67.9 ps"
+topfix-03,2026-12-20,332be9d,home_agent,final,6.8,0.0,-13.4,0,0,6068.3,40334,"tree buffers at most 60 um apart: slice pins within 21 ps after routing; hold -13.4 ps at FF on mf_rsp_id[37] into slice 7"
+topfix-03,2026-12-20,332be9d,home_agent,signoff,6.1,,-13.1,,,6068.3,40334,"signoff --only slack,electrical,clocks: setup passes at every corner (+6.1 ps at SS, cl_rcl_addr[88]), electrical passes; hold -13.1 ps at FF on mf_rsp_id[37] into slice 7, 42 fabric input ends"
+topfix-03,2026-12-20,332be9d,both,checks,,,,,,,,"make check-clock-latency fails only on the top trunk: 244.3/24.2 ps at SS against 230/22; block 481.2/80.5 ps at SS, 49.1 ps at FF; top registers inside the slices' span"
+topfix-04,2026-12-20,332be9d,home_agent,route,,,,0,,,,"trial, not landed: tree buffers at most 80 um apart; slice pins spread over 37 ps on detailed routes against 21 ps at 60 um; stopped before the ECO"
