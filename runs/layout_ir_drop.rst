@@ -177,3 +177,75 @@ Run irgrid-03 built the slice of main (0af25fa) to GDS with 4 threads. Its grid 
    fail drop/VSS: 0.76243 % (at most 0.5), 5.34 mV at u_line_buffer.g_ram[3].u_ram.u_macro (192.478, 45.48)
 
 The same feed points on the layout of irgrid-01 gave the same figures, against 0.448% and 0.436% when fed over whole pieces. The added drop is 2.1 mV at the line-buffer macros, not the 0.8 mV estimated for a uniform take-off. Each line-buffer macro draws about 11 mA a rail into the five M6 straps of each rail over its 8.4 um width, and that current runs along the M6 to vias up to 5.4 um away. Elsewhere in the slice the added drop averages 0.07 mV. The row ``ha_slice:ir`` is back in signoff/pending with these figures.
+
+Shorter pieces and a finer M7 pitch over the slices
+---------------------------------------------------
+
+To count the drop along the M6 and still meet the slice's share, the M6 between a via and the far end of its piece must be shorter. We tried this as a trial, not in the flow. The slice cut its M6 straps into 5.4 um pieces (``pdn_pin_piece``), and the top's grid stage gave each slice's macro grid M7 pairs of its own at 5.4 um (``pdn_m7_slice_pitch``), joined to the slice's M6 pins and to the core M8 straps. pdngen then takes the core M7 straps out over the slices, so that each piece has one pair centred on it, and the core keeps its 10.8 um pitch in the column and the strips. In the trial the grid stage checks every piece of every slice for a VDD strap at its centre, not only the first. The top's global route lost 9.5% of its M7 resource (3,524,962 to 3,189,568) and M7 use rose from 5.9% to 6.8%.
+
+Run irgrid-04 built the slice with 5.4 um pieces on the flow of 0af25fa, and run irgrid-05 the top around it. The top's grid stage passed its checks, and the script found every feed point of the slice under a strap of its net in all eight slices of the new top. Sign-off on the slice:
+
+::
+
+   fail drop/VDD: 0.58457 % (at most 0.5), 4.09 mV at u_line_buffer.g_ram[1].u_ram.u_macro (170.068, 45.48)
+   fail drop/VSS: 0.54457 % (at most 0.5), 3.81 mV at u_line_buffer.g_ram[3].u_ram.u_macro (192.478, 45.48)
+
+Grid (7 of 7), power (4 of 4, 63.25 mW), routing (5 of 5), lvs (7 of 7) and drc (3 of 3 on 36 of the die's 126 windows) passed on that slice.
+
+Halving the pitch took the M6 part of the drop at the worst macro from 2.07 mV to 0.95 mV (VDD), about in proportion to the pitch and not to its square, because the line-buffer current enters each M6 strap at the macro's seven M5 straps and not evenly along the piece. We then fed the slice of irgrid-04 at points every 2.7 um, which is what a 2.7 um M7 pitch over the slices would give on its continuous M6, as a trial of the pitch:
+
+::
+
+   Worstcase IR drop: 3.47e-03 V   (VDD, 0.496 %)
+   Worstcase IR drop: 3.36e-03 V   (VSS, 0.480 %)
+
+That meets the share by 0.03 mV, which is no margin, and the remaining 3.1 mV lies inside the slice's M4 bars, M5 straps and vias at the line-buffer macros. A pass with margin therefore also needs a stronger local grid at those macros.
+
+We then widened the line-buffer macros' own M5 straps from 0.12 um to 0.216 um, the kit's next allowed width, and built the slice on the flow of 4b3bff4 twice, with 2.7 um pieces (run irgrid-06) and with 5.4 um pieces (run irgrid-07). Both routed without a violation, but the ECO route after the final timing repair left one short in both, at the same place, far from the line-buffer macros:
+
+::
+
+   Violations left: 1 Short on M4.
+     1 at ( 66.41 58.70 ) - ( 66.52 58.73 ): more nets than tracks
+   Error: eco.tcl, 156 the ECO route leaves 1 violations
+
+The pieces' length did not change placement or routing (both runs read +15.1 ps setup, -4.6 ps hold and 32,228 cells at global route), and with 0.12 um straps and 2.7 um pieces the same flow passes that stage (run irgrid-08). The wider straps thus shift the routing enough for the ECO to fail at a spot 100 um away. Neither slice reached GDS, so the drop with the wider straps was not measured.
+
+At the top, the grid of irgrid-05 (slice M7 pairs at 5.4 um) passed sign-off's grid (7 of 7), power (4 of 4), lvs (7 of 7) and ir, whose solver read 2.95 mV (0.42%) on VDD and 2.81 mV (0.40%) on VSS against 0.427% and 0.416% on irgrid-02, at 1,683 feed points a rail. Its routing (6 of 6) and drc (3 of 3 on 308 of the die's 1,540 windows, 253,044 markers in 14 classes that the check counts as stock) passed too, so the denser M7 and its M7-M8 via arrays over the slices are clean, and power read 518.2 mW. The top's flow timing was -59.2 ps setup and -1.5 ps hold after extraction, on the flow of 0af25fa.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice grid
+     - fed at
+     - VDD (%)
+     - VSS (%)
+     - runs
+   * - 10.8 um pieces
+     - whole pieces
+     - 0.448
+     - 0.436
+     - irgrid-01
+   * - 10.8 um pieces
+     - top vias, 10.8 um
+     - 0.744
+     - 0.762
+     - irgrid-01, irgrid-03
+   * - 5.4 um pieces
+     - top vias, 5.4 um
+     - 0.585
+     - 0.545
+     - irgrid-04
+   * - 5.4 um pieces
+     - points every 2.7 um (trial)
+     - 0.496
+     - 0.480
+     - irgrid-04
+
+Not done in the trial
+---------------------
+
+- None of the trial's changes is in the flow, and the slice's ``ha_slice:ir`` row stays open at the figures of irgrid-03. The flow and ``signoff/ha_slice_power.toml`` still feed one point a rail on each 10.8 um piece.
+- No slice with a 2.7 um top pitch or the wider line-buffer straps reached GDS with a pass, and no top was built around one. Run irgrid-08 took the slice with 2.7 um pieces and 0.12 um straps to GDS on the flow of 4b3bff4, but no top was built around it.
+- The feed points put each via array at one point, the centre of its strap over the piece. The array's own resistance is counted at the top, which has the vias in its grid.
+- A pass with margin needs both a 2.7 um M7 pitch over the slices, about 45% of M7 there, and a stronger local grid at the line-buffer macros that the router takes through the ECO stage. The pitch follows from the drop measured above, which fell about in proportion to it.

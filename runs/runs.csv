@@ -169,3 +169,10 @@ topfix-03,2026-12-20,332be9d,home_agent,final,6.8,0.0,-13.4,0,0,6068.3,40334,"tr
 topfix-03,2026-12-20,332be9d,home_agent,signoff,6.1,,-13.1,,,6068.3,40334,"signoff --only slack,electrical,clocks: setup passes at every corner (+6.1 ps at SS, cl_rcl_addr[88]), electrical passes; hold -13.1 ps at FF on mf_rsp_id[37] into slice 7, 42 fabric input ends"
 topfix-03,2026-12-20,332be9d,both,checks,,,,,,,,"make check-clock-latency fails only on the top trunk: 244.3/24.2 ps at SS against 230/22; block 481.2/80.5 ps at SS, 49.1 ps at FF; top registers inside the slices' span"
 topfix-04,2026-12-20,332be9d,home_agent,route,,,,0,,,,"trial, not landed: tree buffers at most 80 um apart; slice pins spread over 37 ps on detailed routes against 21 ps at 60 um; stopped before the ECO"
+irgrid-04,2026-12-20,0af25fa,ha_slice,final,23.9,0.0,3.8,0,0,5286.3,31995,"trial, not landed: M6 supply pins in 5.4 um pieces, 418 a rail; record layout_ir_drop"
+irgrid-04,2026-12-20,0af25fa,ha_slice,signoff,,,,,0,,,"ir VDD 0.585%, VSS 0.545% (at most 0.5) fed at the 418 vias a rail of a 5.4 um top pitch; 0.496% and 0.480% fed every 2.7 um as a trial; grid, power (63.25 mW), routing and lvs pass; drc passes on 36 of 126 windows"
+irgrid-05,2026-12-20,0af25fa,home_agent,final,-59.2,-240.0,-1.5,0,0,5988.4,42769,"trial, not landed: top around irgrid-04 with the slices' own M7 pairs at 5.4 um over them"
+irgrid-05,2026-12-20,0af25fa,home_agent,signoff,,,,,0,,,"ir VDD 0.42%, VSS 0.40% (at most 2.5); grid, power (518.2 mW), routing and lvs pass; drc passes on 308 of 1540 windows"
+irgrid-06,2026-12-20,4b3bff4,ha_slice,eco,15.1,0.0,-4.6,0,1,5292.8,32228,"trial, not landed: 2.7 um pieces and 0.216 um line-buffer M5 straps; the ECO route leaves one M4 short at (66.41, 58.70); slack and area at global route"
+irgrid-07,2026-12-20,4b3bff4,ha_slice,eco,15.1,0.0,-4.6,0,1,5292.8,32228,"trial, not landed: as irgrid-06 with 5.4 um pieces; the same M4 short"
+irgrid-08,2026-12-20,4b3bff4,ha_slice,final,31.2,0.0,2.4,0,0,5263.4,31907,"trial, not landed: 2.7 um pieces with 0.12 um line-buffer straps"
