@@ -118,7 +118,7 @@ A trial with the buffers at most 80 um apart (topfix-04) spread the slice pins o
 Sign-off
 --------
 
-``signoff run signoff/home_agent.toml -D layout=... --only slack,electrical,clocks`` on the layouts of topfix-01 and topfix-03. Electrical passed in both, and only the pending row for it failed, as having nothing under it. Setup passed at every corner in both. Hold missed only on fabric inputs into the slices:
+``signoff run signoff/home_agent.toml -D layout=... --only slack,electrical,clocks`` on the layouts of topfix-01 and topfix-03. Electrical and clocks passed in both, and only the pending row for electrical failed, as having nothing under it. The clocks group read 41.2 ps of skew over the top's own registers on topfix-01 and 25.1 ps on topfix-03, with at most 35.8 ps of clock slew at TT. Setup passed at every corner in both. Hold missed only on fabric inputs into the slices:
 
 ::
 
@@ -151,6 +151,6 @@ Not checked
 -----------
 
 - topfix-01 differs from topcol-06 in more than the placement step. Its tree and its hold repair came out differently (27,417 cells after placement against 32,705), so the clock and hold figures of the two runs do not compare one change at a time.
-- The hold repairs of the tree stage and the ECO stopped short on the fabric input ends (RSZ-0064), with setup slack to spare, and why they do not pad these nets between a port and a slice pin was not traced.
+- The hold repairs of the tree stage and the ECO stopped short on the fabric input ends, with setup slack to spare, and why they do not pad these nets between a port and a slice pin was not traced.
 - The top trunk still misses its share. The 60 um limit added levels to the trunk, and trunk latency and skew were not balanced by hand.
 - Flat timing, the whole sign-off and the ring clock's tree, whose latency rose with the buffer limit, were not checked on these layouts.

@@ -166,7 +166,7 @@ topfix-01,2026-12-20,a1b97a4,both,checks,,,,,,,,"make check-clock-latency fails:
 topfix-02,2026-12-20,57e9e8e,home_agent,final,-2.1,-2.1,-44.2,0,0,6159.8,41656,"clock nets of few loads held near their span on global routes: trunk net to slices 4 to 7 from 333 to 229 um; slices 4, 6 and 7 still 45 to 60 ps late"
 topfix-02,2026-12-20,57e9e8e,both,checks,,,,,,,,"make check-clock-latency fails: block 550/126.4 ps at SS, top trunk 311.1/67.9 ps"
 topfix-03,2026-12-20,332be9d,home_agent,final,6.8,0.0,-13.4,0,0,6068.3,40334,"tree buffers at most 60 um apart: slice pins within 21 ps after routing; hold -13.4 ps at FF on mf_rsp_id[37] into slice 7"
-topfix-03,2026-12-20,332be9d,home_agent,signoff,6.1,,-13.1,,,6068.3,40334,"signoff --only slack,electrical,clocks: setup passes at every corner (+6.1 ps at SS, cl_rcl_addr[88]), electrical passes; hold -13.1 ps at FF on mf_rsp_id[37] into slice 7, 42 fabric input ends"
+topfix-03,2026-12-20,332be9d,home_agent,signoff,6.1,,-13.1,,,6068.3,40334,"signoff --only slack,electrical,clocks: setup passes at every corner (+6.1 ps at SS, cl_rcl_addr[88]), electrical and clocks pass (top register skew 25.1 ps); hold -13.1 ps at FF on mf_rsp_id[37] into slice 7, 42 fabric input ends"
 topfix-03,2026-12-20,332be9d,both,checks,,,,,,,,"make check-clock-latency fails only on the top trunk: 244.3/24.2 ps at SS against 230/22; block 481.2/80.5 ps at SS, 49.1 ps at FF; top registers inside the slices' span"
 topfix-04,2026-12-20,332be9d,home_agent,route,,,,0,,,,"trial, not landed: tree buffers at most 80 um apart; slice pins spread over 37 ps on detailed routes against 21 ps at 60 um; stopped before the ECO"
 irgrid-04,2026-12-20,0af25fa,ha_slice,final,23.9,0.0,3.8,0,0,5286.3,31995,"trial, not landed: M6 supply pins in 5.4 um pieces, 418 a rail; record layout_ir_drop"
