@@ -176,3 +176,4 @@ irgrid-05,2026-12-20,0af25fa,home_agent,signoff,,,,,0,,,"ir VDD 0.42%, VSS 0.40%
 irgrid-06,2026-12-20,4b3bff4,ha_slice,eco,15.1,0.0,-4.6,0,1,5292.8,32228,"trial, not landed: 2.7 um pieces and 0.216 um line-buffer M5 straps; the ECO route leaves one M4 short at (66.41, 58.70); slack and area at global route"
 irgrid-07,2026-12-20,4b3bff4,ha_slice,eco,15.1,0.0,-4.6,0,1,5292.8,32228,"trial, not landed: as irgrid-06 with 5.4 um pieces; the same M4 short"
 irgrid-08,2026-12-20,4b3bff4,ha_slice,final,31.2,0.0,2.4,0,0,5263.4,31907,"trial, not landed: 2.7 um pieces with 0.12 um line-buffer straps"
+irgrid-08,2026-12-20,4b3bff4,ha_slice,signoff,,,,,,,,"ir VDD 0.493%, VSS 0.484% (at most 0.5) fed at the 847 vias a rail of a 2.7 um top pitch; power 63.24 mW; no other group run"
