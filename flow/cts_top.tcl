@@ -34,6 +34,14 @@ write_db $::env(LAYOUT_OUT)/6_tree.odb
 read_mode_sdc func
 estimate_parasitics -placement
 
+# PORT BUFFERS
+# Hold repair pads no net that runs from a port straight to a slice pin, and
+# the fabric inputs missed hold at FF by up to 13 ps into slice 7 (run
+# topfix-03). The ports get their buffers here, so that hold buffers can
+# stand behind them.
+buffer_bare_ports $port_buffer
+estimate_parasitics -placement
+
 # REPAIR
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
