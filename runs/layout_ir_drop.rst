@@ -251,6 +251,6 @@ Not done in the trial
 ---------------------
 
 - None of the trial's changes is in the flow, and the slice's ``ha_slice:ir`` row stays open at the figures of irgrid-03. The flow and ``signoff/ha_slice_power.toml`` still feed one point a rail on each 10.8 um piece.
-- No slice with a 2.7 um top pitch or the wider line-buffer straps reached GDS with a pass, and no top was built around one. Run irgrid-08 took the slice with 2.7 um pieces and 0.12 um straps to GDS on the flow of 4b3bff4. Fed at its 847 vias a rail it read 3.45 mV (0.493%) on VDD and 3.39 mV (0.484%) on VSS, power 63.24 mW, which passes by 0.05 mV, but no top was built around it and its other groups were not run.
+- The slices with the wider line-buffer straps did not reach GDS, and no top was built around a slice with 2.7 um pieces. Run irgrid-08 took the slice with 2.7 um pieces and 0.12 um straps to GDS on the flow of 4b3bff4. Fed at its 847 vias a rail it read 3.45 mV (0.493%) on VDD and 3.39 mV (0.484%) on VSS, power 63.24 mW, which passes by 0.05 mV, but no top was built around it and its other groups were not run.
 - The feed points put each via array at one point, the centre of its strap over the piece. The array's own resistance is counted at the top, which has the vias in its grid.
 - A pass with margin needs both a 2.7 um M7 pitch over the slices, about 45% of M7 there, and a stronger local grid at the line-buffer macros that the router takes through the ECO stage. The pitch follows from the drop measured above, which fell about in proportion to it.
