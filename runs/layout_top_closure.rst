@@ -1,4 +1,4 @@
-Closing the top around the slice of main (topfix-01 to topfix-03)
+Closing the top around the slice of main (topfix-01 to topfix-05)
 =================================================================
 
 Run topcol-06 left the top around the slice of main with four setup misses at the cluster ports, a clock gate's ``SE`` pin over the slew limit, a hold miss on a fabric input into slice 7 and a clock check that failed on the block's skew, the top trunk's skew and the top registers' place against the slices' span (record *Column repeaters and the merge flag registers*). The runs here are the top of main's flow at b500e1b and the commits of this record, built with 4 threads around the slice and views of topcol-06.
@@ -147,10 +147,46 @@ Sign-off
 
 The fabric inputs have 307 ps of setup slack or more, so the hold miss is not a window that setup closes. At FF the top's registers, from whose mean the port delays count, come 88 ps after slice 7's clock pin, and the slice asks for 111 ps of hold at the pin.
 
+Fabric input hold
+-----------------
+
+The tree stage's hold repair left the fabric inputs short, although they have setup to spare. On the tree stage database of topfix-04 it stopped at -8.4 ps on ``u_slice0/mf_rsp_id[2]`` after six rounds. With the bare ports buffered first, the same repair met hold with its 10 ps margin on every end and added 101 buffers. The repair does not pad a net that runs from a port straight to a slice pin, and the port buffers came only in the ECO, after its own hold repair. The tree stage now buffers every bare port before its repairs, and the ECO finds none left.
+
+Run topfix-05 is topfix-03 with this change, and with the ECO of main at the time (its slew repair on the ECO's own routes). Its tree matched that of topfix-03 within 0.7 ps on every figure of the tree report.
+
+.. list-table:: topfix-05, setup / hold in ps at SS and FF
+   :header-rows: 1
+
+   * - Tree
+     - Global route
+     - ECO, repaired
+     - Final, extracted
+     - Cells (final)
+   * - +70.2 / +8.7
+     - +7.9 / -7.1
+     - +35.8 / +8.5
+     - +46.2 / +8.5
+     - 40,649
+
+Sign-off with ``--only slack,electrical`` passed every slack and electrical item on topfix-05, and failed only on the pending row for the top's slack, under which nothing failed any more:
+
+::
+
+  PASS  electrical   13 of 13 items passed, 552 s
+  FAIL  slack        36 of 37 items passed, 553 s
+          fail pending/*: nothing fails under the pending row home_agent:slack: remove the row
+  figures: period_ns=1.111 setup_slack_ns=0.04557 hold_slack_ns=0.008499
+
+The same tree routed again put slices 6 and 7 about 30 to 50 ps after the others (261.2 and 264.1 ps against 209.6 to 232.6 ps at SS, late arrival with derate), and the clock check failed further than on topfix-03:
+
+::
+
+  clock_latency FAIL: block skew 111.8 ps at SS is over 100 ps; top trunk skew 54.4 ps at SS is over 22 ps; top trunk latency 272.7 ps at SS is over 230 ps; top trunk skew 45.2 ps at FF is over 22 ps
+
 Not checked
 -----------
 
 - topfix-01 differs from topcol-06 in more than the placement step. Its tree and its hold repair came out differently (27,417 cells after placement against 32,705), so the clock and hold figures of the two runs do not compare one change at a time.
 - The hold repairs of the tree stage and the ECO stopped short on the fabric input ends, with setup slack to spare, and why they do not pad these nets between a port and a slice pin was not traced.
-- The top trunk still misses its share. The 60 um limit added levels to the trunk, and trunk latency and skew were not balanced by hand.
-- Flat timing, the whole sign-off and the ring clock's tree, whose latency rose with the buffer limit, were not checked on these layouts.
+- The top trunk still misses its share, and its northern end moves by tens of picoseconds between routings of one tree. The 60 um limit added levels to the trunk. A trunk built and balanced by hand, with its own routes, was not tried.
+- Flat timing, the whole sign-off, the clocks group on topfix-05 and the ring clock's tree, whose latency rose with the buffer limit, were not checked on these layouts.

@@ -177,3 +177,6 @@ irgrid-06,2026-12-20,4b3bff4,ha_slice,eco,15.1,0.0,-4.6,0,1,5292.8,32228,"trial,
 irgrid-07,2026-12-20,4b3bff4,ha_slice,eco,15.1,0.0,-4.6,0,1,5292.8,32228,"trial, not landed: as irgrid-06 with 5.4 um pieces; the same M4 short"
 irgrid-08,2026-12-20,4b3bff4,ha_slice,final,31.2,0.0,2.4,0,0,5263.4,31907,"trial, not landed: 2.7 um pieces with 0.12 um line-buffer straps"
 irgrid-08,2026-12-20,4b3bff4,ha_slice,signoff,,,,,,,,"ir VDD 0.493%, VSS 0.484% (at most 0.5) fed at the 847 vias a rail of a 2.7 um top pitch; power 63.24 mW; no other group run"
+topfix-05,2026-12-20,7b12c1c,home_agent,final,46.2,0.0,8.5,0,0,6068.5,40649,"bare ports buffered at the tree stage ahead of its repairs, with main's ECO of the time; the same tree as topfix-03; record layout_top_closure"
+topfix-05,2026-12-20,7b12c1c,home_agent,signoff,45.6,,8.5,,,6068.5,40649,"signoff --only slack,electrical: every slack and electrical item passes (+45.6 ps setup, +8.5 ps hold); only the pending slack row fails, as having nothing under it"
+topfix-05,2026-12-20,7b12c1c,both,checks,,,,,,,,"make check-clock-latency fails: block 510.4/111.8 ps at SS, top trunk 272.7/54.4 ps, slices 6 and 7 about 30 to 50 ps late after this routing"
