@@ -14,7 +14,7 @@ TOP_SDC ?= constraints/home_agent.sdc
 SLICE_DIR := $(LAYOUT_DIR)/ha_slice
 TOP_DIR := $(LAYOUT_DIR)/home_agent
 SLICE_VIEWS := $(SLICE_DIR)/views
-FLOW_COMMON := flow/kit.tcl flow/flow.mk tools/layout.mk tools/layout_hooks.tcl
+FLOW_COMMON := flow/kit.tcl tools/layout.mk tools/layout_hooks.tcl
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_GDS := $(foreach flavor,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavor,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
@@ -78,13 +78,17 @@ TOP_ENV := LAYOUT_SETTINGS=flow/settings/home_agent.tcl LAYOUT_NETLIST=$(TOP_NET
 layout: layout-slice-final layout-slice-views layout-top-final layout-check
 
 # STAGES
+# Every stage reads the level's settings and the common procedures, so
+# they count among its inputs whatever the stage
+stage_settings = $(patsubst LAYOUT_SETTINGS=%,%,$(filter LAYOUT_SETTINGS=%,$(1)))
+
 # $(call layout_stage,TARGETS,STAMP,INPUTS,FOLDER,SCRIPT,ENVIRONMENT,LOG)
 # A stage depends on the stamp of its inputs' contents and of its
 # environment, so that it is redone when a script, a setting or the stage
 # before it changes in content, and not when a checkout only renews dates.
 define layout_stage
-$(2): $(3) FORCE
-	$$(call stamp,$$@,$(3),$(6) $$(PNR))
+$(2): $(3) $(FLOW_COMMON) $(call stage_settings,$(6)) FORCE
+	$$(call stamp,$$@,$(3) $(FLOW_COMMON) $(call stage_settings,$(6)),$(6) $$(PNR))
 $(1) &: $(2)
 	$$(call run_stage,$(4),$(5),$(6),$(7))
 endef
@@ -92,8 +96,8 @@ endef
 # $(call extract_stage,FOLDER,STAGE,ENVIRONMENT) extracts a stage's DEF into
 # its SPEF
 define extract_stage
-$(1)/$(2)_extract.sha256: flow/extract.tcl flow/kit.tcl $(1)/$(2).odb FORCE
-	$$(call stamp,$$@,flow/extract.tcl flow/kit.tcl $(1)/$(2).odb,$(3) $$(OPENROAD_EXE))
+$(1)/$(2)_extract.sha256: flow/extract.tcl $(FLOW_COMMON) $(call stage_settings,$(3)) $(1)/$(2).odb FORCE
+	$$(call stamp,$$@,flow/extract.tcl $(FLOW_COMMON) $(call stage_settings,$(3)) $(1)/$(2).odb,$(3) $$(OPENROAD_EXE))
 $(1)/$(2).spef: $(1)/$(2)_extract.sha256
 	$$(call run_open_stage,$(1),flow/extract.tcl,$(3) LAYOUT_STAGE=$(2),$(2)_extract)
 endef
@@ -101,8 +105,10 @@ endef
 # $(call final_stage,FOLDER,ENVIRONMENT) fills the routed design, extracts it
 # and times it
 define final_stage
-$(1)/9_final.sha256: flow/final.tcl flow/extract.tcl flow/timing.tcl $(1)/8_eco.odb $(GATE_LIBERTY) FORCE
-	$$(call stamp,$$@,flow/final.tcl flow/extract.tcl flow/timing.tcl $(1)/8_eco.odb $(GATE_LIBERTY),$(2) $$(PNR) $$(OPENROAD_EXE))
+$(1)/9_final.sha256: flow/final.tcl flow/extract.tcl flow/timing.tcl $(FLOW_COMMON) $(call stage_settings,$(2)) $(1)/8_eco.odb \
+    $(GATE_LIBERTY) FORCE
+	$$(call stamp,$$@,flow/final.tcl flow/extract.tcl flow/timing.tcl $(FLOW_COMMON) $(call stage_settings,$(2)) \
+	  $(1)/8_eco.odb $(GATE_LIBERTY),$(2) $$(PNR) $$(OPENROAD_EXE))
 $(1)/final.odb $(1)/final.def $(1)/final.v $(1)/final.spef &: $(1)/9_final.sha256
 	$$(call run_stage,$(1),flow/final.tcl,$(2),9_final)
 	$$(call run_open_stage,$(1),flow/extract.tcl,$(2) LAYOUT_STAGE=final,9_extract)
@@ -113,7 +119,7 @@ endef
 layout-slice: $(SLICE_DIR)/5_place.odb
 
 $(eval $(call layout_stage,$(SLICE_DIR)/1_floorplan.odb,$(SLICE_DIR)/1_floorplan.sha256,flow/floorplan_slice.tcl \
-  flow/settings/ha_slice.tcl $(FLOW_COMMON) $(SLICE_NETLIST) $(CELL_LIST),$(SLICE_DIR),flow/floorplan_slice.tcl,$(SLICE_ENV),1_floorplan))
+  $(SLICE_NETLIST) $(CELL_LIST),$(SLICE_DIR),flow/floorplan_slice.tcl,$(SLICE_ENV),1_floorplan))
 $(eval $(call layout_stage,$(SLICE_DIR)/2_scan.odb,$(SLICE_DIR)/2_scan.sha256,flow/scan_slice.tcl flow/scan.tcl \
   $(SLICE_DIR)/1_floorplan.odb,$(SLICE_DIR),flow/scan_slice.tcl,$(SLICE_ENV),2_scan))
 $(eval $(call layout_stage,$(SLICE_DIR)/3_pdn.odb,$(SLICE_DIR)/3_pdn.sha256,flow/pdn_slice.tcl \
@@ -164,7 +170,7 @@ TOP_VIEWS := $(SLICE_VIEWS)/ha_slice.lef $(SLICE_VIEWS)/ha_slice_SS.lib
 TOP_VIEWS_ALL := $(TOP_VIEWS) $(SLICE_VIEWS)/ha_slice_FF.lib
 
 $(eval $(call layout_stage,$(TOP_DIR)/1_floorplan.odb,$(TOP_DIR)/1_floorplan.sha256,flow/floorplan_top.tcl \
-  flow/settings/home_agent.tcl $(FLOW_COMMON) $(TOP_NETLIST) $(CELL_LIST) $(TOP_VIEWS),$(TOP_DIR),flow/floorplan_top.tcl,\
+  $(TOP_NETLIST) $(CELL_LIST) $(TOP_VIEWS),$(TOP_DIR),flow/floorplan_top.tcl,\
   $(TOP_ENV),1_floorplan))
 $(eval $(call layout_stage,$(TOP_DIR)/2_scan.odb,$(TOP_DIR)/2_scan.sha256,flow/scan_top.tcl flow/scan.tcl \
   $(TOP_DIR)/1_floorplan.odb,$(TOP_DIR),flow/scan_top.tcl,$(TOP_ENV),2_scan))
