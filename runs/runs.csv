@@ -180,3 +180,7 @@ irgrid-08,2026-12-20,4b3bff4,ha_slice,signoff,,,,,,,,"ir VDD 0.493%, VSS 0.484% 
 topfix-05,2026-12-20,7b12c1c,home_agent,final,46.2,0.0,8.5,0,0,6068.5,40649,"bare ports buffered at the tree stage ahead of its repairs, with main's ECO of the time; the same tree as topfix-03; record layout_top_closure"
 topfix-05,2026-12-20,7b12c1c,home_agent,signoff,45.6,,8.5,,,6068.5,40649,"signoff --only slack,electrical: every slack and electrical item passes (+45.6 ps setup, +8.5 ps hold); only the pending slack row fails, as having nothing under it"
 topfix-05,2026-12-20,7b12c1c,both,checks,,,,,,,,"make check-clock-latency fails: block 510.4/111.8 ps at SS, top trunk 272.7/54.4 ps, slices 6 and 7 about 30 to 50 ps late after this routing"
+signoff-make-01,2026-12-20,b500e1b,ha_slice,signoff,29.3,,2.4,,0,5274.8,32175,"make signoff from a clean checkout: whole slice run 25 pass; electrical (one pin 0.433 ns, 51 ports unbuffered) and record fail; record signoff_make_01"
+signoff-top-make-01,2026-12-20,b500e1b,home_agent,signoff,4.1,,4.6,,0,6096.0,41242,"whole top run alone on the layouts of signoff-make-01 after the first ran out of memory: 25 pass; slack, electrical and record fail only on stale pending rows, levels open on the slice; record signoff_make_01"
+signoff-make-01,2026-12-20,b500e1b,both,checks,,,,,,,,"make checks: scan, reset, entries, cells pass; flat timing -43.6 ps in the router's timer and the top trunk's skew share (23.7 ps against 22) fail; block 439/87 ps at SS; floorplan passed by hand"
+flat-03,2026-12-20,eed935e,both,checks,4.1,,2.4,,,,,"make check-flat-timing of main in OpenSTA on the layouts of signoff-make-01: passes, +4.1 ps setup at SS, +2.4 ps hold at FF"
