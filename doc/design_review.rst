@@ -177,3 +177,11 @@ The build changed the plan in the ways below (*Home agent plan*, section "Depart
      - ``+test=same_line``, ``+test=hot_line``, ``+test=fill_evict``
    * - each slice's ``rsp_avail`` and ``rsp_two`` registered in the column ahead of the response arbiter, so a granted slice sits out three decisions and a line reaches the link one cycle later
      - every testbench run at both levels and the two-agent bench, with the merge's assertions on beat order, grant spacing and no idle link cycle after an eligible line; the assertions fail with the stale offer left unmasked and with the queue cut to 4 places
+   * - clock split by the part of the tree each level owns (top trunk 230 ps and 22 ps, slice 265 ps and 76 ps with its SRAM branch, top registers within 2 ps of the slices' span), in place of 300 / 250 ps and 40 / 40 ps
+     - the clock check on layout-39 (clock-split-01, -02) and on signoff-make-01, where the block met 439 ps and 87 ps and the trunk's share was missed by 1.7 ps
+   * - hold budget at the slice boundary, 25 ps at inputs from top registers and -9 ps at fabric and scan inputs, in place of zero
+     - hold-budget-01 to -04, flat timing in both modes at FF (flat-01, flat-03), sign-off of both levels in signoff-make-01
+   * - supply pins of the slice cut into 10.8 um pieces over continuous straps, 2 um M8 and M9 at a 6 um pitch, own M5 straps over the line-buffer macros
+     - grid, IR, routing, DRC and LVS of both levels (irgrid-01, irgrid-02, signoff-make-01); the slice fed at the top's vias misses its share (irgrid-03)
+   * - ``BUFx6f`` repeaters every 100 um on the top's long column nets, and the column registers beside the arbiter
+     - topcol-01 to topcol-07, sign-off slack of the top in signoff-top-make-01
