@@ -1,7 +1,7 @@
 Home agent integration
 ======================
 
-The home agent is a hard block of 271.62 um by 543.24 um with 64 SRAM macros, built as eight hardened slices (``ha_slice``, 209.736 um by 59.4 um) stacked under a top (``home_agent``). The routed layout of run layout-39 holds 32,332 cells in each slice and 39,870 in the top, 298,526 in all. The accelerator carries two instances, one per host link. Each instance connects its link to eight fabric ports and to all four device cache clusters, and has its own configuration ring. These notes say what the parent must provide around each instance and what it receives from us. Port behaviour is specified in *Home agent interface*, and the build of the block in *Home agent plan*.
+The home agent is a hard block of 271.62 um by 543.24 um with 64 SRAM macros, built as eight hardened slices (``ha_slice``, 209.736 um by 59.4 um) stacked under a top (``home_agent``). The routed layout of run signoff-make-01 holds 32,175 cells in each slice and 41,242 in the top, 298,634 in all, the 64 macros included. The accelerator carries two instances, one per host link. Each instance connects its link to eight fabric ports and to all four device cache clusters, and has its own configuration ring. These notes say what the parent must provide around each instance and what it receives from us. Port behaviour is specified in *Home agent interface*, and the build of the block in *Home agent plan*.
 
 Every figure names the run that made it. Run handoff-01 is the hand-off set that ``make handoff`` wrote from the routed databases of layout-39, rebuilt at commit 27f958c, and run clock-split-01 timed the same layouts flat. Run handoff-02 is the hand-off set of both levels laid out again at commit 0af25fa, with the slice's slew repair and the power grid of runs irgrid-01 and irgrid-02 in the flow.
 
@@ -148,7 +148,7 @@ The pins of both levels below are counted from the hand-off abstracts of run han
 
 The abstract of each level blocks every layer that it uses over its whole outline, from the threshold layers up to M6 in the slice and M9 in the top.
 
-The slice's supply pins are its M6 straps, which the top reaches from its M7 straps above them. Sign-off's IR check feeds a hardened block at one point in the middle of each of its pin shapes. With whole straps as pins, each slice's current entered the top's grid at 11 points a rail on one column, although in silicon it enters over the whole slice through the M5 straps every 5.4 um (record *Static IR drop at both levels*). The slice's M6 supply pins are therefore cut into pieces of one top M7 pitch (10.8 um), so that the check spreads the current as the layout does. The metal under the pieces stays continuous, and the top centres a pair of M7 straps on every piece. The abstracts of run handoff-01 predate the change and show 11 whole straps a rail at both levels.
+The slice's supply pins are its M6 straps, which the top reaches from its M7 straps above them. Sign-off's IR check feeds a hardened block at one point in the middle of each of its pin shapes. With whole straps as pins, each slice's current entered the top's grid at 11 points a rail on one column, although in silicon it enters over the whole slice through the M5 straps every 5.4 um (record *Static IR drop at both levels*). The slice's M6 supply pins are therefore cut into pieces of one top M7 pitch (10.8 um), so that the check spreads the current as the layout does. The metal under the pieces stays continuous, and the top centres a pair of M7 straps on every piece. The slice's own IR check feeds it at those crossings, one point a rail on each piece (``signoff/ha_slice_power.toml``), and reads 0.744% there against its 0.5% share (run irgrid-03), while it read 0.448% fed over whole pieces (run signoff-make-01). The slice's share is therefore open. The abstracts of run handoff-01 predate the change and show 11 whole straps a rail at both levels.
 
 Port and partition budgets
 --------------------------
