@@ -159,6 +159,7 @@ What followed
 
 - The slice's port buffers and the slew after the ECO's route were fixed in 638b556 and 2421308 (record *Port buffers and slew after the ECO route*, run eco-slew-03: electrical, slack, routing and LVS pass, +34.1 ps and +2.2 ps).
 - The stale pending rows of the top were removed by then, and the record rows are removed with this record.
+- With the read-back fixed (2548263), OpenSTA read the top's hand-off files of this run in both modes without a warning. It gave +3.7 ps of setup at SS, where the router's timer reads -4.25 ps on the same files, because that timer counts the output delays from the reference register's early arrival.
 - The top's flow changed after b500e1b (record *Closing the top around the slice of main (topfix-01 to topfix-05)*). Its run topfix-05 passes slack and electrical at +45.6 ps and +8.5 ps, but misses the block's skew, at 111.8 ps.
 
 Not run: a whole sign-off of the layouts of the later commits, DRC on the windows not drawn, and ``signoff run --release``.
