@@ -141,3 +141,16 @@ Not checked
 - The set of handoff-01 predates the slice's supply pins in pieces. Handoff-02 has them, but its top has not been judged by sign-off.
 - No hold budget between the levels exists yet, so the boundary hold figures above are not judged against one.
 - OpenSTA's figures are recorded, not judged. The shift mode's registers behind clock gates are untimed in it.
+
+From a clean checkout (handoff-03)
+----------------------------------
+
+``make handoff`` ran on a fresh clone of commit 0617ebe with an empty build folder, which laid out both levels again with the slice's slew fix and the later top flow. It ended in 35 minutes with every file and read-back passing:
+
+::
+
+  handoff PASS: 22 files in build/handoff, 6 Liberty views read back, 4 levels and modes equal to the routed databases
+  handoff_check: home_agent func SS setup -12.70 ps (database -12.70), hold 24.26 ps (database 24.26)
+  handoff_check: home_agent func SS setup 36.75 ps (database -12.70), hold 24.26 ps (database 24.26)
+
+The second line is the router's timer, the third OpenSTA, on the same files. They differ by the reference register's early or late arrival at the top's output ports (record *Flat timing in sign-off's timer*). No sign-off ran on these layouts.

@@ -184,3 +184,4 @@ signoff-make-01,2026-12-20,b500e1b,ha_slice,signoff,29.3,,2.4,,0,5274.8,32175,"m
 signoff-top-make-01,2026-12-20,b500e1b,home_agent,signoff,4.1,,4.6,,0,6096.0,41242,"whole top run alone on the layouts of signoff-make-01 after the first ran out of memory: 25 pass; slack, electrical and record fail only on stale pending rows, levels open on the slice; record signoff_make_01"
 signoff-make-01,2026-12-20,b500e1b,both,checks,,,,,,,,"make checks: scan, reset, entries, cells pass; flat timing -43.6 ps in the router's timer and the top trunk's skew share (23.7 ps against 22) fail; block 439/87 ps at SS; floorplan passed by hand"
 flat-03,2026-12-20,eed935e,both,checks,4.1,,2.4,,,,,"make check-flat-timing of main in OpenSTA on the layouts of signoff-make-01: passes, +4.1 ps setup at SS, +2.4 ps hold at FF"
+handoff-03,2026-12-20,0617ebe,both,handoff,-12.7,,24.3,,,,,"make handoff from a clean checkout, 35 min: 22 files, every view and level read back; top func setup -12.70 ps in the router's timer and +36.75 ps in OpenSTA at SS; no sign-off on these layouts"
