@@ -254,3 +254,71 @@ Not done in the trial
 - The slices with the wider line-buffer straps did not reach GDS, and no top was built around a slice with 2.7 um pieces. Run irgrid-08 took the slice with 2.7 um pieces and 0.12 um straps to GDS on the flow of 4b3bff4. Fed at its 847 vias a rail it read 3.45 mV (0.493%) on VDD and 3.39 mV (0.484%) on VSS, power 63.24 mW, which passes by 0.05 mV, but no top was built around it and its other groups were not run.
 - The feed points put each via array at one point, the centre of its strap over the piece. The array's own resistance is counted at the top, which has the vias in its grid.
 - A pass with margin needs both a 2.7 um M7 pitch over the slices, about 45% of M7 there, and a stronger local grid at the line-buffer macros that the router takes through the ECO stage. The pitch follows from the drop measured above, which fell about in proportion to it.
+
+The 2.7 um grid at both levels
+------------------------------
+
+We then built the 2.7 um version of the trial at both levels on the flow of main (8966daf). The slice cut each M6 supply strap into pins of ``pdn_pin_piece`` (2.7 um), 76 to a strap with the last keeping 5.076 um, so 836 pins a rail over unchanged metal. At the top the slices' macro grid laid its own M7 pairs at ``pdn_m7_slice_pitch`` (2.7 um), centred on every piece and joined to the slice's M6 pins and to the core M8 straps, while the core M7 kept its 10.8 um pitch in the column and the strips. The grid stage stops unless the core pitch is a whole multiple of the slice pitch, and it checks every piece of every slice for a VDD strap half a pitch from the piece's start. On a scratch copy of the stage whose slice M7 pitch was doubled it stopped with ``no VDD strap on M7 lands at the centre of the supply pin piece at 3.78 um, 54.753 um of u_slice0``. The feed point script read the slice pitch and wrote 847 points a rail, one under each M7 strap of the top that lies wholly over a piece (the longer last piece has two), and it found every point on a strap of its net over all eight slices of the top's final DEF.
+
+Run irgrid-09 built the slice and run irgrid-10 the top around it, both with 4 threads from a copy of the build of 0617ebe. The slice's metal did not change, and its global route (443,964 um) and flow timing (+34.8 ps setup, +2.2 ps hold) are those of main's build. Sign-off on the slice read:
+
+::
+
+   pass drop/VDD: 0.49343 % (at most 0.5), 3.45 mV at u_line_buffer.g_ram[3].u_ram.u_macro (192.478, 45.48)
+   pass drop/VSS: 0.48471 % (at most 0.5), 3.39 mV at u_line_buffer.g_ram[3].u_ram.u_macro (192.478, 45.48)
+   figures: wire_length_um=3.5948e+05 power_mw=63.28 period_ns=1.111 setup_slack_ns=0.034096 hold_slack_ns=0.002203
+
+Grid (7 of 7), power (4 of 4), routing (5 of 5), lvs (7 of 7), slack (36 of 36) and electrical (13 of 13) passed on the slice, and the ir check failed only on its pending row. The slice therefore meets its share fed at the top's vias, by 0.05 mV on VDD as in the trial irgrid-08.
+
+At the top the slices' M7 pairs took 28.5% of the global router's M7 resource (3,524,962 to 2,520,579), and M7 use rose from 6.0% to 8.5%. The router left no violation. Sign-off passed grid (7 of 7), routing (6 of 6), lvs (7 of 7), electrical (13 of 13), slack (36 of 36) and ir, which read:
+
+::
+
+   pass drop/VDD: 0.38371 % (at most 2.5), 2.69 mV at port_buffer_1733 (270.054, 111.51)
+   pass drop/VSS: 0.33671 % (at most 2.5), 2.36 mV at port_buffer_2234 (270.054, 54.54)
+   figures: wire_length_um=7.5037e+05 period_ns=1.111 setup_slack_ns=0.013219 hold_slack_ns=0.007339
+
+Sign-off's worst setup path at SS runs from ``scan_in[10]`` through eight repair buffers into ``u_slice4``:
+
+::
+
+   PASS  slack        36 of 36 items passed, 908 s
+     0.4440    0.9189 v input external delay
+     0.0067    1.2812 v u_slice4/scan_in[2] (ha_slice)
+                                        0.0132   slack (MET)
+
+The top's placement moved because of the grid. The stitch stage's global placement, rerun on the grid stage's database of main's build, gave exactly that build's placement, while on the new grid it gave another. The new top has 42,294 cells against 39,471, most of them added by the repairs after placement (27,920 against 26,899 at placement), although its global route is no longer (849,081 um against 849,790 um). The top's setup slack thus falls from +45.6 ps to +13.2 ps and its hold slack from +8.5 ps to +7.3 ps. We kept the change out of the flow, because a grid change must not cost the top slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - main
+     - irgrid-09 and irgrid-10
+   * - slice IR drop, VDD and VSS (%)
+     - 0.744, 0.762
+     - 0.493, 0.485
+   * - slice sign-off slack, setup and hold (ps)
+     - +34.1, +2.2
+     - +34.1, +2.2
+   * - top IR drop, VDD and VSS (%)
+     - 0.417, 0.390
+     - 0.384, 0.337
+   * - top sign-off slack, setup and hold (ps)
+     - +45.6, +8.5
+     - +13.2, +7.3
+   * - top flow timing, setup and hold (ps)
+     - +37.1, +5.6
+     - +13.4, +5.3
+   * - top cells
+     - 39,471
+     - 42,294
+
+On main the slice's drop is that of irgrid-03, its slack that of eco-slew-03 and the top's slack that of topfix-05. The top's flow timing and cells on main come from the build of 0617ebe that both runs started from, which had no sign-off of its own. The top's drop on main is that of signoff-top-make-01.
+
+Not done or not checked:
+
+- Nothing of the grid is in the flow, and ``ha_slice:ir`` stays open at the figures of irgrid-03.
+- Whether the top's loss is the cost of the M7 over the slices or a placement that a small change of the grid sends elsewhere was not settled. Its wire length says the latter, but no second top was built.
+- The slice passes with no margin. The rest of the drop at the line-buffer macros lies in their M4 bars, M5 straps and vias, which the top's pitch cannot reach, and no stronger local path there was built.
+- drc and antenna were not run at either level, nor the top's power group and the views and hand-off set of these layouts.

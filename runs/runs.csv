@@ -185,3 +185,7 @@ signoff-top-make-01,2026-12-20,b500e1b,home_agent,signoff,4.1,,4.6,,0,6096.0,412
 signoff-make-01,2026-12-20,b500e1b,both,checks,,,,,,,,"make checks: scan, reset, entries, cells pass; flat timing -43.6 ps in the router's timer and the top trunk's skew share (23.7 ps against 22) fail; block 439/87 ps at SS; floorplan passed by hand"
 flat-03,2026-12-20,eed935e,both,checks,4.1,,2.4,,,,,"make check-flat-timing of main in OpenSTA on the layouts of signoff-make-01: passes, +4.1 ps setup at SS, +2.4 ps hold at FF"
 handoff-03,2026-12-20,0617ebe,both,handoff,-12.7,,24.3,,,,,"make handoff from a clean checkout, 35 min: 22 files, every view and level read back; top func setup -12.70 ps in the router's timer and +36.75 ps in OpenSTA at SS; no sign-off on these layouts"
+irgrid-09,2026-12-20,8966daf,ha_slice,final,34.8,0.0,2.2,0,0,5271.0,31958,"trial, not landed: M6 supply pins in 2.7 um pieces, 836 a rail, on the flow of main, 4 threads; routes as main's build; record layout_ir_drop"
+irgrid-09,2026-12-20,8966daf,ha_slice,signoff,34.1,,2.2,,,,,"ir VDD 0.493%, VSS 0.485% (at most 0.5) fed at the 847 vias a rail of a 2.7 um top pitch; grid, power (63.28 mW), routing, lvs, slack and electrical pass"
+irgrid-10,2026-12-20,8966daf,home_agent,final,13.4,0.0,5.3,0,0,6118.2,42294,"trial, not landed: top around irgrid-09 with the slices' own M7 pairs at 2.7 um; the grid moves the placement from the stitch stage on (39,471 cells on main's build)"
+irgrid-10,2026-12-20,8966daf,home_agent,signoff,13.2,,7.3,,,,,"ir VDD 0.384%, VSS 0.337% (at most 2.5); grid, routing, lvs, slack and electrical pass, but setup falls from +45.6 ps (topfix-05) to +13.2 ps, so the grid stays out of the flow"
