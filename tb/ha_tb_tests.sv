@@ -832,6 +832,7 @@ package ha_tb_tests;
       host(0, line_e);
 
       error_among_reads();
+      late_second_beat();
       recall_after_silent_drop();
       configure_every_slice();
       filter_address_sweep();
@@ -1825,6 +1826,39 @@ package ha_tb_tests;
       note($sformatf("fabric error on one of eight reads in slice 0: %0d of 8 rounds answered with status 1", errors_seen));
     endtask
 
+    // Writes whose second beat reaches the link 12 cycles after the first,
+    // one from every tracker entry of every slice. Earlier writes held at
+    // the fabric keep the lower entries busy, so the late write is decided
+    // before its data are whole and must not reach the fabric ahead of them.
+    static task automatic late_second_beat();
+      host_request held[$];
+      host_request late[$];
+      logic [33:0] line;
+      for (int busy = 0; busy < TRACKER_ENTRIES; busy++) begin
+        held.delete();
+        late.delete();
+        for (int index = 0; index < busy; index++)
+          for (int slice = 0; slice < SLICES; slice++) begin
+            line = fresh_line(1 << slice);
+            fabric_write_delay[line] = 300;
+            held.push_back(predicted(1, line));
+            issue(held[held.size() - 1], 0, 0);
+          end
+        foreach (held[index]) wait_accepted(held[index]);
+        repeat (10) @(posedge core_clock);
+
+        for (int slice = 0; slice < SLICES; slice++) begin
+          late.push_back(predicted(1, fresh_line(1 << slice)));
+          issue(late[slice], 0, 12);
+        end
+        foreach (late[index]) wait_answer(late[index]);
+        foreach (held[index]) begin
+          wait_answer(held[index]);
+          fabric_write_delay.delete(held[index].line);
+        end
+      end
+    endtask
+
     // A recall to a cluster that wrote its exclusive copy back and dropped it
     static task automatic recall_after_silent_drop();
       logic [33:0] line_read;
@@ -2310,6 +2344,39 @@ package ha_tb_tests;
       end
       drain(20000);
       cluster_slow[0] = 0;
+
+      writes_queued_behind_writes();
+    endtask
+
+    // Four writes in a slice's input queue at once: three whose data can go
+    // straight to the fabric, held there by a stalled fabric port, and a
+    // fourth whose second beat comes 12 cycles late, so that it is copied to
+    // the line buffer from the last place. Reads wait at the link behind
+    // them, so that every place the slice frees is written again at once,
+    // while the fabric takes the held writes' beats slowly. Reads ahead of
+    // each round move the queue's head through its four places.
+    static task automatic writes_queued_behind_writes();
+      host_request requests[$];
+      for (int shift = 0; shift < REQ_CREDITS; shift++)
+        for (int slice = 0; slice < SLICES; slice++) begin
+          requests.delete();
+          for (int index = 0; index < shift; index++) begin
+            requests.push_back(predicted(0, fresh_line(1 << slice)));
+            issue(requests[index], 0, 0);
+          end
+          foreach (requests[index]) wait_answer(requests[index]);
+
+          requests.delete();
+          fabric_ready_percent = 0;
+          for (int index = 0; index < 2 * REQ_CREDITS; index++) begin
+            requests.push_back(predicted(index < REQ_CREDITS, fresh_line(1 << slice)));
+            issue(requests[index], 0, index == REQ_CREDITS - 1 ? 12 : 0);
+          end
+          repeat (60) @(posedge core_clock);
+          fabric_ready_percent = 25;
+          foreach (requests[index]) wait_answer(requests[index]);
+          fabric_ready_percent = 100;
+        end
     endtask
 
     // Credits after a core reset: four of each kind to every cluster and one
