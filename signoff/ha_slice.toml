@@ -68,6 +68,13 @@ output_ns = [0.0, 0.778]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# The slice's own bench drives it at its ports and holds it to the response
+# offer rhythm that the top's merge relies on, which the top bench cannot see.
+[[extra_bench]]
+top = "ha_slice_tb"
+files = ["tb/ha_slice_tb.sv"]
+plusargs = ["+test=offers"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
