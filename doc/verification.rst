@@ -1,7 +1,7 @@
 Home agent verification plan
 ============================
 
-The block is verified by one self-checking testbench of the top, written from *Home agent interface*, and by a system bench with two tops (section "System case"). It drives the host link, and it models the eight fabric ports and the four clusters as the specification describes their peers. A reference model predicts every response, snoop result, recall and grant. A filter model tracks the expected entry of every way that the bench has touched, and ring debug reads compare it with the macros. The slice has no bench of its own. Its sign-off runs the top bench with the slice instance ``u_slice0`` named, and every copy of the slice is exercised by the same runs.
+The block is verified by one self-checking testbench of the top, written from *Home agent interface*, and by a system bench with two tops (section "System case"). It drives the host link, and it models the eight fabric ports and the four clusters as the specification describes their peers. A reference model predicts every response, snoop result, recall and grant. A filter model tracks the expected entry of every way that the bench has touched, and ring debug reads compare it with the macros. The slice's sign-off runs the top bench with the slice instance ``u_slice0`` named, and every copy of the slice is exercised by the same runs. A small bench of one slice at its own ports, ``tb/ha_slice_tb.sv``, checks the response offers that the top's merge relies on (*Home agent plan*, section "Response merge"). The slice's sign-off counts it for mutants and coverage only, so it has no gate-level run.
 
 Runs
 ----
@@ -154,10 +154,10 @@ We ran the mutant check on both levels with the committed draw and with the draw
      - equivalent. The fabric write-beat register and the response beat registers each take the macro output only in the cycle after their own read, so the extra reads are never used. Sign-off's rule for unused RAM reads did not finish on these levels.
    * - slice 2 (mutants-slice-2)
      - a slice's line stays offered to the response arbiter without the two-cycle pause after each offer
-     - not killed, and no longer seen at the block's ports since the response column of 8b6e934, which keeps a granted slice out of three decisions. With the arbiter before it, a line was answered twice and ``first_cycle`` caught it (run mutants-slice-1).
+     - killed by the slice bench, which fails an offer in either of the two cycles after another (run mutants-slice-5). The top's merge has hidden it at the block's ports since the response column of 8b6e934, which keeps a granted slice out of three decisions.
    * - slice 26 (mutants-slice-2)
      - tracker entry 6's data-ready flag is inverted, so a write that takes its data through the line buffer issues before its copy or never
-     - not killed in mutants-slice-2. ``random`` caught it in mutants-slice-1 (a fabric write carried other data than its host write), and the changed response timing of the top moved that traffic. A trial with a recalling host write from every tracker entry did not catch it and was not kept.
+     - killed by ``smoke`` (``late_second_beat``), which sends a write with its second beat 12 cycles late from every tracker entry of every slice, so that the slice decides it before its data are whole (run mutants-slice-5)
    * - slice 94 (mutants-slice-1), slice 8 (mutants-slice-s3-1)
      - the status copy for the ring is renewed while its handshake is in flight
      - timing only. The ring receives a newer status. Every field is a level or a sticky flag, and a status may be a few ring cycles old, so a newer value is one the design could have shown. The held-data rule of the crossing is not visible at the ports.
@@ -175,7 +175,7 @@ We ran the mutant check on both levels with the committed draw and with the draw
      - timing only. A slice's message may then be taken by cluster 1 in the same cycle as by another cluster. Each destination of a message may take it in any cycle, so only the delivery time changes.
    * - top 7 (mutants-top-s3-1)
      - in slice 4, a write copied from the fourth place of the input queue is taken from the place two further on while the queue's head is at place 0 or 1
-     - not killed. It needs a write that recalls, in the fourth place, behind three queued writes that need no copy, with the head at place 0 or 1. A trial that held such writes at a stalled fabric port, with the head moved through its four places, did not catch it, and was not kept.
+     - killed by ``credits`` (``writes_queued_behind_writes``). The wrong copy marks the place of a write that goes straight to the fabric as finished, and the place is freed and written again before that write has left. The check stalls each slice's fabric port behind three such writes and a late fourth at every head place, with four reads waiting to refill the freed places, then lets the fabric take one beat in four. Mutant 7 alone failed ``credits`` on the mutated netlist of an interrupted seed-3 run, and the seed-3 draw was not run again in full.
    * - top 13 (mutants-top-s3-1)
      - grant bit 5 (place 1, cluster 1) is taken as set in the free-row and free-column terms of the later diagonals
      - timing only, as read from the RTL. Place 1 can then send only to cluster 1, and cluster 1 take only from place 1, in a cycle. The rows rotate by one place a cycle, so every slice reaches place 1 within eight cycles and no message waits for good.
@@ -214,7 +214,7 @@ We ran the mutant check on both levels with the committed draw and with the draw
      - killed by ``credits``, which fills every slice's slots with reads while the link is stalled, with a fabric error on about half of them (runs mutants-slice-s3-2 and mutants-slice-s3-3)
    * - slice 99 (mutants-slice-s3-1)
      - ``DEBUG_COMMAND`` busy is cleared when any ring command crossing ends, a ``CONTROL`` write's included
-     - not killed. It shows only when a debug command is written in the three ring cycles in which a ``CONTROL`` write crosses, which the bench cannot aim at. The refused flag, which the same crossing could clear, is checked after a ``CONTROL`` write in ``parity``.
+     - not killed. It needs a debug command written while a ``CONTROL`` write crosses. A ``CONTROL`` write made during a core reset stays in its crossing until the clear walk ends, and a debug read written behind it then waits, but busy reads clear too early only in the few ring cycles between the two acknowledgments, which a ring read every six ring cycles cannot aim at. No check was written. The refused flag, which the same crossing could clear, is checked after a ``CONTROL`` write in ``parity``.
    * - slice 108 (mutants-slice-s3-1)
      - a filter update may start during the clear walk
      - equivalent. No update can be pending then, because the tracker is reset and the ports stay closed until the walk ends.

@@ -116,13 +116,84 @@ Two mutants of the committed slice draw that were caught in mutants-slice-1 surv
 
 The two-order fill check was seen to fail once, on a copy of the RTL whose set-writer compare ignores parked entries, built outside the repository. ``fill_evict`` then reported unexpected recalls in the pass with X sent first and an eviction, and in both passes with X sent first that no slice took the fills in the order sent.
 
+Late write data, the offer rhythm and the fourth queue place
+------------------------------------------------------------
+
+We ran the committed draw of the slice again at 8966daf (mutants-slice-3). It left the survivors of mutants-slice-2, and we answered slice 2, slice 26 and top 7 with new checks. Runs mutants-slice-5 and mutants-top-3 hold the bench of baf8443 and the slice configuration of 4bd1024, and used the same options as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Draw
+     - Bench
+     - Caught, all modules
+     - Caught, control
+   * - mutants-slice-3
+     - ``ha_slice``
+     - committed
+     - 8966daf
+     - 26 of 30, passes (1 set aside)
+     - 17 of 20 (2 equivalent)
+   * - mutants-slice-4
+     - ``ha_slice``
+     - committed
+     - first form of the new checks
+     - 28 of 30, passes (1 set aside)
+     - 17 of 20 (2 equivalent)
+   * - mutants-slice-5
+     - ``ha_slice``
+     - committed
+     - baf8443
+     - 28 of 30, passes (1 set aside)
+     - 17 of 20 (2 equivalent)
+   * - mutants-top-3
+     - ``home_agent``
+     - committed
+     - baf8443
+     - 27 of 30, passes (1 equivalent)
+     - 20 of 20 (2 equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and draw
+     - Before
+     - After
+   * - slice, committed
+     - 2, 9, 12, 26, 94, 104, 111 (mutants-slice-3)
+     - 9, 12, 94, 104, 111 (mutants-slice-5)
+   * - top, committed
+     - 4, 17, 20 (mutants-top-2)
+     - 4, 17, 20 (mutants-top-3)
+   * - top, seed 3
+     - 7, 13, 16, 20, 90, 107 (mutants-top-s3-2)
+     - not run again in full. Mutant 7 alone fails ``credits`` on the mutated netlist of an interrupted seed-3 run
+
+- Slice 26 inverts the data-ready flag of tracker entry 6. A host write takes its data through the line buffer when the slice decides it before its second beat is in the input queue. The random runs leave at most three cycles between a write's beats, so the copy had mostly finished before the fabric read the rows. ``late_second_beat`` in ``smoke`` sends one write to every slice with its second beat 12 cycles after the first, behind 0 to 14 writes held at the fabric, so that every tracker entry takes one. The mutant then sends the write to the fabric before the host has finished it::
+
+     BENCH ERROR cycle 10558: slice 0 fabric write of line 0ed75bc50 that no host request asked for
+
+- Slice 2 keeps ``rsp_avail`` high while a line waits. *Home agent plan*, section "Response merge", has the slice offer a line for one cycle and then wait two, and the top's merge masks the stale copy that this rhythm leaves, so the top bench cannot see the mutant. ``tb/ha_slice_tb.sv`` drives one slice at its own ports with 48 reads and writes, grants one or two cycles after an offer or lets the offer pass, and checks the rhythm, the beats of each grant, the headers and the data. The slice's sign-off runs it beside the top bench, and the mutant fails it as soon as it offers in two cycles in a row::
+
+     BENCH ERROR cycle 327: rsp_avail high 1 cycles after an earlier offer
+
+- Top 7 copies a late write from the wrong place of slice 4's input queue when it stands fourth and the head is at place 0 or 1. The wrong place holds a write that goes straight to the fabric, so the copy only marks that place finished. The place is then freed before its write has left, and a request written into it changes the write's data. The first two forms of ``writes_queued_behind_writes`` in ``credits`` held three such writes and a late fourth in every slice at once, with and without reads behind them, and passed on the mutant, because the reads reached the freed place only after the held write had left. The check now works one slice at a time. It stalls the fabric port, sends three writes, a fourth with its second beat 12 cycles late and four reads behind them, and then lets the fabric take one beat in four. Reads ahead of each round move the head through its four places. On the mutated netlist of an interrupted seed-3 run of the top, ``credits`` with mutant 7 alone failed twice, and it passed with no mutant::
+
+     BENCH ERROR cycle 21409: line 0cdb087a2: fabric write data differs from host write tag 062e
+
+Slice 99 is not killed, and nothing was run for it. A ``CONTROL`` write made during a core reset keeps its crossing open until the clear walk ends, and a debug read written behind it waits. Busy then reads clear too early only between the two acknowledgments, a few ring cycles, which a ring read every six ring cycles cannot aim at.
+
+The slice bench counts for mutants and coverage only. Sign-off's bench and gate-level checks do not run it, and a release counts the design's own bench alone, which catches 27 of 30 in mutants-slice-5. Coverage of the slice in the same run is unchanged at 99.214% of lines and 99.072% of branches.
+
 What is open
 ------------
 
 - With the link stalled, each slice sent 30 or 31 reads to the fabric (``credits``, with and without mutant 21), so a slice holds 30 responses and keeps two line slots for its pipeline. *Home agent interface* says that a host request waits only while all 32 are taken. A check of 32 fails on the design and is not in the bench.
-- Slice 99 is not killed. It needs a debug command written within the three ring cycles in which a ``CONTROL`` write crosses.
-- Top 7 is not killed. It needs a recalling write in the fourth place of a slice's input queue behind three writes that need no copy. A trial with three writes held at a stalled fabric port ahead of the recalling write, the queue's head moved through its four places, passed on the mutated design of mutants-top-s3-1 and was not kept.
-- Slice 26 is open, as above.
+- Slice 99 is not killed. It needs a debug command written while a ``CONTROL`` write crosses.
+- The seed-3 draws were not run again at either level with the checks of baf8443, so top 7 is killed only in a run of that one mutant.
+- The slice bench has no gate-level run. A trial on the synthesized slice netlist built in 13 minutes and gave no verdict within 5 minutes of simulation.
 - The gate-level runs were not repeated after the new checks.
 
 Coverage
