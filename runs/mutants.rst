@@ -119,7 +119,7 @@ The two-order fill check was seen to fail once, on a copy of the RTL whose set-w
 Late write data, the offer rhythm and the fourth queue place
 ------------------------------------------------------------
 
-We ran the committed draw of the slice again at 8966daf (mutants-slice-3). It left the survivors of mutants-slice-2, and we answered slice 2, slice 26 and top 7 with new checks. Runs mutants-slice-5 and mutants-top-3 hold the bench of baf8443 and the slice configuration of 4bd1024, and used the same options as before.
+We ran the committed draw of the slice again at 8966daf (mutants-slice-3). It left the survivors of mutants-slice-2, and we answered slice 2, slice 26 and top 7 with new checks. Runs mutants-slice-5 and mutants-top-3 hold the bench of cb7d997 and the slice configuration of 87e7aa4, and used the same options as before.
 
 .. list-table::
    :header-rows: 1
@@ -145,13 +145,13 @@ We ran the committed draw of the slice again at 8966daf (mutants-slice-3). It le
    * - mutants-slice-5
      - ``ha_slice``
      - committed
-     - baf8443
+     - cb7d997
      - 28 of 30, passes (1 set aside)
      - 17 of 20 (2 equivalent)
    * - mutants-top-3
      - ``home_agent``
      - committed
-     - baf8443
+     - cb7d997
      - 27 of 30, passes (1 equivalent)
      - 20 of 20 (2 equivalent)
 
@@ -192,7 +192,7 @@ What is open
 
 - With the link stalled, each slice sent 30 or 31 reads to the fabric (``credits``, with and without mutant 21), so a slice holds 30 responses and keeps two line slots for its pipeline. *Home agent interface* says that a host request waits only while all 32 are taken. A check of 32 fails on the design and is not in the bench.
 - Slice 99 is not killed. It needs a debug command written while a ``CONTROL`` write crosses.
-- The seed-3 draws were not run again at either level with the checks of baf8443, so top 7 is killed only in a run of that one mutant.
+- The seed-3 draws were not run again at either level with the checks of cb7d997, so top 7 is killed only in a run of that one mutant.
 - The slice bench has no gate-level run. A trial on the synthesized slice netlist built in 13 minutes and gave no verdict within 5 minutes of simulation.
 - The gate-level runs were not repeated after the new checks.
 
