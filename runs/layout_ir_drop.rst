@@ -287,7 +287,7 @@ Sign-off's worst setup path at SS runs from ``scan_in[10]`` through eight repair
      0.0067    1.2812 v u_slice4/scan_in[2] (ha_slice)
                                         0.0132   slack (MET)
 
-The top's placement moved because of the grid. The stitch stage's global placement, rerun on the grid stage's database of main's build, gave exactly that build's placement, while on the new grid it gave another. The new top has 42,294 cells against 39,471, most of them added by the repairs after placement (27,920 against 26,899 at placement), although its global route is no longer (849,081 um against 849,790 um). The top's setup slack thus falls from +45.6 ps to +13.2 ps and its hold slack from +8.5 ps to +7.3 ps. We kept the change out of the flow, because a grid change must not cost the top slack.
+The top's placement moved because of the grid. The stitch stage's global placement, rerun on the grid stage's database of main's build, gave exactly that build's placement, while on the new grid it gave another. The new top has 42,294 cells against 39,471, most of them added by the repairs after placement (27,920 against 26,899 at placement), although its global route is no longer (849,081 um against 849,790 um). The top's setup slack thus falls from +45.6 ps to +13.2 ps and its hold slack from +8.5 ps to +7.3 ps against topfix-05. Sign-off's slack group on the top of main's build of 0617ebe, from which both runs started, reads +38.4 ps setup and +4.4 ps hold (run topslack-01), so against main as it stands the grid costs 25.2 ps of setup slack and gains 2.9 ps of hold slack. We kept the change out of the flow, because a grid change must not cost the top slack.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +305,7 @@ The top's placement moved because of the grid. The stitch stage's global placeme
      - 0.417, 0.390
      - 0.384, 0.337
    * - top sign-off slack, setup and hold (ps)
-     - +45.6, +8.5
+     - +45.6, +8.5 (topfix-05) and +38.4, +4.4 (topslack-01)
      - +13.2, +7.3
    * - top flow timing, setup and hold (ps)
      - +37.1, +5.6

@@ -189,3 +189,4 @@ irgrid-09,2026-12-20,8966daf,ha_slice,final,34.8,0.0,2.2,0,0,5271.0,31958,"trial
 irgrid-09,2026-12-20,8966daf,ha_slice,signoff,34.1,,2.2,,,,,"ir VDD 0.493%, VSS 0.485% (at most 0.5) fed at the 847 vias a rail of a 2.7 um top pitch; grid, power (63.28 mW), routing, lvs, slack and electrical pass"
 irgrid-10,2026-12-20,8966daf,home_agent,final,13.4,0.0,5.3,0,0,6118.2,42294,"trial, not landed: top around irgrid-09 with the slices' own M7 pairs at 2.7 um; the grid moves the placement from the stitch stage on (39,471 cells on main's build)"
 irgrid-10,2026-12-20,8966daf,home_agent,signoff,13.2,,7.3,,,,,"ir VDD 0.384%, VSS 0.337% (at most 2.5); grid, routing, lvs, slack and electrical pass, but setup falls from +45.6 ps (topfix-05) to +13.2 ps, so the grid stays out of the flow"
+topslack-01,2026-12-20,0617ebe,home_agent,signoff,38.4,,4.4,,,,,"signoff --only slack on the top of main's build of 0617ebe, the build that irgrid-09 and irgrid-10 started from: passes; the reference for irgrid-10's slack"
