@@ -51,11 +51,10 @@ pdngen
 # SUPPLY PINS
 # pdngen also makes pins of the M5 straps where they end on the die's edge,
 # so the pins are made again from the M6 straps alone. Each M6 strap is cut
-# into pins one top M7 pitch long, the last keeping the remainder, while its
-# metal stays whole. The top's IR check places a block's current at the
-# centre of each pin shape, so whole-strap pins would put each slice's current
-# on one column.
-set pin_piece 10.8                  ;# the top's M7 strap pitch
+# into pins as long as the top's M7 pitch over the slice, the last keeping
+# the remainder, while its metal stays whole. The top's IR check places a
+# block's current at the centre of each pin shape, so whole-strap pins would
+# put each slice's current on one column.
 foreach net {VDD VSS} {
   set bterm [[ord::get_db_block] findBTerm $net]
   set straps {}
@@ -69,10 +68,10 @@ foreach net {VDD VSS} {
   }
   foreach strap $straps {
     lassign $strap layer x_low y_low x_high y_high
-    set count [expr {max(1, ($x_high - $x_low) / [dbu $pin_piece])}]
+    set count [expr {max(1, ($x_high - $x_low) / [dbu $pdn_pin_piece])}]
     for {set index 0} {$index < $count} {incr index} {
-      set start [expr {$x_low + $index * [dbu $pin_piece]}]
-      set end [expr {$index == $count - 1 ? $x_high : $start + [dbu $pin_piece]}]
+      set start [expr {$x_low + $index * [dbu $pdn_pin_piece]}]
+      set end [expr {$index == $count - 1 ? $x_high : $start + [dbu $pdn_pin_piece]}]
       set pin [odb::dbBPin_create $bterm]
       odb::dbBox_create $pin $layer $start $y_low $end $y_high
       $pin setPlacementStatus FIRM

@@ -10,10 +10,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # SLICE PIN PIECES
-# Each M6 strap of a slice is cut into pins one M7 pitch long, the last
+# Each M6 strap of a slice is cut into pins one slice M7 pitch long, the last
 # keeping the remainder. The M7 straps are placed so that one VSS and VDD
 # pair is centred on every piece, which keeps the vias off the joints.
-set piece_length [dbu $pdn_m7_pitch]
+set piece_length [dbu $pdn_m7_slice_pitch]
+if {[dbu $pdn_m7_pitch] % $piece_length != 0} {
+  error "the M7 pitch of $pdn_m7_pitch um is not a multiple of the slice M7 pitch of $pdn_m7_slice_pitch um"
+}
 set slice_straps {}
 foreach mpin [[[[ord::get_db] findMaster $slice_master] findMTerm VDD] getMPins] {
   foreach box [$mpin getGeometry] {
@@ -35,7 +38,7 @@ foreach y [dict keys $slice_straps] {
       set good [expr {$length == $piece_length}]
     }
     if {!$good} {
-      error "slice supply pin pieces are [microns $length] um long, not the M7 pitch of $pdn_m7_pitch um"
+      error "slice supply pin pieces are [microns $length] um long, not the slice M7 pitch of $pdn_m7_slice_pitch um"
     }
   }
 }
@@ -51,7 +54,8 @@ foreach inst $slices {
 }
 set inst_left [[[lindex $slices 0] getBBox] xMin]
 set piece_centre [expr {$inst_left + ([lindex $first_piece 0] + [lindex $first_piece 2]) / 2}]
-set pdn_m7_offset [microns [expr {($piece_centre - $core_left - $strap_step / 2) % $piece_length}]]
+set pdn_m7_offset [microns [expr {($piece_centre - $core_left - $strap_step / 2) % [dbu $pdn_m7_pitch]}]]
+set slice_m7_offset [microns [expr {([lindex $first_piece 0] + [lindex $first_piece 2]) / 2 - $strap_step / 2}]]
 
 # CELL GRID
 # Rails and M5/M6 straps serve the top's own rows in the column, strips and
@@ -78,9 +82,15 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $pdn_cut_pitch_m7_m8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn_cut_pitch_m8_m9
 
 # SLICES
+# Over the slices the M7 pairs stand at the pieces' pitch, a quarter of the
+# core's, because the line-buffer macros' current runs along the M6 pieces to
+# these vias and the slice's IR share counts that drop.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master \
   -halo [concat $slice_halo $slice_halo]
+add_pdn_stripe -grid slices -layer M7 -width $pdn_m7_width -spacing $pdn_m7_spacing \
+  -pitch $pdn_m7_slice_pitch -offset $slice_m7_offset
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $pdn_cut_pitch_m6_m7
+add_pdn_connect -grid slices -layers {M7 M8} -cut_pitch $pdn_cut_pitch_m7_m8
 
 pdngen
 
@@ -96,8 +106,8 @@ foreach inst $slices {
   }
 }
 
-# The VDD strap of a pair must land near the centre of every slice's first
-# pin piece
+# A VDD strap on M7 must land half a pitch from the start of every pin piece
+# of every slice, which is the centre of every piece but the longer last one
 set vdd_straps {}
 foreach swire [[[ord::get_db_block] findNet VDD] getSWires] {
   foreach box [$swire getWires] {
@@ -108,20 +118,25 @@ foreach swire [[[ord::get_db_block] findNet VDD] getSWires] {
 }
 foreach inst $slices {
   set box [$inst getBBox]
-  set piece_low [expr {[$box xMin] + [lindex $first_piece 0]}]
-  set piece_high [expr {[$box xMin] + [lindex $first_piece 2]}]
-  set piece_y [expr {[$inst getOrient] eq "MX" ? [$box yMax] - [lindex $first_piece 1] : [$box yMin] + [lindex $first_piece 1]}]
-  set landed 0
-  foreach strap $vdd_straps {
-    lassign $strap x_low y_low x_high y_high
-    set off_centre [expr {abs(($x_low + $x_high) / 2 - ($piece_low + $piece_high) / 2)}]
-    if {$x_low >= $piece_low && $x_high <= $piece_high && $off_centre <= $strap_step
-        && $y_low <= $piece_y && $y_high >= $piece_y} {
-      set landed 1
+  foreach y [dict keys $slice_straps] {
+    foreach piece [dict get $slice_straps $y] {
+      set piece_low [expr {[$box xMin] + [lindex $piece 0]}]
+      set piece_high [expr {[$box xMin] + [lindex $piece 2]}]
+      set piece_y [expr {[$inst getOrient] eq "MX" ? [$box yMax] - $y : [$box yMin] + $y}]
+      set landed 0
+      foreach strap $vdd_straps {
+        lassign $strap x_low y_low x_high y_high
+        set off_centre [expr {abs(($x_low + $x_high) / 2 - $piece_low - $piece_length / 2)}]
+        if {$x_low >= $piece_low && $x_high <= $piece_high && $off_centre <= $strap_step
+            && $y_low <= $piece_y && $y_high >= $piece_y} {
+          set landed 1
+          break
+        }
+      }
+      if {!$landed} {
+        error "no VDD strap on M7 lands at the centre of the supply pin piece at [microns [lindex $piece 0]] um, [microns $y] um of [$inst getName]"
+      }
     }
-  }
-  if {!$landed} {
-    error "no VDD strap on M7 lands at the centre of the first supply pin piece of [$inst getName]"
   }
 }
 

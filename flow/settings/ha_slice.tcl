@@ -63,6 +63,7 @@ set pdn_m6_width 0.288
 set pdn_m6_spacing 0.096
 set pdn_m6_pitch 5.4
 set pdn_m6_offset 0.513
+set pdn_pin_piece 2.7                ;# the top's M7 pitch over the slice
 
 # ROUTING
 set signal_layers M2-M6

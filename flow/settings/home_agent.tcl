@@ -71,7 +71,8 @@ set pdn_m6_pitch 5.4
 set pdn_m6_offset 0.513
 set pdn_m7_width 0.544
 set pdn_m7_spacing 0.128
-set pdn_m7_pitch 10.8                ;# also the length of the slices' pin pieces
+set pdn_m7_pitch 10.8
+set pdn_m7_slice_pitch 2.7           ;# over the slices, also the length of their pin pieces
 set pdn_m8_width 2.0
 set pdn_m8_spacing 1.0
 set pdn_m8_pitch 6.0
