@@ -142,13 +142,13 @@ The pins of both levels below are counted from the hand-off abstracts of run han
      - 307
      - 183 on M4, 124 on M6
    * - top face
-     - ``VDD`` and ``VSS``, pieces of 10.8 um along the straps (the last of each strap 13.18 um)
-     - 209 pieces a rail
+     - ``VDD`` and ``VSS``, pieces of 2.7 um along the straps (the last of each strap 5.076 um)
+     - 836 pieces a rail
      - M6
 
 The abstract of each level blocks every layer that it uses over its whole outline, from the threshold layers up to M6 in the slice and M9 in the top.
 
-The slice's supply pins are its M6 straps, which the top reaches from its M7 straps above them. Sign-off's IR check feeds a hardened block at one point in the middle of each of its pin shapes. With whole straps as pins, each slice's current entered the top's grid at 11 points a rail on one column, although in silicon it enters over the whole slice through the M5 straps every 5.4 um (record *Static IR drop at both levels*). The slice's M6 supply pins are therefore cut into pieces of one top M7 pitch (10.8 um), so that the check spreads the current as the layout does. The metal under the pieces stays continuous, and the top centres a pair of M7 straps on every piece. The slice's own IR check feeds it at those crossings, one point a rail on each piece (``signoff/ha_slice_power.toml``), and reads 0.744% there against its 0.5% share (run irgrid-03), while it read 0.448% fed over whole pieces (run signoff-make-01). The slice's share is therefore open. The abstracts of run handoff-01 predate the change and show 11 whole straps a rail at both levels.
+The slice's supply pins are its M6 straps, which the top reaches from its M7 straps above them. Sign-off's IR check feeds a hardened block at one point in the middle of each of its pin shapes. With whole straps as pins, each slice's current entered the top's grid at 11 points a rail on one column, although in silicon it enters over the whole slice through the M5 straps every 5.4 um (record *Static IR drop at both levels*). The slice's M6 supply pins are therefore cut into pieces of 2.7 um, the pitch of the M7 pairs that the top lays over the slices, so that the check spreads the current as the layout does. The metal under the pieces stays continuous, and the top centres a pair of M7 straps on every piece, joined to its M8 straps. The slice's own IR check feeds it at those crossings, 847 points a rail (``signoff/ha_slice_power.toml``). Fed so, it read 0.744% with 10.8 um pieces under the top's core pitch (run irgrid-03) and 0.493% with the 2.7 um pieces (run irgrid-09), against its 0.5% share. The current of each line-buffer macro runs along the M6 to the nearest via, so a coarser M7 pitch over the slice breaks the share. The abstracts of run handoff-01 predate the change and show 11 whole straps a rail at both levels.
 
 Port and partition budgets
 --------------------------

@@ -949,7 +949,7 @@ Slices route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry only p
 - The top lays M7 straps over the slices to reach their M6 pins, with M8 and M9 above.
 - The top is fed at segments of its M9 straps under C4 pads, at most 50 um apart on each rail, not along the straps' whole length. Over the 272.16 by 544.32 um outline that is 6 by 11, or 66, feed points a rail (272.16 / 50 and 544.32 / 50 rounded up).
 
-The grid as built has M5 and M6 straps at a 5.4 um pitch in the slice and over the top's own rows, M7 at 10.8 um, and M8 and M9 at 25 um. The top's grid still makes the whole length of each M9 strap a supply pin. The feed at pad segments is not built yet.
+The grid as built has M5 and M6 straps at a 5.4 um pitch in the slice and over the top's own rows, M7 pairs at 10.8 um over the top's rows and at 2.7 um over the slices, and 2 um M8 and M9 straps at a 6 um pitch. Each line-buffer macro has seven pairs of its own M5 straps. The slice's M6 supply pins are cut into 2.7 um pieces with an M7 pair centred on each, and the top is fed at the M9 segments under 16 um pads (record *Static IR drop at both levels*, runs irgrid-09 and irgrid-10).
 
 Macro power for the drop is 4 mW a ``fakeram_256x64`` and 3 mW a ``fakeregfile_64x64``, 28 mW a slice and 224 mW over the block. Logic power comes from the workload run on the final netlist.
 
@@ -977,7 +977,7 @@ Macro power for the drop is 4 mW a ``fakeram_256x64`` and 3 mW a ``fakeregfile_6
      - 234
      - 12.8
 
-The static drop is checked at the typical corner's 0.7 V, where 3% is 21 mV. The macros alone draw 320 mA over the block, 40 mA a slice, and about 4.8 mA for each feed point of a rail. Drops at the two levels add, so the limit is shared between them. Most of the current crosses the top's grid laterally from the feed points, over distances up to 25 um between pads on M9 and M8 and then down M7 to each slice, while inside a slice it falls from M6 pins spread over the whole slice to rails a strap pitch away. We therefore split the 3% as 0.5% (3.5 mV) for the slice and 2.5% (17.5 mV) for the top. The line-buffer macros are the densest load in a slice, and the slice's M5 straps cross them at the same 5.4 um pitch as elsewhere. Both shares are checked by the IR run of each level, which has not run yet.
+The static drop is checked at the typical corner's 0.7 V, where 3% is 21 mV. The macros alone draw 320 mA over the block, 40 mA a slice, and about 4.8 mA for each feed point of a rail. Drops at the two levels add, so the limit is shared between them. Most of the current crosses the top's grid laterally from the feed points, over distances up to 25 um between pads on M9 and M8 and then down M7 to each slice, while inside a slice it falls from M6 pins spread over the whole slice to rails a strap pitch away. We therefore split the 3% as 0.5% (3.5 mV) for the slice and 2.5% (17.5 mV) for the top. The line-buffer macros are the densest load in a slice, and the slice's M5 straps cross them at the same 5.4 um pitch as elsewhere. Both shares are checked by the IR run of each level, the slice's fed at the top's vias over it.
 
 Checks of our own
 -----------------
