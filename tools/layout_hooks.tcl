@@ -14,6 +14,12 @@ proc tool_reports {stage} {
 }
 
 # ROUTING
+# Nets kept to a range of layers (such as M6-M7), except on the way into
+# their pins
+proc tool_route_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
+
 # Nets held to a greatest length (net name and um), which the routers take
 # first and give way last
 proc tool_hold_lengths {lengths} {
