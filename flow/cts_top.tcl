@@ -14,19 +14,95 @@ foreach master $cts_buffers {
   }
 }
 
+# CLOCK TRUNK
+# The tree builder's trunk to the slice pins moved by 30 to 50 ps between
+# two routings of one tree (runs topfix-03 and topfix-05), so the pins hang
+# on a trunk built here. Every buffer stands at the midpoint of what it
+# drives, so both branches get the same wire, and the root lands beside the
+# clk port. Buffers beside the slice pins, one level more, added about 40 ps
+# to the trunk (run trunk-01).
+set block [ord::get_db_block]
+set clock_net [$block findNet clk]
+set trunk_x [expr {$west_column - $clock_trunk_inset}]
+set taps {}
+foreach iterm [macro_clock_pins $slice_master clk] {
+  lassign [$iterm getAvgXY] found x y
+  lappend taps [list [microns $y] $iterm]
+}
+set taps [lsort -real -index 0 $taps]
+if {[llength $taps] < 2 || [llength $taps] & ([llength $taps] - 1)} {
+  error "the clock trunk pairs its taps and needs a power of two slice pins, not [llength $taps]"
+}
+
+# FIRST LEVEL
+# A slice pin loads its driver with 17 fF. Each pin gets a buffer of its
+# own, and the two buffers of a pair of slices stand at the pair's midpoint,
+# where the level above reaches both. One buffer for both pins left them
+# 72 to 81 ps of slew at SS and over the ECO's limit at TT (run trunk-02).
+set next {}
+foreach {lower upper} $taps {
+  set y [expr {([lindex $lower 0] + [lindex $upper 0]) / 2.0}]
+  set inputs {}
+  foreach tap [list $lower $upper] {
+    set name ${clock_trunk_prefix}_0_[[[lindex $tap 1] getInst] getName]
+    set buffer [drive_pins $clock_net [list [lindex $tap 1]] $clock_trunk_buffer $name \
+      $trunk_x [expr {$y - $clock_trunk_pin_height}]]
+    lappend inputs [$buffer findITerm A]
+  }
+  lappend next [list $y $inputs]
+}
+set taps $next
+
+# UPPER LEVELS
+set level 1
+while {[llength $taps] > 1} {
+  set next {}
+  foreach {lower upper} $taps {
+    set y [expr {([lindex $lower 0] + [lindex $upper 0]) / 2.0}]
+    set name ${clock_trunk_prefix}_${level}_[llength $next]
+    set buffer [drive_pins $clock_net [concat [lindex $lower 1] [lindex $upper 1]] $clock_trunk_buffer $name \
+      $trunk_x [expr {$y - $clock_trunk_pin_height}]]
+    lappend next [list $y [list [$buffer findITerm A]]]
+  }
+  set taps $next
+  incr level
+}
+set trunk_cells [get_cells ${clock_trunk_prefix}_*]
+set trunk_nets [get_nets ${clock_trunk_prefix}_*]
+set_dont_touch $trunk_cells
+set_dont_touch $trunk_nets
+puts "clock trunk: [llength $trunk_cells] buffers on $level levels, root at [format %.1f [lindex $taps 0 0]] um"
+
 # CLOCK TREE
 # The slices' views carry their own clock latency, which the tree builder
-# takes as the insertion delay of their clock pins. The top's registers are
-# therefore clocked later than the slice pins by about that latency, and
-# every register of the block sees the edge at about the same time.
-# A net of the trunk that ran 113 um from its buffer to slice 7's leaf
-# reached it with 168 ps of slew once routed, and clocked slices 4 to 7 up
-# to 60 ps after slices 0 to 3 (run topfix-02). Tree buffers therefore stand
-# at most about one slice pitch apart.
+# takes as the insertion delay of their clock pins, with the time through
+# the trunk ahead of them. The top's registers are therefore clocked later
+# than the slice pins by about that latency, and every register of the
+# block sees the edge at about the same time.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -distance_between_buffers $cts_buffer_distance {*}[tool_options clock_tree]
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
+
+# TRUNK ROOT
+# The tree builder drives the trunk's root through its own root buffer. The
+# root goes back onto the clk port's net, which takes about 28 ps off the
+# way to the slice pins. The top's registers, balanced to the root's old
+# place, then stand that much later against the slices' sinks.
+set trunk_root [$block findInst ${clock_trunk_prefix}_[expr {$level - 1}]_0]
+unset_dont_touch [get_cells [$trunk_root getName]]
+[$trunk_root findITerm A] disconnect
+[$trunk_root findITerm A] connect $clock_net
+set_dont_touch [get_cells [$trunk_root getName]]
+
+# TRUNK WIRES
+# The detailed router wrote every M6 and M7 segment of the trunk at the
+# default width in runs trunk-01 to trunk-03, so this rule has not yet
+# widened a wire.
+create_ndr -name clock_trunk -width [list $clock_trunk_ndr_layers *2] -spacing [list $clock_trunk_ndr_layers *2]
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [get_full_name $net]
+}
 estimate_parasitics -placement
 write_db $::env(LAYOUT_OUT)/6_tree.odb
 

@@ -45,6 +45,13 @@ if {[info exists grt_trunk_fanout] && [info procs tool_hold_lengths] ne ""} {
   tool_hold_lengths $trunk_lengths
 }
 
+# The slice pins' trunk keeps to M6 and M7, the routing layers of least
+# resistance. A trunk net of main's tree that dropped to M2 and M3 for 31 um
+# reached slice 7's leaf buffer with 74 ps of slew.
+if {[info exists clock_trunk_prefix] && [info procs tool_route_layers] ne ""} {
+  tool_route_layers [get_nets ${clock_trunk_prefix}_*] $clock_trunk_layers
+}
+
 file mkdir $::env(LAYOUT_OUT)/reports
 set overflow [global_route_overflow -congestion_iterations $grt_iterations -allow_congestion -verbose \
   -critical_nets_percentage $grt_critical_nets -congestion_report_file $::env(LAYOUT_OUT)/reports/7_grt_congestion.rpt]

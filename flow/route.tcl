@@ -8,6 +8,11 @@ read_mode_sdc func
 set_kit_parasitics
 apply_cell_list
 
+# SLICE PIN TRUNK
+if {[info exists clock_trunk_prefix] && [info procs tool_route_layers] ne ""} {
+  tool_route_layers [get_nets ${clock_trunk_prefix}_*] $clock_trunk_layers
+}
+
 # DETAILED ROUTE
 set reports $::env(LAYOUT_OUT)/reports
 file mkdir $reports

@@ -102,6 +102,13 @@ set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffer_distance 60.0         ;# um
 set cts_setup_margin 0
 set cts_hold_margin 10
+# Slice pin trunk
+set clock_trunk_prefix clk_trunk
+set clock_trunk_buffer BUFx12_ASAP7_75t_L
+set clock_trunk_layers M6-M7
+set clock_trunk_ndr_layers M6:M7
+set clock_trunk_inset 8.0            ;# um west of the slices' edge
+set clock_trunk_pin_height 0.3       ;# um from a buffer's origin to its pins
 # Clock, masters and pins of the sinks that are not registers, for reports
 set clock_sink_blocks {
   clk ha_slice clk
