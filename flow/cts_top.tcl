@@ -30,8 +30,8 @@ foreach iterm [macro_clock_pins $slice_master clk] {
   lappend taps [list [microns $y] $iterm]
 }
 set taps [lsort -real -index 0 $taps]
-if {[llength $taps] < 2 || [llength $taps] & ([llength $taps] - 1)} {
-  error "the clock trunk pairs its taps and needs a power of two slice pins, not [llength $taps]"
+if {[llength $taps] < 4 || [llength $taps] & ([llength $taps] - 1)} {
+  error "the clock trunk pairs its taps and needs four, eight or more (a power of two) slice pins, not [llength $taps]"
 }
 
 # FIRST LEVEL
@@ -53,9 +53,9 @@ foreach {lower upper} $taps {
 }
 set taps $next
 
-# UPPER LEVELS
+# MIDDLE LEVELS
 set level 1
-while {[llength $taps] > 1} {
+while {[llength $taps] > 2} {
   set next {}
   foreach {lower upper} $taps {
     set y [expr {([lindex $lower 0] + [lindex $upper 0]) / 2.0}]
@@ -67,11 +67,23 @@ while {[llength $taps] > 1} {
   set taps $next
   incr level
 }
+
+# ROOT
+# Two buffers at the column's midpoint, one for each half, since one buffer
+# for both 126 um branches gave the slowest stage of the trunk (run trunk-03)
+lassign $taps lower upper
+set y [expr {([lindex $lower 0] + [lindex $upper 0]) / 2.0}]
+set root_buffers {}
+foreach tap $taps {
+  set name ${clock_trunk_prefix}_${level}_[llength $root_buffers]
+  lappend root_buffers [drive_pins $clock_net [lindex $tap 1] $clock_trunk_buffer $name \
+    $trunk_x [expr {$y - $clock_trunk_pin_height}]]
+}
 set trunk_cells [get_cells ${clock_trunk_prefix}_*]
 set trunk_nets [get_nets ${clock_trunk_prefix}_*]
 set_dont_touch $trunk_cells
 set_dont_touch $trunk_nets
-puts "clock trunk: [llength $trunk_cells] buffers on $level levels, root at [format %.1f [lindex $taps 0 0]] um"
+puts "clock trunk: [llength $trunk_cells] buffers on [expr {$level + 1}] levels, root at [format %.1f $y] um"
 
 # CLOCK TREE
 # The slices' views carry their own clock latency, which the tree builder
@@ -85,19 +97,20 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 
 # TRUNK ROOT
-# The tree builder drives the trunk's root through its own root buffer. The
-# root goes back onto the clk port's net, which takes about 28 ps off the
-# way to the slice pins. The top's registers, balanced to the root's old
-# place, then stand that much later against the slices' sinks.
-set trunk_root [$block findInst ${clock_trunk_prefix}_[expr {$level - 1}]_0]
-unset_dont_touch [get_cells [$trunk_root getName]]
-[$trunk_root findITerm A] disconnect
-[$trunk_root findITerm A] connect $clock_net
-set_dont_touch [get_cells [$trunk_root getName]]
+# The tree builder drives the trunk's root buffers through its own root
+# buffer. They go back onto the clk port's net, which takes about 28 ps off
+# the way to the slice pins. The top's registers, balanced to the trunk's
+# old place, then stand that much later against the slices' sinks.
+foreach root $root_buffers {
+  unset_dont_touch [get_cells [$root getName]]
+  [$root findITerm A] disconnect
+  [$root findITerm A] connect $clock_net
+  set_dont_touch [get_cells [$root getName]]
+}
 
 # TRUNK WIRES
 # The detailed router wrote every M6 and M7 segment of the trunk at the
-# default width in runs trunk-01 to trunk-03, so this rule has not yet
+# default width in runs trunk-01 to trunk-05, so this rule has not yet
 # widened a wire.
 create_ndr -name clock_trunk -width [list $clock_trunk_ndr_layers *2] -spacing [list $clock_trunk_ndr_layers *2]
 foreach net $trunk_nets {
