@@ -190,3 +190,196 @@ Not checked
 - The hold repairs of the tree stage and the ECO stopped short on the fabric input ends, with setup slack to spare, and why they do not pad these nets between a port and a slice pin was not traced.
 - The top trunk still misses its share, and its northern end moves by tens of picoseconds between routings of one tree. The 60 um limit added levels to the trunk. A trunk built and balanced by hand, with its own routes, was not tried.
 - Flat timing, the whole sign-off, the clocks group on topfix-05 and the ring clock's tree, whose latency rose with the buffer limit, were not checked on these layouts.
+
+Slice pin trunk built by hand (trunk-01 to trunk-06)
+----------------------------------------------------
+
+The top of run handoff-03 (main's flow at 0617ebe) has the same netlist and placement as the runs below, and the clock check failed on it much as on topfix-05:
+
+::
+
+  clock_latency: SS: block 500.6/110.0 ps, top trunk 256.8/46.4 ps, slices up to 243.8/64.5 ps (latency/skew), top registers 0.0 ps outside the slices' span
+  clock_latency: FF: block 303.5/75.0 ps, top trunk 160.1/35.0 ps, slices up to 143.4/40.1 ps (latency/skew), top registers 0.0 ps outside the slices' span
+
+Cause
+~~~~~
+
+The tree builder reaches every slice pin through six buffers, and the pins of slices 6 and 7 hang on one branch, ``clknet_4_3__f_clk``, a ``BUFx6f`` net with 61 um between its pins. The router took 78 um for it, 31 um of that on M2 and M3 although the clock layers are M4 to M7, and slice 7's leaf buffer saw 73.9 ps of slew against at most 37 ps at the other seven. Slice 7's pin came 249.4 ps after the clk pin at SS, 23 ps after the next. Every other net of that trunk routed within 12% of its span, with at most 3 um on M2 and M3. Which trunk net the router sends round the column therefore changes from one routing to the next, and so do the slice pins' arrivals.
+
+Fix
+~~~
+
+The tree stage now builds the trunk to the eight slice pins before the tree builder runs. Its ``BUFx12`` buffers stand 8 um west of the slices' edge, each at the midpoint of the buffers or pins that it drives:
+
+- two buffers at the midpoint of each pair of slices (0 and 1, 2 and 3, and so on), one for each slice pin, with 30 um of wire to each pin;
+- a buffer at the midpoint of each half of the column, which drives the four buffers of its two pairs, 63 um each way;
+- two root buffers at y = 267.8 um, 5 um from the clk port, one for each half, each with 126 um of wire to its half's buffer.
+
+The trunk's cells and nets are dont_touch, and its nets keep to M6 and M7 in global and detailed routing (a hook in ``tools/``). The tree builder then builds the top registers' tree on ``clk`` and balances it to the trunk and the slices' view latency together. After the tree, the trunk's root buffers go back onto the clk port's net, beside the tree builder's root buffer instead of behind it.
+
+Three shapes came first:
+
+- trunk-01 had a fourth level, a buffer beside each slice pin, 4 um west of the slices, with the root behind the tree builder's root buffer. Each ``BUFx12`` stage took 41 to 67 ps at SS, and the routed pins came 246.6 to 269.6 ps after the clk pin. The ECO's route stayed at 20 to 60 violations round (50, 358) um, where the trunk ran between slice 5's pins and its leaf buffer, and was stopped after 40 iterations.
+- trunk-02 had one buffer for each pair of pins, 8 um west of the slices, and the root on the port's net. The routed pins came 210.2 to 229.6 ps after the clk pin, but with 72 to 81 ps of slew at SS. The ECO's clock slew repair then tried to buffer the slice pins, over its 55 ps at TT, and stopped on the dont_touch trunk.
+- trunk-03 had a single root buffer for both halves. The check's block skew passed, but the northern half came about 12 ps after the southern one, and the trunk missed its latency share by 1.0 ps. Its root net took 251.3 um of M7 and 8.7 um of M6 for 251 um of span, and the half buffers saw 102 and 112 ps of slew at SS.
+
+trunk-05 is the shape above. The half buffers saw 90 to 93 ps of slew, the northern half came 0.8 ps before the southern one at their inputs, and the slice pins saw 49.7 to 57.2 ps of slew at SS.
+
+.. list-table:: Clock check at SS and FF (``make check-clock-latency``), ps
+   :header-rows: 1
+
+   * - Run
+     - Block latency, skew SS
+     - Block skew FF
+     - Top trunk latency, skew SS
+     - Top trunk skew FF
+     - Slices, latency and skew SS
+     - Top registers outside the span SS / FF
+   * - handoff-03
+     - 500.6, 110.0
+     - 75.0
+     - 256.8, 46.4
+     - 35.0
+     - 243.8, 64.5
+     - 0.0 / 0.0
+   * - trunk-03
+     - 479.3, 84.5
+     - 62.0
+     - 231.0, 19.2
+     - 14.7
+     - 248.3, 65.3
+     - 0.0 / 8.1
+   * - trunk-05
+     - 462.7, 74.6
+     - 55.4
+     - 214.4, 9.4
+     - 6.2
+     - 248.3, 65.6
+     - 0.0 / 10.1
+
+::
+
+  clock_latency: SS: block 462.7/74.6 ps, top trunk 214.4/9.4 ps, slices up to 248.3/65.6 ps (latency/skew), top registers 0.0 ps outside the slices' span (388.0 to 462.7 ps)
+  clock_latency: FF: block 291.9/55.4 ps, top trunk 145.2/6.2 ps, slices up to 146.6/39.4 ps (latency/skew), top registers 10.1 ps outside the slices' span (246.5 to 291.9 ps)
+  clock_latency FAIL: top registers outside the slices' span by 10.1 ps at FF is over 2 ps
+
+Every share of the trunk now passes at both corners. The top's registers still start 10.1 ps before the slices' earliest sink at FF, although they stand inside the span at SS. They set the block's earliest arrival at FF, and the block's skew there is 55.4 ps.
+
+The flow's final reports (OpenSTA on the extracted DEF) read as follows. Synthesis and placement came out the same as in handoff-03, so the runs differ from it and from each other in the tree stage onward only.
+
+.. list-table:: Final figures, ps
+   :header-rows: 1
+
+   * - Run
+     - Setup at SS
+     - Hold at FF
+     - Cells
+     - Routing violations
+   * - trunk-03
+     - +67.0
+     - +7.3
+     - 39,501
+     - 0
+   * - trunk-05
+     - +27.9
+     - +9.2
+     - 39,441
+     - 0
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/home_agent.toml -D layout=... --only slack,electrical,clocks -j 4`` on the layouts of trunk-03 and trunk-05:
+
+::
+
+  trunk-03  PASS  electrical   13 of 13 items passed, 630 s
+            PASS  slack        36 of 36 items passed, 631 s
+  trunk-05  PASS  electrical   13 of 13 items passed, 580 s
+            PASS  slack        36 of 36 items passed, 581 s
+            PASS  clocks       16 of 16 items passed, 1396 s
+            figures: period_ns=1.111 setup_slack_ns=0.027939 hold_slack_ns=0.009152
+
+Setup on trunk-05 passes by 27.9 ps at SS and hold by 9.2 ps at FF. The clocks group on trunk-03 was stopped after 19 minutes, unfinished, to make room for the run of trunk-05.
+
+Repeatability
+~~~~~~~~~~~~~
+
+We routed the global routes of trunk-03 and trunk-05 again with another seed of the detailed router (trunk-04 and trunk-06). The trunk's nets took the same length of wire on each layer to within 2 um, and every slice pin came within 0.6 ps (trunk-04) and 1.6 ps (trunk-06) of the first routing. The ECO's own routes then moved the slice pins by up to 3.1 ps in trunk-03 and 0.5 ps in trunk-05. Late arrivals at the slice pins at SS, ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - handoff-03, final
+     - trunk-03, routed
+     - trunk-04, routed
+     - trunk-05, routed
+     - trunk-06, routed
+     - trunk-05, final
+   * - 0
+     - 225.8
+     - 205.0
+     - 205.0
+     - 197.5
+     - 197.4
+     - 197.5
+   * - 1
+     - 222.2
+     - 205.8
+     - 205.8
+     - 198.8
+     - 198.8
+     - 198.8
+   * - 2
+     - 211.7
+     - 202.4
+     - 202.4
+     - 195.8
+     - 195.7
+     - 195.8
+   * - 3
+     - 210.0
+     - 204.4
+     - 204.4
+     - 197.2
+     - 197.1
+     - 197.2
+   * - 4
+     - 213.2
+     - 217.2
+     - 216.9
+     - 204.8
+     - 206.3
+     - 204.9
+   * - 5
+     - 203.3
+     - 215.0
+     - 214.4
+     - 202.3
+     - 203.8
+     - 202.5
+   * - 6
+     - 223.0
+     - 219.9
+     - 219.9
+     - 204.3
+     - 205.5
+     - 203.9
+   * - 7
+     - 249.4
+     - 218.5
+     - 218.8
+     - 204.4
+     - 204.6
+     - 203.9
+
+These are the arrivals at the slice pins themselves, so they run about 10 ps below the check's trunk figures, which end at the first cell inside each slice.
+
+Not checked
+~~~~~~~~~~~
+
+- The double-width rule on the trunk's nets had no effect. The detailed router wrote every M6 and M7 segment of them at the default width (``TAPER`` in the DEF) in every run here, so the trunk's wires are single width.
+- trunk-04 and trunk-06 changed only the detailed router's seed on the same global routes. A second global route of the same tree, as between topfix-03 and topfix-05, was not tried.
+- The top's registers start 10.1 ps before the slices' earliest sink at FF but stand inside the span at SS. Why the two corners differ by that much was not traced.
+- The runs rebuilt only the top, with 4 threads, around the slice of handoff-03, on the flow before the 2.7 um pin pieces and the slices' M7 pairs (e055952). The trunk runs on M7 beside those pairs, and the two changes together were not built. Flat timing, the whole sign-off and the ring clock's tree were not checked on these layouts.
