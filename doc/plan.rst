@@ -866,7 +866,7 @@ The column registers of the merge flags (``column_avail``, ``column_two``) stand
 Clock tree
 ----------
 
-The ``clk`` pin is at the middle of the west edge. The top's trunk runs up and down the column to each slice's clock pin and to the top's own registers. The slices' timing views carry their own clock latency, and the top's tree builder takes it as the insertion delay of each slice pin. The top's registers therefore come out about one slice latency behind the slice pins, level with the slices' own registers.
+The ``clk`` pin is at the middle of the west edge. The trunk to the eight slice clock pins is built at the tree stage, up and down the column with its buffers at the midpoints, so that every slice pin gets the same buffers and wire. The tree builder then adds the tree to the top's own registers. The slices' timing views carry their own clock latency, and the top's tree builder takes it as the insertion delay of each slice pin. The top's registers therefore come out about one slice latency behind the slice pins, level with the slices' own registers.
 
 The first split gave the top 300 ps and 40 ps for the pin to the slice pins and its own sinks together. Once the top's registers are balanced to the slices, they sit about 430 to 460 ps from the pin at SS, and a share that counts them with the slice pins cannot be met by any tree. We therefore split the block's targets by the part of the tree that each level owns, and hold the top's registers to the span of the slices' sinks. The table gives the budgets at SS with the late derate. The skew shares hold at SS and FF alike.
 
@@ -880,15 +880,15 @@ The first split gave the top 300 ps and 40 ps for the pin to the slice pins and 
    * - top trunk, ``clk`` pin to the eight slice clock pins
      - 230
      - 22
-     - 212.1, 20.6
+     - 214.4, 9.4
    * - slice, clock pin to its flops and SRAMs
      - 265
      - 76
-     - 248.7, 71.3
+     - 248.3, 65.6
    * - top registers, outside the span of the slices' sinks
      - none
      - 2
-     - 1.7
+     - 0.0 (10.1 at FF)
    * - margin
      - 100
      - 0
@@ -896,11 +896,11 @@ The first split gave the top 300 ps and 40 ps for the pin to the slice pins and 
    * - whole block
      - 595
      - 100
-     - 462.5, 93.6
+     - 462.7, 74.6
 
-The shares come from the routed trees of both levels (run clock-split-01, record *Clock split between the levels*), and the slice's from a second routed slice of the same netlist as well (run clock-split-02). The slice's skew runs from its earliest to its latest sink over all eight copies, each counted from its own pin, so it includes the 1.3 ps by which the copies differ with the slew at their pins. The top registers' figure adds how far they stand out on both sides. The three skews then add up to at least the block's, and their shares add up to exactly 100 ps. The block keeps only 4 to 6 ps of its skew, so no share has more than a few picoseconds of room, and the check judges the block as a whole as well.
+The measured column is from run trunk-05 (record *Slice pin trunk built by hand*), where the block's skew at FF is 55.4 ps. The shares come from the routed trees of both levels (run clock-split-01, record *Clock split between the levels*), and the slice's from a second routed slice of the same netlist as well (run clock-split-02). The slice's skew runs from its earliest to its latest sink over all eight copies, each counted from its own pin, so it includes the 1.3 ps by which the copies differ with the slew at their pins. The top registers' figure adds how far they stand out on both sides. The three skews then add up to at least the block's, and their shares add up to exactly 100 ps. In clock-split-01 the block kept only 4 to 6 ps of its skew, so no share had more than a few picoseconds of room, and the check judges the block as a whole as well.
 
-- The trunk's skew is the spread of the slice pins' arrivals, from slice 5 at 191.5 ps to slice 4 at 212.1 ps.
+- The trunk's skew is the spread of the slice pins' arrivals, from slice 5 at 191.5 ps to slice 4 at 212.1 ps in clock-split-01.
 - The slice skew counts the SRAMs' early branch. The SRAMs lead the slice registers' mean by 43.6 ps at SS in the flat timing, against 37.0 ps in the slice's own routed report and 31.9 ps at its tree stage, for an aim of 30 ps. The earliest register is 29 ps after them, and the registers then spread over 41 ps. The tree stage measured 24 ps of register skew, and the rest came with routing. The second slice read 74.9 ps, with a lead of 49.5 ps. A lead held to its aim after routing would give the block 13 to 19 ps of room.
 - The top's registers may take useful skew anywhere inside the span of the slices' sinks (368.9 to 460.8 ps at SS, 217.9 to 280.7 ps at FF) at no cost to the block's skew. Beyond it every picosecond adds to the block's skew, so 2 ps is all the share allows.
 
