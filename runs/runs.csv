@@ -192,11 +192,11 @@ irgrid-10,2026-12-20,8966daf,home_agent,signoff,13.2,,7.3,,,,,"ir VDD 0.384%, VS
 topslack-01,2026-12-20,0617ebe,home_agent,signoff,38.4,,4.4,,,,,"signoff --only slack on the top of main's build of 0617ebe, the build that irgrid-09 and irgrid-10 started from: passes; the reference for irgrid-10's slack"
 trunk-01,2026-12-20,8966daf,home_agent,route,,,,0,0,,,"trial, not landed: trunk to the slice pins built by hand on four levels with a buffer beside each pin; routed slice pins 246.6 to 269.6 ps at SS; the ECO route stayed at 20 to 60 violations beside slice 5 and was stopped; record layout_top_closure"
 trunk-02,2026-12-20,8966daf,home_agent,route,,,,0,0,,,"trial, not landed: one trunk buffer for each pair of slice pins; routed 210.2 to 229.6 ps at SS with 72 to 81 ps of slew at the pins; the ECO's clock slew repair stopped on the trunk"
-trunk-03,2026-12-20,bbc2326,home_agent,final,67.0,0.0,7.3,0,0,5910.5,39501,"trunk to the slice pins built by hand at the tree stage, two buffers at each pair's midpoint, one root buffer on the clk port's net; northern half about 12 ps late; figures from OpenSTA on the extracted DEF; record layout_top_closure"
-trunk-03,2026-12-20,bbc2326,home_agent,signoff,,,,,,5910.5,39501,"signoff --only slack,electrical,clocks: slack 36 of 36 and electrical 13 of 13 pass; clocks stopped unfinished after 19 min to free the machine for trunk-05"
-trunk-03,2026-12-20,bbc2326,both,checks,,,,,,,,"make check-clock-latency fails only on shares: block 479.3/84.5 ps at SS and 62.0 ps skew at FF pass; top trunk 231.0/19.2 ps at SS (1.0 ps over its latency share); top registers 8.1 ps outside the slices' span at FF"
-trunk-04,2026-12-20,bbc2326,home_agent,route,,,,0,0,,,"trunk-03's global routes detailed-routed again with seed 2: every slice pin within 0.6 ps of trunk-03's detailed routes"
-trunk-05,2026-12-20,557ca3b,home_agent,final,27.9,0.0,9.2,0,0,5923.0,39441,"trunk-03 with a root buffer for each half of the trunk; figures from OpenSTA on the extracted DEF; record layout_top_closure"
-trunk-05,2026-12-20,557ca3b,home_agent,signoff,27.9,,9.2,,,5923.0,39441,"signoff --only slack,electrical,clocks: slack 36 of 36, electrical 13 of 13 and clocks 16 of 16 pass; +27.9 ps setup at SS, +9.2 ps hold at FF"
-trunk-05,2026-12-20,557ca3b,both,checks,,,,,,,,"make check-clock-latency fails only on the top registers, 10.1 ps before the slices' span at FF: block 462.7/74.6 ps at SS and 55.4 ps skew at FF; top trunk 214.4/9.4 ps at SS, 6.2 ps skew at FF"
-trunk-06,2026-12-20,557ca3b,home_agent,route,,,,0,0,,,"trunk-05's global routes detailed-routed again with seed 2: every slice pin within 1.6 ps of trunk-05's detailed routes"
+trunk-03,2026-12-20,76d8497,home_agent,final,67.0,0.0,7.3,0,0,5910.5,39501,"trunk to the slice pins built by hand at the tree stage, two buffers at each pair's midpoint, one root buffer on the clk port's net; northern half about 12 ps late; figures from OpenSTA on the extracted DEF; record layout_top_closure"
+trunk-03,2026-12-20,76d8497,home_agent,signoff,,,,,,5910.5,39501,"signoff --only slack,electrical,clocks: slack 36 of 36 and electrical 13 of 13 pass; clocks stopped unfinished after 19 min to free the machine for trunk-05"
+trunk-03,2026-12-20,76d8497,both,checks,,,,,,,,"make check-clock-latency fails only on shares: block 479.3/84.5 ps at SS and 62.0 ps skew at FF pass; top trunk 231.0/19.2 ps at SS (1.0 ps over its latency share); top registers 8.1 ps outside the slices' span at FF"
+trunk-04,2026-12-20,76d8497,home_agent,route,,,,0,0,,,"trunk-03's global routes detailed-routed again with seed 2: every slice pin within 0.6 ps of trunk-03's detailed routes"
+trunk-05,2026-12-20,abc6e96,home_agent,final,27.9,0.0,9.2,0,0,5923.0,39441,"trunk-03 with a root buffer for each half of the trunk; figures from OpenSTA on the extracted DEF; record layout_top_closure"
+trunk-05,2026-12-20,abc6e96,home_agent,signoff,27.9,,9.2,,,5923.0,39441,"signoff --only slack,electrical,clocks: slack 36 of 36, electrical 13 of 13 and clocks 16 of 16 pass; +27.9 ps setup at SS, +9.2 ps hold at FF"
+trunk-05,2026-12-20,abc6e96,both,checks,,,,,,,,"make check-clock-latency fails only on the top registers, 10.1 ps before the slices' span at FF: block 462.7/74.6 ps at SS and 55.4 ps skew at FF; top trunk 214.4/9.4 ps at SS, 6.2 ps skew at FF"
+trunk-06,2026-12-20,abc6e96,home_agent,route,,,,0,0,,,"trunk-05's global routes detailed-routed again with seed 2: every slice pin within 1.6 ps of trunk-05's detailed routes"
