@@ -175,7 +175,7 @@ We ran the mutant check on both levels with the committed draw and with the draw
      - timing only. A slice's message may then be taken by cluster 1 in the same cycle as by another cluster. Each destination of a message may take it in any cycle, so only the delivery time changes.
    * - top 7 (mutants-top-s3-1)
      - in slice 4, a write copied from the fourth place of the input queue is taken from the place two further on while the queue's head is at place 0 or 1
-     - killed by ``credits`` (``writes_queued_behind_writes``). The wrong copy marks the place of a write that goes straight to the fabric as finished, and the place is freed and written again before that write has left. The check stalls each slice's fabric port behind three such writes and a late fourth at every head place, with four reads waiting to refill the freed places, then lets the fabric take one beat in four. Mutant 7 alone failed ``credits`` on the mutated netlist of an interrupted seed-3 run, and the seed-3 draw was not run again in full.
+     - killed by ``credits`` (``writes_queued_behind_writes``). The wrong copy marks the place of a write that goes straight to the fabric as finished, and the place is freed and written again before that write has left. The check stalls each slice's fabric port behind three such writes and a late fourth at every head place, with four reads waiting to refill the freed places, then lets the fabric take one beat in four. (run mutants-top-s3-3)
    * - top 13 (mutants-top-s3-1)
      - grant bit 5 (place 1, cluster 1) is taken as set in the free-row and free-column terms of the later diagonals
      - timing only, as read from the RTL. Place 1 can then send only to cluster 1, and cluster 1 take only from place 1, in a cycle. The rows rotate by one place a cycle, so every slice reaches place 1 within eight cycles and no message waits for good.

@@ -119,7 +119,7 @@ The two-order fill check was seen to fail once, on a copy of the RTL whose set-w
 Late write data, the offer rhythm and the fourth queue place
 ------------------------------------------------------------
 
-We ran the committed draw of the slice again at 8966daf (mutants-slice-3). It left the survivors of mutants-slice-2, and we answered slice 2, slice 26 and top 7 with new checks. Runs mutants-slice-5 and mutants-top-3 hold the bench of cb7d997 and the slice configuration of 87e7aa4, and used the same options as before.
+We ran the committed draw of the slice again at 8966daf (mutants-slice-3). It left the survivors of mutants-slice-2, and we answered slice 2, slice 26 and top 7 with new checks. Runs mutants-slice-5, mutants-top-3 and mutants-top-s3-3 hold the bench of cb7d997 and the slice configuration of 87e7aa4, and used the same options as before.
 
 .. list-table::
    :header-rows: 1
@@ -154,6 +154,12 @@ We ran the committed draw of the slice again at 8966daf (mutants-slice-3). It le
      - cb7d997
      - 27 of 30, passes (1 equivalent)
      - 20 of 20 (2 equivalent)
+   * - mutants-top-s3-3
+     - ``home_agent``
+     - seed 3
+     - cb7d997
+     - 27 of 30, passes (2 by a hang, 1 equivalent)
+     - 18 of 20 (3 by a hang)
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +175,7 @@ We ran the committed draw of the slice again at 8966daf (mutants-slice-3). It le
      - 4, 17, 20 (mutants-top-3)
    * - top, seed 3
      - 7, 13, 16, 20, 90, 107 (mutants-top-s3-2)
-     - not run again in full. Mutant 7 alone fails ``credits`` on the mutated netlist of an interrupted seed-3 run
+     - 13, 16, 20, 90, 107 (mutants-top-s3-3)
 
 - Slice 26 inverts the data-ready flag of tracker entry 6. A host write takes its data through the line buffer when the slice decides it before its second beat is in the input queue. The random runs leave at most three cycles between a write's beats, so the copy had mostly finished before the fabric read the rows. ``late_second_beat`` in ``smoke`` sends one write to every slice with its second beat 12 cycles after the first, behind 0 to 14 writes held at the fabric, so that every tracker entry takes one. The mutant then sends the write to the fabric before the host has finished it::
 
@@ -179,7 +185,7 @@ We ran the committed draw of the slice again at 8966daf (mutants-slice-3). It le
 
      BENCH ERROR cycle 327: rsp_avail high 1 cycles after an earlier offer
 
-- Top 7 copies a late write from the wrong place of slice 4's input queue when it stands fourth and the head is at place 0 or 1. The wrong place holds a write that goes straight to the fabric, so the copy only marks that place finished. The place is then freed before its write has left, and a request written into it changes the write's data. The first two forms of ``writes_queued_behind_writes`` in ``credits`` held three such writes and a late fourth in every slice at once, with and without reads behind them, and passed on the mutant, because the reads reached the freed place only after the held write had left. The check now works one slice at a time. It stalls the fabric port, sends three writes, a fourth with its second beat 12 cycles late and four reads behind them, and then lets the fabric take one beat in four. Reads ahead of each round move the head through its four places. On the mutated netlist of an interrupted seed-3 run of the top, ``credits`` with mutant 7 alone failed twice, and it passed with no mutant::
+- Top 7 copies a late write from the wrong place of slice 4's input queue when it stands fourth and the head is at place 0 or 1. The wrong place holds a write that goes straight to the fabric, so the copy only marks that place finished. The place is then freed before its write has left, and a request written into it changes the write's data. The first two forms of ``writes_queued_behind_writes`` in ``credits`` held three such writes and a late fourth in every slice at once, with and without reads behind them, and passed on the mutant, because the reads reached the freed place only after the held write had left. The check now works one slice at a time. It stalls the fabric port, sends three writes, a fourth with its second beat 12 cycles late and four reads behind them, and then lets the fabric take one beat in four. Reads ahead of each round move the head through its four places. On the mutated netlist of an interrupted seed-3 run of the top, ``credits`` with mutant 7 alone failed twice and passed with no mutant, and mutants-top-s3-3 caught it in ``credits``::
 
      BENCH ERROR cycle 21409: line 0cdb087a2: fabric write data differs from host write tag 062e
 
@@ -192,7 +198,7 @@ What is open
 
 - With the link stalled, each slice sent 30 or 31 reads to the fabric (``credits``, with and without mutant 21), so a slice holds 30 responses and keeps two line slots for its pipeline. *Home agent interface* says that a host request waits only while all 32 are taken. A check of 32 fails on the design and is not in the bench.
 - Slice 99 is not killed. It needs a debug command written while a ``CONTROL`` write crosses.
-- The seed-3 draws were not run again at either level with the checks of cb7d997, so top 7 is killed only in a run of that one mutant.
+- The seed-3 draw of the slice was not run again with the checks of cb7d997.
 - The slice bench has no gate-level run. A trial on the synthesized slice netlist built in 13 minutes and gave no verdict within 5 minutes of simulation.
 - The gate-level runs were not repeated after the new checks.
 
