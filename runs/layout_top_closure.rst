@@ -383,3 +383,112 @@ Not checked
 - trunk-04 and trunk-06 changed only the detailed router's seed on the same global routes. A second global route of the same tree, as between topfix-03 and topfix-05, was not tried.
 - The top's registers start 10.1 ps before the slices' earliest sink at FF but stand inside the span at SS. Why the two corners differ by that much was not traced.
 - The runs rebuilt only the top, with 4 threads, around the slice of handoff-03, on the flow before the 2.7 um pin pieces and the slices' M7 pairs (e055952). The trunk runs on M7 beside those pairs, and the two changes together were not built. Flat timing, the whole sign-off and the ring clock's tree were not checked on these layouts.
+
+Top registers at FF
+-------------------
+
+We timed the databases of trunk-05 again to find why the top's registers start 10.1 ps before the slices' earliest sink at FF, while they stand inside the slices' span at SS. The flat figures use the clock check's own setup (both levels' netlists and extracted parasitics, late derate). The view figures time the routed top with the slices' SS and FF views, and the tree-stage figures time the tree stage's database on placement estimates. The flow was not changed.
+
+Cause
+~~~~~
+
+The earliest sink of every slice, at both corners, is a line-buffer macro's clock pin on the slice's early macro branch. The top's earliest register at FF is ``u_merge.g_pair[0].u_stage.out_valid``. We traced the late clock path to it and to the macro of slice 2 at both corners:
+
+::
+
+  SS, to the top register
+       1    1.26    8.04   17.41   59.37 ^ clkbuf_1_0_0_clk/Y (BUFx6f_ASAP7_75t_L)
+                   37.75    1.83  414.56 ^ u_merge.g_pair[0].u_stage.out_valid$_DFF_P_/CLK (SDFHx4_ASAP7_75t_L)
+  FF, to the top register
+       1    1.49    4.46    9.88   35.53 ^ clkbuf_1_0_0_clk/Y (BUFx6f_ASAP7_75t_L)
+                   20.48    1.90  236.43 ^ u_merge.g_pair[0].u_stage.out_valid$_DFF_P_/CLK (SDFHx4_ASAP7_75t_L)
+  SS, to slice 2's macro
+       1   27.12   36.45   34.87   46.92 ^ clk_trunk_2_0/Y (BUFx12_ASAP7_75t_L)
+                   92.56   28.63   75.55 ^ clk_trunk_1_0/A (BUFx12_ASAP7_75t_L)
+                   30.27    2.66  388.43 ^ u_slice2/u_line_buffer.g_ram[1].u_ram.u_macro/rclk (fakeregfile_64x64)
+  FF, to slice 2's macro
+       1   27.35   10.63   19.11   26.95 ^ clk_trunk_2_0/Y (BUFx12_ASAP7_75t_L)
+                   83.40   27.32   54.27 ^ clk_trunk_1_0/A (BUFx12_ASAP7_75t_L)
+                   16.41    2.61  246.53 ^ u_slice2/u_line_buffer.g_ram[1].u_ram.u_macro/rclk (fakeregfile_64x64)
+
+.. list-table:: Late clock paths in flat timing, ps (the port's driver adds 7.3 at SS and 3.1 at FF to each)
+   :header-rows: 1
+
+   * - Path
+     - Buffers
+     - Buffer delay SS / FF
+     - Wire delay SS / FF
+     - Arrival SS / FF
+     - FF over SS
+   * - to the top register
+     - 14
+     - 380.8 / 206.3
+     - 26.4 / 27.0
+     - 414.6 / 236.4
+     - 0.570
+   * - to slice 2's macro
+     - 7 (3 in the trunk)
+     - 296.4 / 162.3
+     - 84.8 / 81.1
+     - 388.4 / 246.5
+     - 0.635
+
+Every buffer on both paths takes 0.49 to 0.59 of its SS delay at FF, while the wire delay barely changes, because the kit has one set of parasitics for every corner. The register's path carries 84.4 ps more buffer delay and 58.4 ps less wire delay than the path to the macro. At FF the buffer surplus shrinks to 44.0 ps and the wire deficit stays at 54.1 ps, so the register moves about 36 ps earlier against the macro, from 26.1 ps after it at SS to 10.1 ps ahead of it at FF. The three top registers that we traced (the earliest at each corner and the latest) share a stem of eight buffers, ``clkbuf_0_clk`` to ``clkbuf_7_0_0_clk``, with 183.9 ps at SS and 101.9 ps at FF. Five of them are a chain of single-load ``BUFx6f`` cells, 86.1 ps at SS and 48.3 ps at FF, which the tree builder added for delay alone. Over all sinks the top registers' mean moves from 424.1 to 245.7 ps (0.579), and the slices' span from 388.0 to 462.7 ps to 246.5 to 291.9 ps.
+
+The tree builder balances at SS. In its own result, taken from the tree stage's database with the trunk's root buffers put back behind its root buffer, the registers' mean stands 1.6 ps before the middle of the slices' span by their views at SS and 22.8 ps before it at FF. Its earliest register already leads the slices by 10.6 ps at FF. The later steps move both corners in step and nearly cancel at FF:
+
+.. list-table:: Top registers against the slices' sinks, ps (last column: top's earliest register less the slices' earliest sink)
+   :header-rows: 1
+
+   * - Database and timing
+     - Slices' sinks SS
+     - Top registers SS, mean
+     - Slices' sinks FF
+     - Top registers FF, mean
+     - SS / FF
+   * - tree stage as the tree builder left it, views
+     - 388.9 to 452.0
+     - 412.3 to 436.1, 418.8
+     - 246.9 to 284.8
+     - 236.3 to 255.1, 243.0
+     - +23.4 / -10.6
+   * - tree stage with the trunk's roots on the port's net, views
+     - 366.6 to 429.7
+     - 414.9 to 438.7, 421.5
+     - 234.0 to 271.9
+     - 238.3 to 257.1, 245.0
+     - +48.3 / +4.3
+   * - routed, views
+     - 377.4 to 451.1
+     - 414.4 to 446.4, 424.1
+     - 239.9 to 284.4
+     - 236.4 to 259.3, 245.7
+     - +37.0 / -3.5
+   * - routed, flat (the clock check)
+     - 388.0 to 462.7
+     - 414.4 to 446.4, 424.1
+     - 246.5 to 291.9
+     - 236.4 to 259.3, 245.7
+     - +26.4 / -10.1
+
+Moving the trunk's root buffers onto the port's net takes 22.3 ps at SS and 13.0 ps at FF off the slice pins on these estimates, and the registers come 2.6 and 2.0 ps later as the tree builder's root buffer loses the trunk's load. Routing then makes the slices' earliest sink 5.9 ps later at FF and the top's earliest register 1.9 ps earlier. The flat timing puts the slices' earliest sinks 10.6 ps (SS) and 6.6 ps (FF) later than their views do, because the top's timing does not derate the views' clock tree paths (the same 181.3 to 183.0 ps and 110.8 to 111.7 ps with and without the derates), while flat timing derates every stage inside the slice by 5%. With the derates off, the views came within 1.4 ps (SS) and 1.0 ps (FF) of the flat arrivals.
+
+Fix
+~~~
+
+At SS the top's registers have 26.4 ps of room before the slices' earliest sink and 16.3 ps after their latest. At FF they must move 10.1 ps later and have 32.6 ps of room. Delay added to the registers' tree after the tree builder has run must therefore keep at least 0.62 of its SS value at FF.
+
+- The LVT buffers on the cell list take 0.46 to 0.59 in the kit's Liberty (10 to 80 ps of input slew at SS, 1.3 to 30 fF). At the best ratio, 0.59 for a lightly loaded ``BUFx12``, 10.1 ps at FF needs 17.1 ps at SS, which puts the latest register 0.8 ps past the slices' span at SS. Single cells come in steps that miss this pair (a lightly loaded ``BUFx6f`` gives 16.0 and 8.8 ps, a ``BUFx12`` 22.0 and 13.0 ps).
+- Lightly loaded SLVT ``BUFx8`` to ``BUFx12`` take 0.62 to 0.64, but the plan keeps clock buffers LVT.
+- Wire holds its delay. The trunk's root stage, a ``BUFx12`` with its 126 um branch, takes 63.5 ps at SS and 46.4 ps at FF (0.73).
+
+The fix we propose is a root stage like the trunk's ahead of the registers' tree, built before the tree builder runs. The builder then balances at SS with about 63 ps less buffer delay of its own, about 35 ps at FF, where the stage keeps 46.4 ps, so the registers would come about 11 ps later at FF at the same place at SS. That leaves about 1 ps over the 10.1 ps lead, and a longer branch gives more. Counting the 5% derate in the views' clock tree paths would move the builder's aim about 10 ps later at SS. Its own buffers would carry that to FF as only about 6 ps, so this cannot close the lead alone. The tree builder's options name no corner, so balancing at both corners would have to come from the flow.
+
+Not checked
+~~~~~~~~~~~
+
+- No fix was built. The 11 ps is an estimate from trunk-05's stage delays.
+- Only the earliest top register at FF, the earliest at SS, the latest, and the earliest macro and register of slice 2 were traced stage by stage. Other sinks were compared by their first, last and mean arrivals.
+- The tree-stage rows rest on placement estimates, and the trunk's roots were put back behind the tree builder's root buffer in the timing session alone.
+- That the tree builder balances at SS is read from its result at both corners, not from its documentation.
+- The timing sessions were run by hand, and they are not part of the flow or the checks.
