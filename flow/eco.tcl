@@ -229,13 +229,16 @@ puts "ECO: $port_buffers port buffers, $renamed_port_nets port nets renamed, $cl
 # LEGALIZE AND ROUTE
 set violations [route_new_cells $before 8_eco_drc]
 
-# SLEW ON THE ECO ROUTES
+# SLEW AND SETUP ON THE ECO ROUTES
 # A buffer that repair places between the filter macros gets a route that
 # climbs over them, up to three times its estimate (233 um for 74 um and
 # 0.43 ns in record *Port buffers and slew after the ECO route*). The routed
 # design is therefore extracted again and its slew and load misses repaired
 # on those wires, for a few rounds. The router's extraction reads about 10%
 # more slew than sign-off's on such a net, so the rounds err on the safe side.
+# The ECO route also detours nets round its own congestion: at the top a scan
+# input's path into slice 4 went from +8.7 ps on the repaired estimate to
+# -23.1 ps once routed, so the rounds repair setup on the new wires too.
 set tech [ord::get_db_tech]
 foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
   [$tech findLayer $cut] setResistance $ohms
@@ -250,8 +253,10 @@ while {1} {
     read_spef -corner $corner $eco_spef
   }
   set slew_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  puts "ECO: $slew_misses slew and capacitance misses after $slew_rounds rounds, $detour_buffers detour buffers"
-  if {$slew_misses == 0 || $slew_rounds == $eco_slew_rounds || $violations > 0} {
+  set routed_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  puts [format "ECO: %d slew and capacitance misses and %.1f ps of setup slack after %d rounds, %d detour buffers" \
+    $slew_misses $routed_setup $slew_rounds $detour_buffers]
+  if {($slew_misses == 0 && $routed_setup >= 0) || $slew_rounds == $eco_slew_rounds || $violations > 0} {
     break
   }
   report_check_types -max_slew -max_capacitance -violators
@@ -260,6 +265,9 @@ while {1} {
   global_route -start_incremental
   incr detour_buffers [buffer_detours $eco_detour_buffer $eco_detour_ratio]
   repair_design -slew_margin 5 -cap_margin 5 -match_cell_footprint
+  if {$routed_setup < 0} {
+    repair_timing -setup -setup_margin $eco_route_setup_margin -match_cell_footprint
+  }
   set violations [route_new_cells $before 8_eco_slew_drc]
 }
 
@@ -270,7 +278,8 @@ write_stage 8_eco
 # apart from the stage's own. That of the new routes is the final stage's.
 write_summary 8_eco [list drc $violations port_buffers $port_buffers clock_buffers $clock_buffers \
   repaired_wns_ps [format %.1f $repaired_setup] repaired_hold_ps [format %.1f $repaired_hold] \
-  detour_buffers $detour_buffers slew_rounds $slew_rounds slew_misses $slew_misses] 0
+  detour_buffers $detour_buffers slew_rounds $slew_rounds slew_misses $slew_misses \
+  routed_wns_ps [format %.1f $routed_setup]] 0
 if {$violations > 0} {
   error "the ECO route leaves $violations violations"
 }
