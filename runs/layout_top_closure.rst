@@ -492,3 +492,41 @@ Not checked
 - The tree-stage rows rest on placement estimates, and the trunk's roots were put back behind the tree builder's root buffer in the timing session alone.
 - That the tree builder balances at SS is read from its result at both corners, not from its documentation.
 - The timing sessions were run by hand, and they are not part of the flow or the checks.
+
+Setup after the ECO route
+-------------------------
+
+The first whole build with the 2.7 um grid and the hand-built trunk (commit 662603f, a clean checkout built with 12 threads, here called final-03) left the top at -23.1 ps in the flow's final timing and -21.8 ps at sign-off, on one end:
+
+::
+
+  fail setup/func/SS: -0.021806 ns (at least 0), scan_in[10] to u_slice4/scan_in[2]; 1 of 17373 endpoints miss
+
+The path runs from the scan input on the south edge to slice 4's chain input, about 270 um north, through seven ``BUFx2`` to ``BUFx5`` buffers that took 418 ps. The ECO's repair had left it at +8.7 ps on its estimate (``repaired_wns_ps`` in ``8_eco.rpt``), and its route, which took 344 gcells of overflow round the column, detoured the changed nets. The rounds after the ECO route extracted those wires again but repaired only slew and load, so nothing repaired setup on the new wires.
+
+The rounds now also repair setup, with a 5 ps margin, while the extracted worst slack is negative (c3071ae). On the same routed database (run eco-route-01, the ECO and final stages of final-03 again with 4 threads) the first round read -41.6 ps on the router's extraction, which is more pessimistic than sign-off's, and the second +7.7 ps:
+
+::
+
+  ECO: 0 slew and capacitance misses and -41.6 ps of setup slack after 0 rounds, 0 detour buffers
+  ECO: 0 slew and capacitance misses and 7.7 ps of setup slack after 1 rounds, 0 detour buffers
+
+.. list-table:: Top, ps
+   :header-rows: 1
+
+   * - Run
+     - Flow final, setup / hold
+     - Sign-off setup at SS / hold at FF
+     - Cells
+   * - final-03
+     - -23.1 / +8.0
+     - -21.8 / +8.0
+     - 37,944
+   * - eco-route-01
+     - +18.8 / +4.4
+     - +18.8 / +4.4
+     - 38,095
+
+Sign-off's slack (36 of 36) and electrical (13 of 13) groups passed on eco-route-01. The clock check of final-03 (``make checks`` in that run) passed every figure: block 461 ps and 85 ps at SS, 55 ps at FF, top trunk 213 ps and 19 ps, top registers inside the slices' span at both corners. The ECO change does not touch the tree.
+
+The setup repair took 4 ps of the top's hold margin (+8.0 to +4.4 ps at FF). Hold is not repaired again in the rounds, so a round that pads a path near its hold limit could leave a miss that only sign-off sees.

@@ -200,3 +200,5 @@ trunk-05,2026-12-20,abc6e96,home_agent,final,27.9,0.0,9.2,0,0,5923.0,39441,"trun
 trunk-05,2026-12-20,abc6e96,home_agent,signoff,27.9,,9.2,,,5923.0,39441,"signoff --only slack,electrical,clocks: slack 36 of 36, electrical 13 of 13 and clocks 16 of 16 pass; +27.9 ps setup at SS, +9.2 ps hold at FF"
 trunk-05,2026-12-20,abc6e96,both,checks,,,,,,,,"make check-clock-latency fails only on the top registers, 10.1 ps before the slices' span at FF: block 462.7/74.6 ps at SS and 55.4 ps skew at FF; top trunk 214.4/9.4 ps at SS, 6.2 ps skew at FF"
 trunk-06,2026-12-20,abc6e96,home_agent,route,,,,0,0,,,"trunk-05's global routes detailed-routed again with seed 2: every slice pin within 1.6 ps of trunk-05's detailed routes"
+final-03,2026-12-20,662603f,home_agent,final,-23.1,-23.1,8.0,0,0,5772.6,37944,"clean checkout with 12 threads, 2.7 um grid and hand-built trunk; sign-off -21.8 ps on scan_in[10] into u_slice4 (slack only); make signoff stopped on --record with --release; clock check passes; record layout_top_closure"
+eco-route-01,2026-12-20,c3071ae,home_agent,final,18.8,0.0,4.4,0,0,,38095,"final-03 from its routed database with setup repaired in the rounds after the ECO route; sign-off slack 36 of 36 and electrical 13 of 13 pass, +18.8/+4.4 ps; record layout_top_closure"
