@@ -1,9 +1,9 @@
 Home agent integration
 ======================
 
-The home agent is a hard block of 271.62 um by 543.24 um with 64 SRAM macros, built as eight hardened slices (``ha_slice``, 209.736 um by 59.4 um) stacked under a top (``home_agent``). The routed layout of run signoff-make-01 holds 32,175 cells in each slice and 41,242 in the top, 298,634 in all, the 64 macros included. The accelerator carries two instances, one per host link. Each instance connects its link to eight fabric ports and to all four device cache clusters, and has its own configuration ring. These notes say what the parent must provide around each instance and what it receives from us. Port behaviour is specified in *Home agent interface*, and the build of the block in *Home agent plan*.
+The home agent is a hard block of 271.62 um by 543.24 um with 64 SRAM macros, built as eight hardened slices (``ha_slice``, 209.736 um by 59.4 um) stacked under a top (``home_agent``). The signed-off layout of run signoff-make-02 holds 32,226 cells in each slice and 38,111 in the top, 295,919 in all, the 64 macros included. The accelerator carries two instances, one per host link. Each instance connects its link to eight fabric ports and to all four device cache clusters, and has its own configuration ring. These notes say what the parent must provide around each instance and what it receives from us. Port behaviour is specified in *Home agent interface*, and the build of the block in *Home agent plan*.
 
-Every figure names the run that made it. Run handoff-01 is the hand-off set that ``make handoff`` wrote from the routed databases of layout-39, rebuilt at commit 27f958c, and run clock-split-01 timed the same layouts flat. Run handoff-02 is the hand-off set of both levels laid out again at commit 0af25fa, with the slice's slew repair and the power grid of runs irgrid-01 and irgrid-02 in the flow.
+Every figure names the run that made it. Run signoff-make-02 is the signed-off build, whose ``make handoff`` set is the one to integrate. Run handoff-01 is the hand-off set that ``make handoff`` wrote from the routed databases of layout-39, rebuilt at commit 27f958c, and run clock-split-01 timed the same layouts flat. Run handoff-02 is the hand-off set of both levels laid out again at commit 0af25fa, with the slice's slew repair and the power grid of runs irgrid-01 and irgrid-02 in the flow.
 
 Two instances
 -------------
@@ -58,7 +58,7 @@ Clocks
      - 100 MHz, asynchronous to ``clk``
      - 100 MHz
 
-The parent's clock tree ends at each instance's ``clk`` pin. The top's trunk runs up and down the west column to the eight slice clock pins. The top's tree builder takes each slice's view latency as the insertion delay of its pin, so the top's own registers sit level with the slices' registers. Inside each slice the SRAM clock pins hang on their own branch ahead of the registers, because every macro input needs 50 ps of hold and the kit offers no delay cell on the cell list. The figures below are late arrivals from the ``clk`` pin, derates included, on the flat netlist with both levels' extracted parasitics (run clock-split-01, record *Clock split between the levels*).
+The parent's clock tree ends at each instance's ``clk`` pin. The top's trunk runs up and down the west column to the eight slice clock pins, through buffers placed at the midpoints between the pins and kept to M6 and M7. The top's tree builder takes each slice's view latency as the insertion delay of its pin, so the top's own registers sit level with the slices' registers. Inside each slice the SRAM clock pins hang on their own branch ahead of the registers, because every macro input needs 50 ps of hold and the kit offers no delay cell on the cell list. The figures below are late arrivals from the ``clk`` pin, derates included, on the flat netlist with both levels' extracted parasitics (``make check-clock-latency`` in run signoff-make-02).
 
 .. list-table::
    :header-rows: 1
@@ -66,30 +66,25 @@ The parent's clock tree ends at each instance's ``clk`` pin. The top's trunk run
    * - Sinks
      - SS (ps)
      - FF (ps)
-   * - the eight slice clock pins
-     - 191.5 (slice 5) to 212.1 (slice 4)
-     - up to 136.7, spread 20.6
-   * - SRAM clock pins, after their slice's pin
-     - 177.4 to 178.8
-     -
-   * - slice registers, after their slice's pin
-     - 206.4 to 248.7
-     -
-   * - every flop and SRAM of a slice, from the ``clk`` pin
-     - 368.9 to 460.8
-     - 217.9 to 280.7
+   * - the eight slice clock pins, latest and spread
+     - 215.8, 21.5
+     - 147.4, 17.5
+   * - a slice's flops and SRAMs after its pin, latest and spread over all eight
+     - 248.0, 65.8
+     - 146.4, 39.7
+   * - every flop and SRAM of the slices, from the ``clk`` pin
+     - 376.6 to 463.8
+     - 236.8 to 293.9
    * - top registers, from the ``clk`` pin
-     - 433.6 to 462.5
-     -
+     - inside the slices' span
+     - inside the slices' span
    * - whole block, insertion and skew
-     - 462.5, 93.6
-     - 280.7, 62.7
+     - 463.8, 87.2
+     - 293.9, 57.0
 
-The block meets its targets of 595 ps of insertion and 100 ps of skew. The SRAMs lead the slice registers' mean by 43.6 ps at SS and 24.9 ps at FF.
+The block meets its targets of 595 ps of insertion and 100 ps of skew. The SRAMs lead the slice registers' mean by 37.3 ps at SS and 17.7 ps at FF.
 
-The rebuild of run handoff-02 misses the skew target. Its top's trunk reaches the slice pins at up to 244.1 ps with 29.8 ps of skew, and its top registers sit up to 37.6 ps past the slices' latest sink, so the block reads 520.1 ps of insertion and 124.9 ps of skew at SS (``make check-clock-latency``). That top is open, and the figures above hold for layout-39.
-
-The memory subsystem's neighbours balance their trees against these sinks, which lie 369 to 463 ps after the ``clk`` pin at SS and 218 to 281 ps at FF. The port budgets count from the mean clock arrival at the block's registers, midway between early and late, which is 414.8 ps at SS, 304.1 ps at TT and 241.5 ps at FF (run handoff-01). A neighbour whose own tree puts its registers at that arrival sees the budgets below unchanged. We record the insertion of each build with its run, so the parent can balance against the measured value.
+The memory subsystem's neighbours balance their trees against these sinks, which lie 377 to 464 ps after the ``clk`` pin at SS and 237 to 294 ps at FF (run signoff-make-02). The port budgets count from the mean clock arrival at the block's registers, midway between early and late, which is 413.7 ps at SS, 301.2 ps at TT and 237.1 ps at FF (the hand-off constraints of run signoff-make-02). A neighbour whose own tree puts its registers at that arrival sees the budgets below unchanged. We record the insertion of each build with its run, so the parent can balance against the measured value.
 
 The parent's constraints must treat ``clk`` and ``ring_clk`` as asynchronous. Every crossing between them inside the block goes through a synchronizer, and the parent must add no path between the two domains through the block's pins.
 
@@ -148,7 +143,7 @@ The pins of both levels below are counted from the hand-off abstracts of run han
 
 The abstract of each level blocks every layer that it uses over its whole outline, from the threshold layers up to M6 in the slice and M9 in the top.
 
-The slice's supply pins are its M6 straps, which the top reaches from its M7 straps above them. Sign-off's IR check feeds a hardened block at one point in the middle of each of its pin shapes. With whole straps as pins, each slice's current entered the top's grid at 11 points a rail on one column, although in silicon it enters over the whole slice through the M5 straps every 5.4 um (record *Static IR drop at both levels*). The slice's M6 supply pins are therefore cut into pieces of 2.7 um, the pitch of the M7 pairs that the top lays over the slices, so that the check spreads the current as the layout does. The metal under the pieces stays continuous, and the top centres a pair of M7 straps on every piece, joined to its M8 straps. The slice's own IR check feeds it at those crossings, 847 points a rail (``signoff/ha_slice_power.toml``). Fed so, it read 0.744% with 10.8 um pieces under the top's core pitch (run irgrid-03) and 0.493% with the 2.7 um pieces (run irgrid-09), against its 0.5% share. The current of each line-buffer macro runs along the M6 to the nearest via, so a coarser M7 pitch over the slice breaks the share. The abstracts of run handoff-01 predate the change and show 11 whole straps a rail at both levels.
+The slice's supply pins are its M6 straps, which the top reaches from its M7 straps above them. Sign-off's IR check feeds a hardened block at one point in the middle of each of its pin shapes. With whole straps as pins, each slice's current entered the top's grid at 11 points a rail on one column, although in silicon it enters over the whole slice through the M5 straps every 5.4 um (record *Static IR drop at both levels*). The slice's M6 supply pins are therefore cut into pieces of 2.7 um, the pitch of the M7 pairs that the top lays over the slices, so that the check spreads the current as the layout does. The metal under the pieces stays continuous, and the top centres a pair of M7 straps on every piece, joined to its M8 straps. The slice's own IR check feeds it at those crossings, 847 points a rail (``signoff/ha_slice_power.toml``). Fed so, it read 0.744% with 10.8 um pieces under the top's core pitch (run irgrid-03) and 0.493% with the 2.7 um pieces (run irgrid-09), against its 0.5% share. The current of each line-buffer macro runs along the M6 to the nearest via, so a coarser M7 pitch over the slice breaks the share. The slice abstract of run signoff-make-02 carries the 2.7 um pieces.
 
 Port and partition budgets
 --------------------------

@@ -880,15 +880,15 @@ The first split gave the top 300 ps and 40 ps for the pin to the slice pins and 
    * - top trunk, ``clk`` pin to the eight slice clock pins
      - 230
      - 22
-     - 214.4, 9.4
+     - 215.8, 21.5
    * - slice, clock pin to its flops and SRAMs
      - 265
      - 76
-     - 248.3, 65.6
+     - 248.0, 65.8
    * - top registers, outside the span of the slices' sinks
      - none
      - 2
-     - 0.0 (10.1 at FF)
+     - 0.0 (0.0 at FF)
    * - margin
      - 100
      - 0
@@ -896,9 +896,9 @@ The first split gave the top 300 ps and 40 ps for the pin to the slice pins and 
    * - whole block
      - 595
      - 100
-     - 462.7, 74.6
+     - 463.8, 87.2
 
-The measured column is from run trunk-05 (record *Slice pin trunk built by hand*), where the block's skew at FF is 55.4 ps. The shares come from the routed trees of both levels (run clock-split-01, record *Clock split between the levels*), and the slice's from a second routed slice of the same netlist as well (run clock-split-02). The slice's skew runs from its earliest to its latest sink over all eight copies, each counted from its own pin, so it includes the 1.3 ps by which the copies differ with the slew at their pins. The top registers' figure adds how far they stand out on both sides. The three skews then add up to at least the block's, and their shares add up to exactly 100 ps. In clock-split-01 the block kept only 4 to 6 ps of its skew, so no share had more than a few picoseconds of room, and the check judges the block as a whole as well.
+The measured column is from the whole run signoff-make-02 (``make checks``), where the block's skew at FF is 57.0 ps. The trunk's skew there is 21.5 ps against 9.4 ps in run trunk-05, and in trunk-05 the top's registers led the slices' span by 10.1 ps at FF, which the tree builder's balance at SS alone explains (record *Closing the top around the slice of main*, section "Top registers at FF"). Both shares therefore have less than a picosecond to a few picoseconds of room from one build to the next. The shares come from the routed trees of both levels (run clock-split-01, record *Clock split between the levels*), and the slice's from a second routed slice of the same netlist as well (run clock-split-02). The slice's skew runs from its earliest to its latest sink over all eight copies, each counted from its own pin, so it includes the 1.3 ps by which the copies differ with the slew at their pins. The top registers' figure adds how far they stand out on both sides. The three skews then add up to at least the block's, and their shares add up to exactly 100 ps. In clock-split-01 the block kept only 4 to 6 ps of its skew, so no share had more than a few picoseconds of room, and the check judges the block as a whole as well.
 
 - The trunk's skew is the spread of the slice pins' arrivals, from slice 5 at 191.5 ps to slice 4 at 212.1 ps in clock-split-01.
 - The slice skew counts the SRAMs' early branch. The SRAMs lead the slice registers' mean by 43.6 ps at SS in the flat timing, against 37.0 ps in the slice's own routed report and 31.9 ps at its tree stage, for an aim of 30 ps. The earliest register is 29 ps after them, and the registers then spread over 41 ps. The tree stage measured 24 ps of register skew, and the rest came with routing. The second slice read 74.9 ps, with a lead of 49.5 ps. A lead held to its aim after routing would give the block 13 to 19 ps of room.

@@ -202,3 +202,6 @@ trunk-05,2026-12-20,abc6e96,both,checks,,,,,,,,"make check-clock-latency fails o
 trunk-06,2026-12-20,abc6e96,home_agent,route,,,,0,0,,,"trunk-05's global routes detailed-routed again with seed 2: every slice pin within 1.6 ps of trunk-05's detailed routes"
 final-03,2026-12-20,662603f,home_agent,final,-23.1,-23.1,8.0,0,0,5772.6,37944,"clean checkout with 12 threads, 2.7 um grid and hand-built trunk; sign-off -21.8 ps on scan_in[10] into u_slice4 (slack only); make signoff stopped on --record with --release; clock check passes; record layout_top_closure"
 eco-route-01,2026-12-20,c3071ae,home_agent,final,18.8,0.0,4.4,0,0,,38095,"final-03 from its routed database with setup repaired in the rounds after the ECO route; sign-off slack 36 of 36 and electrical 13 of 13 pass, +18.8/+4.4 ps; record layout_top_closure"
+signoff-make-02,2026-12-20,c3071ae,ha_slice,signoff,34.1,,2.2,,0,5282.4,32226,"make signoff from a clean checkout: SIGNOFF PASS, 27 passed; IR 0.493%; record signoff_make_02"
+signoff-make-02,2026-12-20,c3071ae,home_agent,signoff,18.8,,4.4,,0,5783.2,38111,"make signoff from a clean checkout: SIGNOFF PASS, 29 passed, levels and goals included; IR 0.360%; record signoff_make_02"
+signoff-make-02,2026-12-20,c3071ae,both,checks,18.8,,2.2,,,,,"make checks 8 of 8: flat timing +18.8/+2.2 ps; clock 464/87 ps at SS, 57 ps at FF, shares met (trunk 21.5 of 22 ps); cells, floorplan, scan, reset, entries pass"
