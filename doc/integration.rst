@@ -223,7 +223,7 @@ The boundary paths of the routed levels were timed through the slice views and f
      - -57.9 (slice 2, ``rsp_two`` into the response merge)
      - 19.0 (slice 5)
 
-Both misses are the top's open timing items (``signoff/pending``, ``home_agent:slack``).
+Both misses belong to layout-39. On the layouts of run signoff-make-02 sign-off's timing through the slice views and the flat timing of the pair both pass (+18.8 ps setup at SS, +2.2 ps hold at FF flat), and the boundary comparison was not run again on them.
 
 Supply
 ------
