@@ -154,7 +154,14 @@ Counted by ``scripts/cell_breakdown.py`` on the final netlists, with fill and ta
 Release runs
 ------------
 
-The release runs of both levels on these layouts had not ended when this record was written.
+``signoff run signoff/NAME.toml --release -j 6`` then ran on the same checkout and layouts, the slice first and then the top, each after the figures of signoff-make-02 were in ``runs/signoff.csv``. The release bars compare every recorded figure with the record and count only the block's own bench for coverage and mutants.
+
+::
+
+  SIGNOFF PASS ha_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF PASS home_agent: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+At the slice's release the record's 17 figures matched, and the mutants caught 27 of 30 by the block's bench alone: slice mutant 2, which only the slice's own bench catches, survives there. At the top's the record's 18 figures matched, the slice's level was read from its release run, and the run took about 56 minutes, DRC last.
 
 Not checked
 -----------
