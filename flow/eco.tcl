@@ -113,6 +113,16 @@ proc buffer_detours {master ratio} {
   return $count
 }
 
+# The mode's SDC with the extracted routes read again after it, as the
+# SDC sets output loads
+proc read_routed_mode {mode spef} {
+  global level_corners
+  read_mode_sdc $mode
+  foreach corner $level_corners {
+    read_spef -corner $corner $spef
+  }
+}
+
 proc instance_set {} {
   set insts {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -229,7 +239,7 @@ puts "ECO: $port_buffers port buffers, $renamed_port_nets port nets renamed, $cl
 # LEGALIZE AND ROUTE
 set violations [route_new_cells $before 8_eco_drc]
 
-# SLEW AND SETUP ON THE ECO ROUTES
+# SLEW AND TIMING ON THE ECO ROUTES
 # A buffer that repair places between the filter macros gets a route that
 # climbs over them, up to three times its estimate (233 um for 74 um and
 # 0.43 ns in record *Port buffers and slew after the ECO route*). The routed
@@ -238,7 +248,10 @@ set violations [route_new_cells $before 8_eco_drc]
 # more slew than sign-off's on such a net, so the rounds err on the safe side.
 # The ECO route also detours nets round its own congestion: at the top a scan
 # input's path into slice 4 went from +8.7 ps on the repaired estimate to
-# -23.1 ps once routed, so the rounds repair setup on the new wires too.
+# -23.1 ps once routed, so the rounds repair setup on the new wires too,
+# and then hold in both modes, which the setup repair and the new routes
+# move as well (top hold fell from +8.0 to +4.4 ps at FF in signoff-make-02).
+# The stage fails if the last extraction still misses setup or hold.
 set tech [ord::get_db_tech]
 foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
   [$tech findLayer $cut] setResistance $ohms
@@ -254,9 +267,14 @@ while {1} {
   }
   set slew_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   set routed_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
-  puts [format "ECO: %d slew and capacitance misses and %.1f ps of setup slack after %d rounds, %d detour buffers" \
-    $slew_misses $routed_setup $slew_rounds $detour_buffers]
-  if {($slew_misses == 0 && $routed_setup >= 0) || $slew_rounds == $eco_slew_rounds || $violations > 0} {
+  set routed_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  read_routed_mode shift $eco_spef
+  set routed_shift_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  read_routed_mode func $eco_spef
+  puts [format "ECO: %d slew and capacitance misses, setup %.1f ps, hold %.1f ps (shift %.1f ps) after %d rounds, %d detour buffers" \
+    $slew_misses $routed_setup $routed_hold $routed_shift_hold $slew_rounds $detour_buffers]
+  set timing_met [expr {$routed_setup >= 0 && min($routed_hold, $routed_shift_hold) >= $eco_route_hold_margin}]
+  if {($slew_misses == 0 && $timing_met) || $slew_rounds == $eco_route_rounds || $violations > 0} {
     break
   }
   report_check_types -max_slew -max_capacitance -violators
@@ -265,8 +283,18 @@ while {1} {
   global_route -start_incremental
   incr detour_buffers [buffer_detours $eco_detour_buffer $eco_detour_ratio]
   repair_design -slew_margin 5 -cap_margin 5 -match_cell_footprint
+
+  # Setup first, then hold of both modes on what the setup repair left
   if {$routed_setup < 0} {
     repair_timing -setup -setup_margin $eco_route_setup_margin -match_cell_footprint
+  }
+  if {$routed_hold < $eco_route_hold_margin} {
+    repair_timing -hold -hold_margin $eco_route_hold_margin -match_cell_footprint {*}[tool_options eco_route_hold]
+  }
+  if {$routed_shift_hold < $eco_route_hold_margin} {
+    read_mode_sdc shift
+    repair_timing -hold -hold_margin $eco_route_hold_margin -match_cell_footprint {*}[tool_options eco_route_hold]
+    read_mode_sdc func
   }
   set violations [route_new_cells $before 8_eco_slew_drc]
 }
@@ -279,8 +307,13 @@ write_stage 8_eco
 write_summary 8_eco [list drc $violations port_buffers $port_buffers clock_buffers $clock_buffers \
   repaired_wns_ps [format %.1f $repaired_setup] repaired_hold_ps [format %.1f $repaired_hold] \
   detour_buffers $detour_buffers slew_rounds $slew_rounds slew_misses $slew_misses \
-  routed_wns_ps [format %.1f $routed_setup]] 0
+  routed_wns_ps [format %.1f $routed_setup] routed_hold_ps [format %.1f $routed_hold] \
+  routed_shift_hold_ps [format %.1f $routed_shift_hold]] 0
 if {$violations > 0} {
   error "the ECO route leaves $violations violations"
+}
+if {$routed_setup < 0 || min($routed_hold, $routed_shift_hold) < 0} {
+  error [format "the ECO routes miss timing after %d rounds: setup %.1f ps, hold %.1f ps, shift hold %.1f ps" \
+    $slew_rounds $routed_setup $routed_hold $routed_shift_hold]
 }
 check_flow_rules

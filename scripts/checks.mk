@@ -281,3 +281,19 @@ $(foreach count,$(ENTRY_COUNTS),$(foreach test,$(ENTRY_TESTS),$(eval $(call entr
 
 .PHONY: check-entries $(foreach count,$(ENTRY_COUNTS),$(foreach test,$(ENTRY_TESTS),check-entries-$(count)-$(test)))
 check-entries: $(foreach count,$(ENTRY_COUNTS),$(foreach test,$(ENTRY_TESTS),check-entries-$(count)-$(test)))
+
+# RELEASE FIGURES
+# Hold buffers by class on each routed level, then the figures that a
+# release records, from the sign-off reports and the checks above
+.PHONY: release-figures
+RELEASE_RUN ?= $(error give RELEASE_RUN, the name of the run that made the layouts)
+RELEASE_FIGURES ?= $(CHECKS_DIR)/release_figures.json
+
+release-figures:
+	@mkdir -p $(CHECKS_DIR)/hold_buffers
+	@for level in ha_slice home_agent; do \
+	  $(call check_pnr,scripts/hold_buffers.tcl,HOLD_DB=$(LAYOUT_DIR)/$$level/final.odb,$(CHECKS_DIR)/hold_buffers/$$level.log) \
+	    || { tail -n 20 $(CHECKS_DIR)/hold_buffers/$$level.log; exit 1; }; \
+	  grep -h '^hold_buffers ' $(CHECKS_DIR)/hold_buffers/$$level.log || exit 1; \
+	done
+	$(PYTHON) scripts/release_figures.py collect build --run $(RELEASE_RUN) --out $(RELEASE_FIGURES)

@@ -6,6 +6,9 @@ dict set tool_options macro_clock_tree {-max_slew 60 -max_skew 10}
 # Its hold repair otherwise pads ends that meet the margin narrowly, and
 # did so on about 2,000 slice ends a run on global routes.
 dict set tool_options global_route_hold {-hold_missed_only}
+# The same after the ECO route, where one end at 4.4 ps under a 5 ps margin
+# otherwise brought 619 buffers on the top's routed database (eco-hold-01)
+dict set tool_options eco_route_hold {-hold_missed_only}
 
 # REPORTS
 # Failing paths sorted by cause (logic, wire or skew)

@@ -122,8 +122,9 @@ set eco_clock_slew 55.0             ;# ps at TT, under sign-off's 60 ps
 # above the filter macros (run slicefix-02).
 set eco_hold_margin -0.1            ;# ps
 set port_buffer BUFx6f_ASAP7_75t_L
-set eco_slew_rounds 2               ;# repairs on the ECO routes
+set eco_route_rounds 2               ;# repairs on the ECO routes
 set eco_route_setup_margin 5.0      ;# ps, for a round that repairs setup
+set eco_route_hold_margin 0.0       ;# ps, below which a round repairs hold
 set eco_detour_buffer BUFx6f_ASAP7_75t_L
 set eco_detour_ratio 1.5            ;# route over pin spread
 
