@@ -207,3 +207,5 @@ signoff-make-02,2026-12-20,c3071ae,home_agent,signoff,18.8,,4.4,,0,5783.2,38111,
 signoff-make-02,2026-12-20,c3071ae,both,checks,18.8,,2.2,,,,,"make checks 8 of 8: flat timing +18.8/+2.2 ps; clock 464/87 ps at SS, 57 ps at FF, shares met (trunk 21.5 of 22 ps); cells, floorplan, scan, reset, entries pass"
 release-1.0,2026-12-20,c3071ae,ha_slice,signoff,34.1,,2.2,,0,5282.4,32226,"signoff --release on the layouts and record of signoff-make-02: SIGNOFF PASS, 28 passed, record 17 of 17; record signoff_make_02"
 release-1.0,2026-12-20,c3071ae,home_agent,signoff,18.8,,4.4,,0,5783.2,38111,"signoff --release on the layouts and record of signoff-make-02 after the slice's release: SIGNOFF PASS; record signoff_make_02"
+eco-hold-01,2026-12-21,c76f141,home_agent,eco,7.7,,10.1,,0,,,"ECO rounds repair hold after setup, 5 ps margin, every narrow end padded: 619 hold buffers for one end at 4.4 ps; record layout_eco_route_hold"
+eco-hold-02,2026-12-21,c76f141,home_agent,final,18.8,0.0,8.0,,0,5785.7,38125,"ECO rounds repair hold after setup, only ends under the 5 ps margin: 1 hold buffer, final hold 4.4 to 8.0 ps; record layout_eco_route_hold"
