@@ -410,3 +410,26 @@ doc/images/home_agent.png: $(TOP_DIR)/final.def flow/image.tcl
 	IMAGE_DEF=$(TOP_DIR)/final.def IMAGE_LEFS="$(SLICE_VIEWS)/ha_slice.lef" IMAGE_PNG=$(TOP_DIR)/final.png IMAGE_WIDTH=1800 \
 	  $(IMAGE_RUN) > $(TOP_DIR)/logs/image.log 2>&1
 	convert $(TOP_DIR)/final.png -resize 400x -colors 64 $@
+
+# SLICE PICTURES
+# The slice's placement density after the tree, and its clock tree from the
+# port to every sink, free branches in yellow to red by depth and gated ones
+# in cyan to violet
+SLICE_PICTURES ?= doc/images/ha_slice_density.png doc/images/ha_slice_clock.png
+.PHONY: slice-pictures
+slice-pictures: $(SLICE_PICTURES)
+
+$(word 1,$(SLICE_PICTURES)): $(SLICE_DIR)/6_cts.def flow/density_picture.tcl
+	@mkdir -p $(dir $@) $(LAYOUT_DIR)/runtime
+	@chmod 700 $(LAYOUT_DIR)/runtime
+	IMAGE_DEF=$(SLICE_DIR)/6_cts.def IMAGE_PNG=$(SLICE_DIR)/density.png IMAGE_WIDTH=2400 \
+	  QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(LAYOUT_DIR))/runtime openroad -exit -no_splash \
+	  flow/density_picture.tcl > $(SLICE_DIR)/logs/density_picture.log 2>&1
+	convert $(SLICE_DIR)/density.png -resize 1000x -colors 64 $@
+
+$(word 2,$(SLICE_PICTURES)): $(SLICE_DIR)/final.def flow/clock_picture.tcl scripts/clock_picture.py
+	@mkdir -p $(dir $@)
+	IMAGE_DEF=$(SLICE_DIR)/final.def IMAGE_CLOCK=clk IMAGE_SEGMENTS=$(SLICE_DIR)/clock_hops.txt \
+	  openroad -exit -no_splash flow/clock_picture.tcl > $(SLICE_DIR)/logs/clock_picture.log 2>&1
+	@grep -h '^clock_picture: ' $(SLICE_DIR)/logs/clock_picture.log
+	$(PYTHON_EXE) scripts/clock_picture.py $(SLICE_DIR)/clock_hops.txt $@ --width 1600
