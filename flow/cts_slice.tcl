@@ -98,7 +98,7 @@ repair_timing -hold -hold_margin $cts_hold_margin
 read_mode_sdc func
 
 # DETAILED PLACEMENT
-set_placement_padding -global -left $place_pad -right $place_pad
+set_cell_padding $place_pad
 detailed_placement
 check_placement
 global_connect

@@ -177,7 +177,8 @@ set repaired_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 
 # PORT BUFFERS
 # Sign-off wants a buffer between every switching port and the logic it
-# meets.
+# meets. The slice's ports have stood behind fixed buffers since stitching,
+# so this finds ports to buffer only at the top.
 set port_buffers [buffer_bare_ports $port_buffer]
 
 # PORT NET NAMES

@@ -78,7 +78,7 @@ for {set round 1} {$round <= $grt_repair_rounds} {incr round} {
   repair_timing -hold -hold_margin $grt_hold_margin {*}[tool_options global_route_hold]
   read_mode_sdc func
 
-  set_placement_padding -global -left $place_pad -right $place_pad
+  set_cell_padding $place_pad
   detailed_placement
   check_placement
   global_connect

@@ -93,6 +93,22 @@ proc apply_cell_list {} {
   set_dont_use {DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R DHL*_ASAP7_75t_R DLL*_ASAP7_75t_R ICG*_ASAP7_75t_R}
 }
 
+# Sites kept free each side of every cell in detailed placement. Cells fixed
+# in the rows keep none, because the placer legalizes their neighbours
+# against their bodies only and its check then fails on the fixed cell.
+proc set_cell_padding {sites} {
+  set_placement_padding -global -left $sites -right $sites
+  set fixed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isFixed] && [[$inst getMaster] getType] eq "CORE"} {
+      lappend fixed [$inst getName]
+    }
+  }
+  if {[llength $fixed] > 0} {
+    set_placement_padding -instances [get_cells $fixed] -left 0 -right 0
+  }
+}
+
 proc set_kit_parasitics {} {
   global platform_dir signal_layers clock_layers
   source $platform_dir/setRC.tcl
@@ -377,55 +393,182 @@ proc read_level_corners {{extra {}}} {
 # pin. An input meets logic when it has several loads or one that is neither
 # a buffer nor an inverter, an output when its net has other loads or its
 # driver is neither. A register counts as logic, as at sign-off, so an input
-# that only feeds a flop's D pin gets a buffer too. Inputs feed all their
-# loads through the new buffer, outputs take their driver through it.
-proc buffer_bare_ports {master} {
-  set block [ord::get_db_block]
-  set db [ord::get_db]
-  set clock_ports {}
+# that only feeds a flop's D pin gets a buffer too.
+proc clock_port_names {} {
+  set names {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
+      lappend names [get_full_name $source]
     }
   }
-  set count 0
-  foreach bterm [$block getBTerms] {
+  return $names
+}
+
+proc is_bare_port {bterm} {
+  set iterms [[$bterm getNet] getITerms]
+  if {[llength $iterms] > 1} {
+    return 1
+  }
+  set lib_cell [lindex [get_lib_cells -quiet */[[[[lindex $iterms 0] getInst] getMaster] getName]] 0]
+  return [expr {$lib_cell eq "" || !([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])}]
+}
+
+# Ports that switch and drive or are driven by something, clocks left out
+proc signal_ports {} {
+  set clock_ports [clock_port_names]
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports
+        || [llength [$net getITerms]] == 0} {
       continue
     }
-    set iterms [$net getITerms]
-    if {[llength $iterms] == 0} {
-      continue
+    lappend ports $bterm
+  }
+  return $ports
+}
+
+# Puts a new buffer between a port and its net and returns it. Inputs feed
+# all their loads through it, outputs take their driver through it.
+proc insert_port_buffer {bterm master} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst port_buffer_$index] ne "NULL" || [$block findNet port_buffer_$index] ne "NULL"} {
+    incr index
+  }
+  set name port_buffer_$index
+  set net [$bterm getNet]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set new_net [odb::dbNet_create $block $name]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $new_net
     }
-    set bare [expr {[llength $iterms] > 1}]
-    if {!$bare} {
-      set lib_cell [lindex [get_lib_cells -quiet */[[[[lindex $iterms 0] getInst] getMaster] getName]] 0]
-      if {$lib_cell eq "" || !([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])} {
-        set bare 1
-      }
-    }
-    if {!$bare} {
+  } else {
+    $bterm connect $new_net
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $new_net
+  return $inst
+}
+
+proc buffer_bare_ports {master} {
+  set count 0
+  foreach bterm [signal_ports] {
+    if {![is_bare_port $bterm]} {
       continue
     }
     set box [$bterm getBBox]
-    set name "port_buffer_$count"
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-    set new_net [odb::dbNet_create $block $name]
-    if {[$bterm getIoType] eq "INPUT"} {
-      foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $new_net
-      }
-      [$inst findITerm A] connect $net
-      [$inst findITerm Y] connect $new_net
-    } else {
-      $bterm connect $new_net
-      [$inst findITerm A] connect $net
-      [$inst findITerm Y] connect $new_net
-    }
+    set inst [insert_port_buffer $bterm $master]
     $inst setLocation [$box xMin] [$box yMin]
     $inst setPlacementStatus PLACED
+    incr count
+  }
+  return $count
+}
+
+# A port that stands behind a buffer fixed there already
+proc has_fixed_buffer {bterm} {
+  set iterms [[$bterm getNet] getITerms]
+  if {[llength $iterms] != 1} {
+    return 0
+  }
+  set inst [[lindex $iterms 0] getInst]
+  return [expr {[string match port_buffer_* [$inst getName]] && [$inst isFixed]}]
+}
+
+# FIXED PORT BUFFERS
+# Every signal port, bare or not, gets a buffer fixed on the free run of
+# sites nearest its pin, padded by the sites given, so that the load seen
+# at the pin is that buffer's whatever placement and repair do later. The
+# buffer and the wire between it and the port are dont-touch. Ports that
+# match a pattern in skip are left for a later call. Returns the count.
+proc fix_port_buffers {master padding {skip {}}} {
+  set block [ord::get_db_block]
+  set master_db [[ord::get_db] findMaster $master]
+  set width [$master_db getWidth]
+  set height [$master_db getHeight]
+
+  # Free runs of each row, between the cells already fixed there
+  set occupied {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isFixed]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax] $site [$row getOrient]]
+  }
+
+  set count 0
+  foreach bterm [signal_ports] {
+    set name [$bterm getName]
+    set skipped [has_fixed_buffer $bterm]
+    foreach pattern $skip {
+      if {[string match $pattern $name]} {
+        set skipped 1
+      }
+    }
+    if {$skipped} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    set best {}
+    foreach row $rows {
+      lassign $row row_y row_lx row_ux site orient
+      set reach_y [expr {abs($row_y + $height / 2 - $pin_y)}]
+      if {$best ne "" && $reach_y >= [lindex $best 0]} {
+        continue
+      }
+      set taken {}
+      if {[dict exists $occupied $row_y]} {
+        set taken [lsort -integer -index 0 [dict get $occupied $row_y]]
+      }
+      set free_lx $row_lx
+      foreach span [concat $taken [list [list $row_ux $row_ux]]] {
+        lassign $span span_lx span_ux
+        set gap_lx [expr {$free_lx + $padding * $site}]
+        set gap_ux [expr {min($span_lx, $row_ux) - $padding * $site - $width}]
+        set free_lx [expr {max($free_lx, $span_ux)}]
+        if {$gap_ux < $gap_lx} {
+          continue
+        }
+        set x [expr {min(max($pin_x - $width / 2, $gap_lx), $gap_ux)}]
+        set x [expr {$row_lx + (($x - $row_lx + $site - 1) / $site) * $site}]
+        if {$x > $gap_ux} {
+          set x [expr {$row_lx + (($x - $row_lx) / $site - 1) * $site}]
+        }
+        if {$x < $gap_lx || $x > $gap_ux} {
+          continue
+        }
+        set reach [expr {abs($x + $width / 2 - $pin_x) + $reach_y}]
+        if {$best eq "" || $reach < [lindex $best 0]} {
+          set best [list $reach $x $row_y $orient]
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "no free site for the buffer of $name"
+    }
+
+    lassign $best reach x y orient
+    set inst [insert_port_buffer $bterm $master]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    # FIRM is written to DEF as FIXED
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+    [$bterm getNet] setDoNotTouch 1
+    dict lappend occupied $y [list $x [expr {$x + $width}]]
     incr count
   }
   return $count

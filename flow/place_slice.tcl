@@ -21,7 +21,7 @@ if {$place_repair_timing} {
 }
 
 # DETAILED PLACEMENT
-set_placement_padding -global -left $place_pad -right $place_pad
+set_cell_padding $place_pad
 detailed_placement
 improve_placement
 check_placement

@@ -8,6 +8,13 @@ read_flow_sdc
 set_kit_parasitics
 apply_cell_list
 
+# PORT BUFFERS
+# Fixed beside their pins before any placement, so that the top sees the
+# same pin loads from every build of the slice. The scan ports are buffered
+# once the chains reach them.
+set port_buffers [fix_port_buffers $port_buffer $place_pad \
+  [list $scan_in_port* $scan_out_port* $scan_enable_port]]
+
 # FIRST PLACEMENT
 # Only to order the chains by location
 global_placement -timing_driven -keep_resize_below_overflow $place_resize -density $place_density
@@ -84,6 +91,8 @@ foreach entry [lsort -integer -index 0 $others] {
 }
 set levels [build_enable_tree $scan_enable_port $sinks $scan_enable_buffer $scan_enable_fanout]
 puts $report "scan enable: [llength $sinks] pins under $levels levels of $scan_enable_buffer"
+incr port_buffers [fix_port_buffers $port_buffer $place_pad]
+puts $report "port buffers fixed at their pins: $port_buffers"
 close $report
 global_connect
 

@@ -52,6 +52,7 @@ set scan_chains {
 set sync_first_stage_pattern {*first_stage*}
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_fanout 24
+set port_buffer BUFx6f_ASAP7_75t_L  ;# fixed beside every signal pin at stitching
 
 # POWER
 set pdn_rail_width 0.018
@@ -121,7 +122,6 @@ set eco_clock_slew 55.0             ;# ps at TT, under sign-off's 60 ps
 # 467 buffers, and the ECO route then kept 5 violations in the crowded rows
 # above the filter macros (run slicefix-02).
 set eco_hold_margin -0.1            ;# ps
-set port_buffer BUFx6f_ASAP7_75t_L
 set eco_route_rounds 2               ;# repairs on the ECO routes
 set eco_route_setup_margin 5.0      ;# ps, for a round that repairs setup
 set eco_route_hold_margin 0.0       ;# ps, below which a round repairs hold
