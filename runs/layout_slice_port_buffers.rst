@@ -15,7 +15,7 @@ The ECO still calls its own port buffering, which the top needs. On the slice it
 Results
 -------
 
-Run portbuf-01 rebuilt the slice of release 1.0's netlist from its floorplan to its views on 4 threads. The release column is the slice of signoff-make-02. The distance is from the pin's centre to the centre of the first buffer or inverter on the port's net, over the 1,040 signal ports, and the hold buffers are counted by ``scripts/hold_buffers.tcl``.
+Run portbuf-01 rebuilt the slice of release 1.0's netlist from its floorplan to its views on 4 threads, with the flow of commit 13005ef but the ECO rounds as they stood before be6f9b6. Its ECO ran no round, since it found no slew miss and no negative slack. The release column is the slice of signoff-make-02. The distance is from the pin's centre to the centre of the first buffer or inverter on the port's net, over the 1,040 signal ports, and the hold buffers are counted by ``scripts/hold_buffers.tcl``.
 
 .. list-table::
    :header-rows: 1

@@ -209,4 +209,4 @@ release-1.0,2026-12-20,c3071ae,ha_slice,signoff,34.1,,2.2,,0,5282.4,32226,"signo
 release-1.0,2026-12-20,c3071ae,home_agent,signoff,18.8,,4.4,,0,5783.2,38111,"signoff --release on the layouts and record of signoff-make-02 after the slice's release: SIGNOFF PASS; record signoff_make_02"
 eco-hold-01,2026-12-21,c76f141,home_agent,eco,7.7,,10.1,,0,,,"ECO rounds repair hold after setup, 5 ps margin, every narrow end padded: 619 hold buffers for one end at 4.4 ps; record layout_eco_route_hold"
 eco-hold-02,2026-12-21,c76f141,home_agent,final,18.8,0.0,8.0,,0,5785.7,38125,"ECO rounds repair hold after setup, only ends under the 5 ps margin: 1 hold buffer, final hold 4.4 to 8.0 ps; record layout_eco_route_hold"
-portbuf-01,2026-12-21,dfe436f,ha_slice,final,47.8,0.0,2.7,0,0,5342.0,32055,"port buffers fixed beside their pins at stitching: 1,040 buffers 2.7 um median and 4.6 um at most from their pins, none added by the ECO; signal input loads 1.26 to 2.11 fF in the SS view; sign-off slack passes at +45.2/+2.8 ps, electrical fails on 12 pins of one scan enable branch (334.3 ps); record layout_slice_port_buffers"
+portbuf-01,2026-12-21,13005ef,ha_slice,final,47.8,0.0,2.7,0,0,5342.0,32055,"port buffers fixed beside their pins at stitching: 1,040 buffers 2.7 um median and 4.6 um at most from their pins, none added by the ECO; signal input loads 1.26 to 2.11 fF in the SS view; sign-off slack passes at +45.2/+2.8 ps, electrical fails on 12 pins of one scan enable branch (334.3 ps); record layout_slice_port_buffers"
