@@ -336,9 +336,13 @@ foreach inst $slice_insts {
 # fixed spacing (see the plan's column wiring), since repair_design sizes
 # each repeater to its own segment's load and strings x2 buffers along
 # them. Each net with one driver and loads farther than the spacing gets a
-# straight chain toward its farthest load in each direction, and every
-# load hangs on the nearest point of its chain. Nets of ports are left to
-# the port buffers.
+# straight chain toward its farthest load in each direction, and every top
+# load hangs on the nearest point of its chain. The pins of each slice get
+# a tap of the same cell beside them instead, fed from the nearest point.
+# Hung straight on the chain, each slice pin was a stub across the lane's
+# offset, and repair split the stubs with strings of x2 and x3 buffers
+# (seven on one request data bit between two repeaters). Nets of ports are
+# left to the port buffers.
 proc slice_box_at {location} {
   foreach inst $::slice_insts {
     set box [$inst getBBox]
@@ -426,21 +430,47 @@ proc repeat_net {net master reach} {
       lappend nodes [list {*}$location $upstream]
       incr added
     }
+    set slice_points {}
     foreach point $points {
-      set best [lindex $nodes 0]
-      foreach node $nodes {
-        if {[distance [lrange $point 0 1] $node] < [distance [lrange $point 0 1] $best]} {
-          set best $node
-        }
-      }
       set load [lindex $point 2]
+      if {[[[$load getInst] getMaster] isBlock]} {
+        dict lappend slice_points [$load getInst] $point
+        continue
+      }
+      set best [nearest_node $nodes [lrange $point 0 1]]
       if {[lindex $best 2] ne $net} {
         $load disconnect
         $load connect [lindex $best 2]
       }
     }
+
+    # SLICE TAPS
+    dict for {slice members} $slice_points {
+      set sum_y 0
+      foreach point $members {
+        incr sum_y [lindex $point 1]
+      }
+      set location [list [expr {[[$slice getBBox] xMin] - $::tap_offset}] [expr {$sum_y / [llength $members]}]]
+      set tap [control_buffer column_repeater_tap_[incr ::column_taps] $master $location]
+      [$tap findITerm A] connect [lindex [nearest_node $nodes $location] 2]
+      foreach point $members {
+        [lindex $point 2] disconnect
+        [lindex $point 2] connect [[$tap findITerm Y] getNet]
+      }
+      incr added
+    }
   }
   return $added
+}
+
+proc nearest_node {nodes location} {
+  set best [lindex $nodes 0]
+  foreach node $nodes {
+    if {[distance $location $node] < [distance $location $best]} {
+      set best $node
+    }
+  }
+  return $best
 }
 
 # Chains along the column take lanes across its width in turn, and their
@@ -449,13 +479,15 @@ proc repeat_net {net master reach} {
 # stalled, while the column's western half stayed empty (run topcol-04).
 set core [$block getCoreArea]
 set lane_west [expr {[$core xMin] + [dbu 2.0]}]
-set lane_east [expr {[[[lindex $slice_insts 0] getBBox] xMin] - [dbu [expr {[lindex $slice_halo 0] + $slice_pin_channel + 2.0}]]}]
+set tap_offset [dbu [expr {[lindex $slice_halo 0] + $slice_pin_channel + 2.0}]]
+set lane_east [expr {[[[lindex $slice_insts 0] getBBox] xMin] - $tap_offset}]
 set column_lanes {}
 for {set x $lane_west} {$x <= $lane_east} {incr x [dbu $column_lane_pitch]} {
   lappend column_lanes $x
 }
 set column_chains 0
 set column_repeaters 0
+set column_taps 0
 set repeated_nets 0
 set reach [dbu $column_repeater_spacing]
 foreach net [$block getNets] {
@@ -474,6 +506,7 @@ if {$column_repeaters > 0} {
 }
 set report [open $::env(LAYOUT_OUT)/reports/5_place_column.rpt w]
 puts $report "$column_repeater every $column_repeater_spacing um: $column_repeaters repeaters on $repeated_nets nets"
+puts $report "$column_taps slice taps"
 puts $report "[llength $flag_registers] flag registers beside the arbiter"
 close $report
 
