@@ -857,9 +857,9 @@ The upper layers' wire delay is small against a buffer's own delay at SS, so eve
 - The RVT cells are about 25% slower, and the x2 chain that repair left costs 110 ps per 100 um, twice as much.
 - A 230 um run then takes three stages and about 130 ps, where the x2 chain took about 250 ps. With the extracted wire values the chosen stage gives 49 ps per 100 um on M5 and 48 on M7.
 
-The placement stage finds every top net with a single driver, no port and a load more than 100 um away. It lays a chain of these repeaters toward the farthest load in each direction, and hangs every load on the nearest point of its chain. The repairs that follow may buffer around them but do not resize or remove them, because area recovery at the clock tree once shrank them to x2 and strung new x2 buffers between them (run topcol-01).
+The placement stage finds every top net with a single driver, no port and a load more than 100 um away. It lays a chain of these repeaters toward the farthest load in each direction, and hangs every load in the top on the nearest point of its chain. Each slice that the net reaches gets a tap of the same cell beside its pins, fed from the nearest chain point, so that no chain point drives long stubs across the column to slice pins. The repairs that follow may buffer around them but do not resize or remove them, because area recovery at the clock tree once shrank them to x2 and strung new x2 buffers between them (run topcol-01).
 
-Chains along the column run in lanes 4 um apart across its whole width, taken in turn, and their repeaters are staggered by up to three eighths of a spacing. The placer packs the column's logic into the 25 um beside the slices' pins. Straight chains therefore put the repeaters of a whole bus on one spot there, and the ECO's detailed route stalled beside slice 5 (runs topcol-02 and topcol-04). With lanes it routed clean (run topcol-05). The request bus still has x2 and x3 load-slew buffers between its repeaters, on the stubs from the lane to the eight slices' pins.
+Chains along the column run in lanes 4 um apart across its whole width, taken in turn, and their repeaters are staggered by up to three eighths of a spacing. The placer packs the column's logic into the 25 um beside the slices' pins. Straight chains therefore put the repeaters of a whole bus on one spot there, and the ECO's detailed route stalled beside slice 5 (runs topcol-02 and topcol-04). With lanes it routed clean (run topcol-05). Without taps the request bus had x2 and x3 load-slew buffers on the stubs from the lane to the eight slices' pins. With them it keeps only the load-slew buffers from its register to the first repeater and the max-length buffers on the chain segments, and the top's repair buffers fell from 10,724 to 8,901 (run taps-01).
 
 The column registers of the merge flags (``column_avail``, ``column_two``) stand beside the arbiter logic that they feed, at the mean of their loads. The wire up the column then has the first cycle and the arbitration the second, with +410 ps and +26 ps of slack after extraction (run topcol-05). Beside the slice pins, wire and arbitration shared the second cycle and missed by 73 ps on global routes (run topcol-03).
 

@@ -210,3 +210,5 @@ release-1.0,2026-12-20,c3071ae,home_agent,signoff,18.8,,4.4,,0,5783.2,38111,"sig
 eco-hold-01,2026-12-21,c76f141,home_agent,eco,7.7,,10.1,,0,,,"ECO rounds repair hold after setup, 5 ps margin, every narrow end padded: 619 hold buffers for one end at 4.4 ps; record layout_eco_route_hold"
 eco-hold-02,2026-12-21,c76f141,home_agent,final,18.8,0.0,8.0,,0,5785.7,38125,"ECO rounds repair hold after setup, only ends under the 5 ps margin: 1 hold buffer, final hold 4.4 to 8.0 ps; record layout_eco_route_hold"
 portbuf-01,2026-12-21,13005ef,ha_slice,final,47.8,0.0,2.7,0,0,5342.0,32055,"port buffers fixed beside their pins at stitching: 1,040 buffers 2.7 um median and 4.6 um at most from their pins, none added by the ECO; signal input loads 1.26 to 2.11 fF in the SS view; sign-off slack passes at +45.2/+2.8 ps, electrical fails on 12 pins of one scan enable branch (334.3 ps); record layout_slice_port_buffers"
+taps-01,2026-12-21,86e6391,home_agent,place,91.9,0.0,-6.7,0,,4958.9,27113,"slice taps on the column chains, around the slice views of signoff-make-02: 2,252 taps, repair buffers 6,397 against 9,457 (request bus into the slices 2,165 against 4,411); record layout_top_slice_taps"
+taps-01,2026-12-21,86e6391,home_agent,final,71.8,0.0,7.7,0,0,6050.8,40343,"repair buffers 8,901 against 10,724, hold buffers 7,405 against 5,617; sign-off slack and electrical pass at +71.9/+7.7 ps; ECO rounds before be6f9b6; record layout_top_slice_taps"
