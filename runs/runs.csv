@@ -212,3 +212,10 @@ eco-hold-02,2026-12-21,c76f141,home_agent,final,18.8,0.0,8.0,,0,5785.7,38125,"EC
 portbuf-01,2026-12-21,13005ef,ha_slice,final,47.8,0.0,2.7,0,0,5342.0,32055,"port buffers fixed beside their pins at stitching: 1,040 buffers 2.7 um median and 4.6 um at most from their pins, none added by the ECO; signal input loads 1.26 to 2.11 fF in the SS view; sign-off slack passes at +45.2/+2.8 ps, electrical fails on 12 pins of one scan enable branch (334.3 ps); record layout_slice_port_buffers"
 taps-01,2026-12-21,86e6391,home_agent,place,91.9,0.0,-6.7,0,,4958.9,27113,"slice taps on the column chains, around the slice views of signoff-make-02: 2,252 taps, repair buffers 6,397 against 9,457 (request bus into the slices 2,165 against 4,411); record layout_top_slice_taps"
 taps-01,2026-12-21,86e6391,home_agent,final,71.8,0.0,7.7,0,0,6050.8,40343,"repair buffers 8,901 against 10,724, hold buffers 7,405 against 5,617; sign-off slack and electrical pass at +71.9/+7.7 ps; ECO rounds before be6f9b6; record layout_top_slice_taps"
+tree-00,2026-12-21,c76f141,ha_slice,final,34.8,0.0,2.2,,0,5271.0,31958,"release 1.0 slice of signoff-make-02 filed by clock gate (scripts/clock_branches.tcl): 82 gates, 1,824 free registers; register skew 19.0/19.4 ps at the tree, 39.6/31.9 ps routed (SS/FF); record slice_clock_balance"
+tree-01,2026-12-21,c76f141,ha_slice,final,34.8,0.0,2.2,,0,5271.0,31958,"unchanged flow from the release placement at 4 threads: same tree and final figures as the release; slice skew with SRAMs 63.4 ps SS routed; record slice_clock_balance"
+tree-02,2026-12-21,c76f141,ha_slice,final,-11.9,-29.0,-0.2,,0,5391.3,33090,"tree skew limit 10 ps: register skew 8.1 ps at the tree, 45.1/41.9 ps routed, latest 312.7 ps; rejected; record slice_clock_balance"
+tree-03,2026-12-21,c76f141,ha_slice,route,,,,,1,,,"clock gates copied next to their registers (285 gates): register skew 22.9 ps at the tree; detailed route left 1 violation; record slice_clock_balance"
+tree-04,2026-12-21,c76f141,ha_slice,cts,15.3,0.0,8.8,0,,5365.5,32059,"gate copies and 10 ps tree skew limit: register skew 14.0/15.4 ps at the tree, latest 285.3 ps; not routed in time; record slice_clock_balance"
+tree-05,2026-12-21,c76f141,ha_slice,final,5.7,0.0,1.3,,0,5324.4,32509,"clock slew aim 35 ps: register skew 20.8 ps at the tree, 49.0/36.6 ps routed; rejected; record slice_clock_balance"
+tree-06,2026-12-21,c76f141,ha_slice,final,34.0,0.0,1.8,,0,5271.0,31958,"short clock nets held to 1.25 times their span in global route: register skew 40.1/32.2 ps routed; no gain; record slice_clock_balance"
