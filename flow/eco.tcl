@@ -123,6 +123,21 @@ proc read_routed_mode {mode spef} {
   }
 }
 
+# The router's timer gives a net that case analysis holds constant no slew,
+# while sign-off times its slew all the same: an INVx1 that placement repair
+# hung on a scan enable branch read 0 ps here and 334 ps at sign-off
+# (portbuf-01). Slew and load are therefore counted and repaired with the
+# functional mode's test controls free.
+proc test_controls {state} {
+  global test_control_ports
+  set ports [get_ports $test_control_ports]
+  if {$state eq "free"} {
+    unset_case_analysis $ports
+  } else {
+    set_case_analysis 0 $ports
+  }
+}
+
 proc instance_set {} {
   set insts {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -159,8 +174,10 @@ global_route -start_incremental
 # A few nets exceed the library's limits only on their extracted wires (a
 # top net at 0.42 ns against 0.32 in run layout-37, a slice buffer input at
 # 0.34 in layout-35); they are repaired before timing.
+test_controls free
 set detour_buffers [buffer_detours $eco_detour_buffer $eco_detour_ratio]
 repair_design -slew_margin 5 -cap_margin 5 -match_cell_footprint
+test_controls held
 
 # TIMING
 # Last misses on the extracted routes are repaired here, hold in both modes.
@@ -266,7 +283,9 @@ while {1} {
   foreach corner $level_corners {
     read_spef -corner $corner $eco_spef
   }
+  test_controls free
   set slew_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  test_controls held
   set routed_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
   set routed_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
   read_routed_mode shift $eco_spef
@@ -278,12 +297,14 @@ while {1} {
   if {($slew_misses == 0 && $timing_met) || $slew_rounds == $eco_route_rounds || $violations > 0} {
     break
   }
-  report_check_types -max_slew -max_capacitance -violators
   incr slew_rounds
   set before [instance_set]
   global_route -start_incremental
+  test_controls free
+  report_check_types -max_slew -max_capacitance -violators
   incr detour_buffers [buffer_detours $eco_detour_buffer $eco_detour_ratio]
   repair_design -slew_margin 5 -cap_margin 5 -match_cell_footprint
+  test_controls held
 
   # Setup first, then hold of both modes on what the setup repair left
   if {$routed_setup < 0} {

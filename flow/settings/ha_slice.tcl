@@ -122,6 +122,7 @@ set eco_clock_slew 55.0             ;# ps at TT, under sign-off's 60 ps
 # 467 buffers, and the ECO route then kept 5 violations in the crowded rows
 # above the filter macros (run slicefix-02).
 set eco_hold_margin -0.1            ;# ps
+set test_control_ports {scan_en}    ;# held at 0 in the functional mode
 set eco_route_rounds 2               ;# repairs on the ECO routes
 set eco_route_setup_margin 5.0      ;# ps, for a round that repairs setup
 set eco_route_hold_margin 0.0       ;# ps, below which a round repairs hold

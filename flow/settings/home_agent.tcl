@@ -150,6 +150,7 @@ set drt_retry_below 200             ;# violations left that a second call takes 
 set eco_clock_slew 55.0             ;# ps at TT, under sign-off's 60 ps
 set eco_hold_margin 2.0             ;# ps
 set port_buffer BUFx6f_ASAP7_75t_L
+set test_control_ports {scan_en test_mode} ;# held at 0 in the functional mode
 set eco_route_rounds 2               ;# repairs on the ECO routes
 set eco_route_setup_margin 5.0      ;# ps, for a round that repairs setup
 set eco_route_hold_margin 5.0       ;# ps, below which a round repairs hold
