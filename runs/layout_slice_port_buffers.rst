@@ -73,11 +73,11 @@ Sign-off
            fail slew/func/SS: 12 pins over; worst rebuffer3248/A 0.3343 ns (at most 0.32), rebuffer3250/A 0.3343 ns (at most 0.32)
            fail slew/shift/SS: 12 pins over; worst rebuffer3248/A 0.3343 ns (at most 0.32), rebuffer3250/A 0.3343 ns (at most 0.32)
 
-Repair at the placement stage hung an ``INVx1`` on the enable tree's leaf net ``scan_enable_1_304`` and let it drive eight ``INVx11`` over 46 um of routed wire. The other three pins are scan enable pins of ``u_tracker.rcl_line`` at 325 ps. The flow's own final report shows the same 12 pins, while the ECO's slew rounds, on the router's extraction, found no miss and did not run. The fixed buffers are not on this net. The branch comes from a different placement, so the change caused it only indirectly.
+Repair at the placement stage hung an ``INVx1`` on the enable tree's leaf net ``scan_enable_1_304`` and let it drive eight ``INVx11`` over 46 um of routed wire. The other three pins are scan enable pins of ``u_tracker.rcl_line`` at 325 ps. The flow's own final report shows the same 12 pins, while the ECO's slew rounds, on the router's extraction, found no miss and did not run. The fixed buffers are not on this net. Repair cells on the enable tree's nets are not new, since the release slice has 57 of them and portbuf-01 has 127. The change brought on this branch only through a different placement, and we did not trace which repair step builds such cells on a net that the constraints hold constant in both modes.
 
 Not checked
 -----------
 
-- The electrical miss above is open. The slice of portbuf-01 would not pass a whole sign-off until that branch is repaired.
+- The electrical miss above is repaired by the ECO since run eco-slew-01 (record *Slew on the test controls' nets in the ECO*). Sign-off was not run again on the repaired slice.
 - Only one slice was built with the fixed buffers, so the claim that the pin loads stay put between builds rests on the buffers' fixed sites and dont-touch wires, not on a second build.
-- No top was built around the views of portbuf-01, and no whole sign-off, flat timing or DRC was run on it.
+- One top was built around the views of portbuf-01, with the slice taps (run taps-02, record *Slice taps on the column chains*), and met timing in the flow's own final report at +47.5 / +6.9 ps. No sign-off, flat timing or DRC was run on it or on the slice's whole layout.

@@ -93,8 +93,13 @@ Sign-off
 
 The worst setup path is now the output ``cl_rcl_addr[79]`` from its register in ``u_recall``, and the worst slew is 225.8 ps at ``u_slice7/ring_in_data[2]``.
 
+Around the slice with fixed port buffers
+----------------------------------------
+
+Run taps-02 built the top with the taps around the views of portbuf-01, with main's flow at commit 24d5056 (the ECO rounds of be6f9b6 included). It placed 2,299 taps and read +57.1 / -5.6 ps at placement, +67.9 / +9.0 ps after the tree and +47.5 / +6.9 ps in the flow's final extracted timing, with 9,260 repair buffers and 40,928 cells. The ECO found one top port to buffer. Sign-off was not run on it.
+
 Not checked
 -----------
 
-- The top was built around the slice views of release 1.0, not those of a slice with fixed port buffers (record *Slice port buffers fixed at their pins*).
+- Only taps-01 was judged by sign-off. Taps-02, around the slice with fixed port buffers, has the flow's own timing only.
 - Only the slack and electrical groups of sign-off were run on taps-01. Flat timing, the clock check and DRC were not.
