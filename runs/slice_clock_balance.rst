@@ -1,7 +1,7 @@
 Balancing the slice's gated clock branches
 ==========================================
 
-The slice's own clock skew in release 1.0 is 66 ps at SS and 40 ps at FF against its 76 ps share (signoff-make-02, ``make checks``). We set out to bring the registers' skew at SS to 40 ps or less by balancing the branches behind the clock gates against the free ones. The measurements below show that the gated and free branches are already balanced at the tree stage, and that the skew grows between the tree's estimate and the extracted routes. None of the five tree variants we routed improved the routed skew, so the flow is unchanged.
+The slice's own clock skew in release 1.0 is 66 ps at SS and 40 ps at FF against its 76 ps share (signoff-make-02, ``make checks``). We set out to bring the registers' skew at SS to 40 ps or less by balancing the branches behind the clock gates against the free ones. The measurements below show that the gated and free branches are already balanced at the tree stage, and that the skew grows between the tree's estimate and the extracted routes. None of the six variants we routed improved the routed skew at SS, so the flow is unchanged.
 
 Release tree by branch
 ----------------------
@@ -77,7 +77,7 @@ The tree is not touched after the tree stage. Its 504 buffers on ``clk``, the SR
 
 The arrivals from the global routes of 7_grt correlate no better. They read 36.4 ps later than the routed arrivals on average, with 4.6 ps of deviation, against 4.8 ps for the tree stage's estimate.
 
-We also found that the settings' ``clock_wire_layer`` has no effect on the estimate. Estimates of the release tree with clock wires set to M2, M3, M4, M5, M6, or to ten times the resistance, gave exactly the same arrivals, and only a change of the signal wire values moved them. The tree stage therefore times its clock nets with the kit's signal wire values, 32 ohm/um and 0.17 fF/um, while the routed clock nets run mostly on M4 to M6 (12 to 20 ohm/um) with 8.2 mm of 25.9 mm on M2 and M3.
+We also found that the settings' ``clock_wire_layer`` has no effect on the estimate. Estimates of the release tree with clock wires set to M2, M3, M4, M5, M6, or to ten times M5's resistance, gave exactly the same arrivals, and only a change of the signal wire values moved them. The tree stage therefore times its clock nets with the kit's signal wire values, 32 ohm/um and 0.17 fF/um, while the routed clock nets run mostly on M4 to M6 (12 to 20 ohm/um) with 8.2 mm of 25.9 mm on M2 and M3.
 
 Variants
 --------
@@ -89,6 +89,7 @@ Each variant started from the release's placed slice (5_place of signoff-make-02
 - tree-04 combines both.
 - tree-05 aims at 35 ps of clock slew in place of 45, for sharper edges that depend less on the wire.
 - tree-06 holds clock nets of up to six loads and 30 um span to 1.25 times their span in global routing, as the top does.
+- tree-07 builds the tree with M5's wire values in place of the kit's signal wire values, which the tree stage otherwise times its clock nets with, and sets the kit's values back after the tree.
 
 Tree stage (the stage's own clock report, hold buffers by ``scripts/hold_buffers.tcl``):
 
@@ -131,6 +132,12 @@ Tree stage (the stage's own clock report, hold buffers by ``scripts/hold_buffers
      - 268.8
      - 664
      - 837 / 3,388 / 154
+   * - tree-07
+     - 24.8 / 23.8
+     - 53.4 / 35.6
+     - 266.2
+     - 481
+     - 738 / 3,130 / 210
 
 Routed and extracted (final database, the same clock report on its SPEF; timing from the final report):
 
@@ -167,6 +174,11 @@ Routed and extracted (final database, the same clock report on its SPEF; timing 
      - 64.0 / 40.3
      - 264.1
      - +34.0 / +1.8
+   * - tree-07
+     - 40.4 / 25.2
+     - 69.1 / 37.5
+     - 269.6
+     - +6.6 / +4.3
 
 A tighter tree at the estimate came out looser once routed. tree-02 had 8.1 ps of register skew at the tree stage and 45.1 ps after routing, with 28 ps more insertion at the tree stage, 49 ps more after routing, and a setup miss. tree-05 lost 29 ps of setup slack and its SRAMs led the registers' mean by 41 ps. Gate copies (tree-03) left one violation after two rounds of 64 detailed routing passes:
 
@@ -174,17 +186,17 @@ A tighter tree at the estimate came out looser once routed. tree-02 had 8.1 ps o
 
   Error: route.tcl, 41 detailed route leaves 1 violations
 
-Holding the short clock nets' lengths (tree-06) changed nothing that matters.
+Holding the short clock nets' lengths (tree-06) changed nothing that matters. The M5 wire values (tree-07) did change the tree, so the tree builder reads the signal wire values. Its routed skew fell at FF from 31.9 to 25.2 ps but not at SS, its skew with the SRAMs rose to 69.1 ps at SS, and setup lost 28 ps.
 
 Conclusion
 ----------
 
-The slice's routed register skew is set by how far the routed upper levels of the tree differ from the placement estimate, not by the balance of gated against free branches. Balancing at the tree stage cannot take it below about 40 ps at SS while the estimate is off by ±15 ps on single branches. A fix has to come where the clock nets' real parasitics are known. For example, after the ECO route the early leaves could be padded and the late ones re-sized from the extracted arrivals. Another option is to find a wire setting that the tree builder and the stage's timing both honour. We have tried neither. The release tree stays, and so do the slice's insertion and the plan's clock shares.
+The slice's routed register skew is set by how far the routed upper levels of the tree differ from the placement estimate, not by the balance of gated against free branches. Balancing at the tree stage cannot take it below about 40 ps at SS while the estimate is off by ±15 ps on single branches. A fix has to come where the clock nets' real parasitics are known. For example, after the ECO route the early leaves could be padded and the late ones re-sized from the extracted arrivals. We have not tried that. A closer wire model for the tree alone (tree-07) was not enough. The release tree stays, and so do the slice's insertion and the plan's clock shares.
 
 Not checked
 -----------
 
 - tree-04 had not finished detailed routing when this record was written. Its tree-stage figures are above, and the figures after routing are missing.
 - The clock reports here count the slice alone, from its own ``clk`` port. The 66 ps of ``make checks`` counts every copy in the top from its own pin, so the two figures differ by a few ps. No variant went through ``make checks`` or sign-off.
-- Whether the tree builder itself reads the clock wire setting was not tested. Only the stage's timing was tested.
+- tree-07 shows that the tree builder reads the signal wire values. Whether it also reads the clock wire setting was not tested.
 - Gate copies were not checked for equivalence or scan.
