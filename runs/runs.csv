@@ -216,7 +216,7 @@ tree-00,2026-12-21,c76f141,ha_slice,final,34.8,0.0,2.2,,0,5271.0,31958,"release 
 tree-01,2026-12-21,c76f141,ha_slice,final,34.8,0.0,2.2,,0,5271.0,31958,"unchanged flow from the release placement at 4 threads: same tree and final figures as the release; slice skew with SRAMs 63.4 ps SS routed; record slice_clock_balance"
 tree-02,2026-12-21,c76f141,ha_slice,final,-11.9,-29.0,-0.2,,0,5391.3,33090,"tree skew limit 10 ps: register skew 8.1 ps at the tree, 45.1/41.9 ps routed, latest 312.7 ps; rejected; record slice_clock_balance"
 tree-03,2026-12-21,c76f141,ha_slice,route,,,,,1,,,"clock gates copied next to their registers (285 gates): register skew 22.9 ps at the tree; detailed route left 1 violation; record slice_clock_balance"
-tree-04,2026-12-21,c76f141,ha_slice,cts,15.3,0.0,8.8,0,,5365.5,32059,"gate copies and 10 ps tree skew limit: register skew 14.0/15.4 ps at the tree, latest 285.3 ps; not routed in time; record slice_clock_balance"
+tree-04,2026-12-21,c76f141,ha_slice,final,4.6,0.0,6.1,,0,5428.3,32618,"gate copies and 10 ps tree skew limit: register skew 14.0/15.4 ps at the tree, 32.6/25.2 ps routed, 64.4 ps with SRAMs at SS, latest 291.8 ps (+28 ps); not taken; record slice_clock_balance"
 tree-05,2026-12-21,c76f141,ha_slice,final,5.7,0.0,1.3,,0,5324.4,32509,"clock slew aim 35 ps: register skew 20.8 ps at the tree, 49.0/36.6 ps routed; rejected; record slice_clock_balance"
 tree-06,2026-12-21,c76f141,ha_slice,final,34.0,0.0,1.8,,0,5271.0,31958,"short clock nets held to 1.25 times their span in global route: register skew 40.1/32.2 ps routed; no gain; record slice_clock_balance"
 eco-slew-01,2026-12-21,24d5056,ha_slice,final,47.8,0.0,2.7,,0,,,"ECO slew and load repair with the test controls free, on portbuf-01's routed slice: one buffer on the scan enable branch, no slew miss left (12 at 334 ps before); record layout_eco_constant_slew"

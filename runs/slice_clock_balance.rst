@@ -1,7 +1,7 @@
 Balancing the slice's gated clock branches
 ==========================================
 
-The slice's own clock skew in release 1.0 is 66 ps at SS and 40 ps at FF against its 76 ps share (signoff-make-02, ``make checks``). We set out to bring the registers' skew at SS to 40 ps or less by balancing the branches behind the clock gates against the free ones. The measurements below show that the gated and free branches are already balanced at the tree stage, and that the skew grows between the tree's estimate and the extracted routes. None of the six variants we routed improved the routed skew at SS, so the flow is unchanged.
+The slice's own clock skew in release 1.0 is 66 ps at SS and 40 ps at FF against its 76 ps share (signoff-make-02, ``make checks``). We set out to bring the registers' skew at SS to 40 ps or less by balancing the branches behind the clock gates against the free ones. The measurements below show that the gated and free branches are already balanced at the tree stage, and that the skew grows between the tree's estimate and the extracted routes. Only one of the seven variants we routed (tree-04, gate copies with a 10 ps tree skew limit) brought the routed register skew under 40 ps, and it paid with insertion, setup slack and a longer SRAM lead, so the flow is unchanged for now.
 
 Release tree by branch
 ----------------------
@@ -164,6 +164,11 @@ Routed and extracted (final database, the same clock report on its SPEF; timing 
      -
      -
      -
+   * - tree-04
+     - 32.6 / 25.2
+     - 64.4 / 40.3
+     - 291.8
+     - +4.6 / +6.1
    * - tree-05
      - 49.0 / 36.6
      - 85.0 / 56.3
@@ -186,17 +191,18 @@ A tighter tree at the estimate came out looser once routed. tree-02 had 8.1 ps o
 
   Error: route.tcl, 41 detailed route leaves 1 violations
 
+Gate copies with the 10 ps limit (tree-04) gave the lowest routed register skew, 32.6 ps at SS and 25.2 ps at FF, and routed clean after two rounds of detailed routing. Its tree is 28 ps later at the tree stage and at final, and its SRAMs led the registers' mean by 34 ps, so the skew with the SRAMs stayed at 64.4 ps at SS. Setup fell from +34.8 to +4.6 ps, and hold rose from +2.2 to +6.1 ps.
+
 Holding the short clock nets' lengths (tree-06) changed nothing that matters. The M5 wire values (tree-07) did change the tree, so the tree builder reads the signal wire values. Its routed skew fell at FF from 31.9 to 25.2 ps but not at SS, its skew with the SRAMs rose to 69.1 ps at SS, and setup lost 28 ps.
 
 Conclusion
 ----------
 
-The slice's routed register skew is set by how far the routed upper levels of the tree differ from the placement estimate, not by the balance of gated against free branches. Balancing at the tree stage cannot take it below about 40 ps at SS while the estimate is off by ±15 ps on single branches. A fix has to come where the clock nets' real parasitics are known. For example, after the ECO route the early leaves could be padded and the late ones re-sized from the extracted arrivals. We have not tried that. A closer wire model for the tree alone (tree-07) was not enough. The release tree stays, and so do the slice's insertion and the plan's clock shares.
+The slice's routed register skew is set by how far the routed upper levels of the tree differ from the placement estimate, not by the balance of gated against free branches. The estimate is off by up to 18 ps on single branches. A tighter tree alone came out worse once routed (tree-02). Gate copies next to their registers made the branches short enough for the 10 ps limit to survive routing in part (tree-04), but the slice's skew with the SRAMs did not fall, because the whole tree and its SRAM lead grew. To take tree-04 further, its SRAM lead would have to return to 30 ps and its insertion fit the plan's shares, which would then be derived again. Another option is to mend the skew where the clock nets' real parasitics are known. For example, after the ECO route the early leaves could be padded and the late ones re-sized from the extracted arrivals. We have not tried that. A closer wire model for the tree alone (tree-07) was not enough. The release tree stays for now, and so do the slice's insertion and the plan's clock shares.
 
 Not checked
 -----------
 
-- tree-04 had not finished detailed routing when this record was written. Its tree-stage figures are above, and the figures after routing are missing.
+- tree-04 would move the slice's insertion by about 28 ps, past its 265 ps share with release 1.0's 248 ps. Its copied gates were not checked for equivalence or scan shift, and it went through neither ``make checks`` nor sign-off. Its SRAM lead was not brought back to 30 ps.
 - The clock reports here count the slice alone, from its own ``clk`` port. The 66 ps of ``make checks`` counts every copy in the top from its own pin, so the two figures differ by a few ps. No variant went through ``make checks`` or sign-off.
 - tree-07 shows that the tree builder reads the signal wire values. Whether it also reads the clock wire setting was not tested.
-- Gate copies were not checked for equivalence or scan.
