@@ -80,4 +80,4 @@ Not checked
 
 - The electrical miss above is repaired by the ECO since run eco-slew-01 (record *Slew on the test controls' nets in the ECO*). Sign-off was not run again on the repaired slice.
 - Only one slice was built with the fixed buffers, so the claim that the pin loads stay put between builds rests on the buffers' fixed sites and dont-touch wires, not on a second build.
-- One top was built around the views of portbuf-01, with the slice taps (run taps-02, record *Slice taps on the column chains*), and met timing in the flow's own final report at +47.5 / +6.9 ps. No sign-off, flat timing or DRC was run on it or on the slice's whole layout.
+- One top was built around the views of portbuf-01, with the slice taps (run taps-02, record *Slice taps on the column chains*), which passes sign-off's slack and electrical groups at +46.9 / +6.9 ps. No whole sign-off, flat timing or DRC was run on it or on the slice.

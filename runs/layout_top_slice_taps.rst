@@ -96,10 +96,10 @@ The worst setup path is now the output ``cl_rcl_addr[79]`` from its register in 
 Around the slice with fixed port buffers
 ----------------------------------------
 
-Run taps-02 built the top with the taps around the views of portbuf-01, with main's flow at commit 24d5056 (the ECO rounds of be6f9b6 included). It placed 2,299 taps and read +57.1 / -5.6 ps at placement, +67.9 / +9.0 ps after the tree and +47.5 / +6.9 ps in the flow's final extracted timing, with 9,260 repair buffers and 40,928 cells. The ECO found one top port to buffer. Sign-off was not run on it.
+Run taps-02 built the top with the taps around the views of portbuf-01, with the flow of commit 86e6391, which includes the ECO rounds of be6f9b6. It placed 2,299 taps and read +57.1 / -5.6 ps at placement, +67.9 / +9.0 ps after the tree and +47.5 / +6.9 ps in the flow's final extracted timing, with 9,260 repair buffers and 40,928 cells. The ECO found one top port to buffer. Sign-off's slack and electrical groups pass on it, 36 of 36 and 13 of 13 items, at +46.9 ps setup and +6.9 ps hold.
 
 Not checked
 -----------
 
-- Only taps-01 was judged by sign-off. Taps-02, around the slice with fixed port buffers, has the flow's own timing only.
+- Only the slack and electrical groups of sign-off were run on taps-02, and its slice's views come from portbuf-01 before the ECO repaired its slew miss.
 - Only the slack and electrical groups of sign-off were run on taps-01. Flat timing, the clock check and DRC were not.

@@ -220,5 +220,5 @@ tree-04,2026-12-21,c76f141,ha_slice,final,4.6,0.0,6.1,,0,5428.3,32618,"gate copi
 tree-05,2026-12-21,c76f141,ha_slice,final,5.7,0.0,1.3,,0,5324.4,32509,"clock slew aim 35 ps: register skew 20.8 ps at the tree, 49.0/36.6 ps routed; rejected; record slice_clock_balance"
 tree-06,2026-12-21,c76f141,ha_slice,final,34.0,0.0,1.8,,0,5271.0,31958,"short clock nets held to 1.25 times their span in global route: register skew 40.1/32.2 ps routed; no gain; record slice_clock_balance"
 eco-slew-01,2026-12-21,24d5056,ha_slice,final,47.8,0.0,2.7,,0,,,"ECO slew and load repair with the test controls free, on portbuf-01's routed slice: one buffer on the scan enable branch, no slew miss left (12 at 334 ps before); record layout_eco_constant_slew"
-taps-02,2026-12-21,24d5056,home_agent,final,47.5,0.0,6.9,0,0,6039.3,40928,"slice taps around the views of portbuf-01, with the ECO rounds of be6f9b6: 2,299 taps, 9,260 repair buffers, one port buffer from the ECO; 6_cts +67.9/+9.0 ps; sign-off not run; record layout_top_slice_taps"
+taps-02,2026-12-21,86e6391,home_agent,final,47.5,0.0,6.9,0,0,6039.3,40928,"slice taps around the views of portbuf-01, with the ECO rounds of be6f9b6: 2,299 taps, 9,260 repair buffers, one port buffer from the ECO; 6_cts +67.9/+9.0 ps; sign-off slack and electrical pass at +46.9/+6.9 ps; record layout_top_slice_taps"
 tree-07,2026-12-21,c76f141,ha_slice,final,6.6,0.0,4.3,,0,5355.2,32954,"tree built with M5 wire values as the signal wire values: register skew 24.8 ps at the tree, 40.4/25.2 ps routed, 69.1 ps with SRAMs at SS; rejected; record slice_clock_balance"
