@@ -41,3 +41,34 @@ Not checked
 
 - eco-hold-02 was not taken through sign-off; the figures above are the final stage's own timing, which read the same as sign-off's on signoff-make-02.
 - The slice's rounds were not run with this change on a routed slice. Its margin of 0.0 ps repairs only ends that miss, which none did on signoff-make-02's slice.
+
+The first hold repair of the ECO
+--------------------------------
+
+The ECO's first hold repair, on the extracted routes before the ECO route, pads narrowly met ends in the same way: 740 and 67 buffers on the top of signoff-make-02 for an ``eco_hold_margin`` of 2.0 ps. Runs eco-hold-03 and eco-hold-04 let it repair only the ends under the margin, on the same routed top, with the rounds' margin at 5.0 and 8.0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, final stage
+     - eco-hold-02
+     - eco-hold-03
+     - eco-hold-04
+   * - hold buffers of the first repair
+     - 807
+     - 13
+     - 13
+   * - rounds, hold at their last extraction
+     - 2, +8.5 ps
+     - 1, +5.4 ps
+     - 2, +8.1 ps
+   * - setup / hold, final stage
+     - +18.8 / +8.0 ps
+     - +19.8 / +1.8 ps
+     - +19.1 / +2.0 ps
+   * - cells
+     - 38,125
+     - 37,449
+     - 37,468
+
+Both save about 650 cells, but the final stage then reads hold at +1.8 and +2.0 ps on the top's fabric input ``mf_rsp_data[898]`` into slice 7 (``u_slice7/mf_rsp_data[2]``), where the rounds' own timing read +5.4 and +8.1 ps. That path runs from the port, counted from its reference register's clock, through its port buffer into the slice's view, and the router reads it about 6 ps kinder than OpenSTA, so raising the rounds' margin does not reach it. We kept the padding of the first repair, which holds that path at +8.0 ps, and did not trace the difference between the two timers further.

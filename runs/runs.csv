@@ -222,3 +222,5 @@ tree-06,2026-12-21,c76f141,ha_slice,final,34.0,0.0,1.8,,0,5271.0,31958,"short cl
 eco-slew-01,2026-12-21,24d5056,ha_slice,final,47.8,0.0,2.7,,0,,,"ECO slew and load repair with the test controls free, on portbuf-01's routed slice: one buffer on the scan enable branch, no slew miss left (12 at 334 ps before); record layout_eco_constant_slew"
 taps-02,2026-12-21,86e6391,home_agent,final,47.5,0.0,6.9,0,0,6039.3,40928,"slice taps around the views of portbuf-01, with the ECO rounds of be6f9b6: 2,299 taps, 9,260 repair buffers, one port buffer from the ECO; 6_cts +67.9/+9.0 ps; sign-off slack and electrical pass at +46.9/+6.9 ps; record layout_top_slice_taps"
 tree-07,2026-12-21,c76f141,ha_slice,final,6.6,0.0,4.3,,0,5355.2,32954,"tree built with M5 wire values as the signal wire values: register skew 24.8 ps at the tree, 40.4/25.2 ps routed, 69.1 ps with SRAMs at SS; rejected; record slice_clock_balance"
+eco-hold-03,2026-12-21,3024e50,home_agent,final,19.8,0.0,1.8,,0,,37449,"first ECO hold repair on missed ends only: 13 hold buffers for 807, hold +1.8 ps at final on mf_rsp_data[898] into slice 7; not taken; record layout_eco_route_hold"
+eco-hold-04,2026-12-21,3024e50,home_agent,final,19.1,0.0,2.0,,0,,37468,"as eco-hold-03 with an 8 ps margin in the rounds: hold +2.0 ps at final on the same path; not taken; record layout_eco_route_hold"
