@@ -1,5 +1,6 @@
 source [file dirname [info script]]/kit.tcl
 source [file dirname [info script]]/clock.tcl
+source [file dirname [info script]]/scan.tcl
 source $::env(LAYOUT_SETTINGS)
 
 read_kit_corners $timing_corners
@@ -73,6 +74,11 @@ estimate_parasitics -placement
 set_dont_touch [get_cells *macro_clock*]
 set_dont_touch [get_nets *macro_clock*]
 set lead [expr {[mean_arrival $registers clk $slow] - [mean_arrival $sta_macro_pins clk $slow]}]
+
+# SCAN ORDER ON THE TREE
+read_mode_sdc shift
+set scan_order [order_chains_by_leaf [concat {*}[dict values $scan_chains]] $cts_hold_margin]
+puts "scan order: [lindex $scan_order 0] crossings between leaf nets, [lindex $scan_order 1] lockup latches"
 
 write_db $::env(LAYOUT_OUT)/6_tree.odb
 

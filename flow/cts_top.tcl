@@ -1,5 +1,6 @@
 source [file dirname [info script]]/kit.tcl
 source [file dirname [info script]]/clock.tcl
+source [file dirname [info script]]/scan.tcl
 source $::env(LAYOUT_SETTINGS)
 
 read_level_corners
@@ -117,6 +118,15 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [get_full_name $net]
 }
 estimate_parasitics -placement
+
+# SCAN ORDER ON THE TREE
+read_mode_sdc shift
+set scan_bits {}
+foreach {bit clock slices slice_bit} $scan_chains {
+  lappend scan_bits $bit
+}
+set scan_order [order_chains_by_leaf $scan_bits $cts_hold_margin]
+puts "scan order: [lindex $scan_order 0] crossings between leaf nets, [lindex $scan_order 1] lockup latches"
 write_db $::env(LAYOUT_OUT)/6_tree.odb
 
 # CONSTRAINTS BEHIND THE TREE

@@ -132,7 +132,7 @@ $(eval $(call layout_stage,$(SLICE_DIR)/5_place.odb,$(SLICE_DIR)/5_place.sha256,
 # SLICE CLOCK TREE TO GDS
 layout-slice-final: $(SLICE_DIR)/final.gds
 
-$(eval $(call layout_stage,$(SLICE_DIR)/6_cts.odb,$(SLICE_DIR)/6_cts.sha256,flow/cts_slice.tcl flow/clock.tcl \
+$(eval $(call layout_stage,$(SLICE_DIR)/6_cts.odb,$(SLICE_DIR)/6_cts.sha256,flow/cts_slice.tcl flow/clock.tcl flow/scan.tcl \
   $(SLICE_DIR)/5_place.odb,$(SLICE_DIR),flow/cts_slice.tcl,$(SLICE_ENV),6_cts))
 $(eval $(call layout_stage,$(SLICE_DIR)/7_grt.odb,$(SLICE_DIR)/7_grt.sha256,flow/grt.tcl \
   $(SLICE_DIR)/6_cts.odb,$(SLICE_DIR),flow/grt.tcl,$(SLICE_ENV),7_grt))
@@ -184,7 +184,7 @@ $(eval $(call layout_stage,$(TOP_DIR)/5_place.odb,$(TOP_DIR)/5_place.sha256,flow
 # TOP CLOCK TREE TO GDS
 layout-top-final: $(TOP_DIR)/final.gds
 
-$(eval $(call layout_stage,$(TOP_DIR)/6_cts.odb,$(TOP_DIR)/6_cts.sha256,flow/cts_top.tcl flow/clock.tcl \
+$(eval $(call layout_stage,$(TOP_DIR)/6_cts.odb,$(TOP_DIR)/6_cts.sha256,flow/cts_top.tcl flow/clock.tcl flow/scan.tcl \
   $(TOP_DIR)/5_place.odb $(TOP_VIEWS_ALL),$(TOP_DIR),flow/cts_top.tcl,$(TOP_ENV),6_cts))
 $(eval $(call layout_stage,$(TOP_DIR)/7_grt.odb,$(TOP_DIR)/7_grt.sha256,flow/grt.tcl \
   $(TOP_DIR)/6_cts.odb,$(TOP_DIR),flow/grt.tcl,$(TOP_ENV),7_grt))

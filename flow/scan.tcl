@@ -276,7 +276,8 @@ proc net_of_output {iterm name} {
 }
 
 # Removes cells left driving nothing, such as the tie cells and buffers that
-# held a scan output low before the chain reached it.
+# held a scan output low before the chain reached it, or the top's column
+# repeaters behind a scan input that the chain's new order moved away.
 proc remove_dead_drivers {net} {
   if {[llength [$net getBTerms]] > 0} {
     return
@@ -295,6 +296,7 @@ proc remove_dead_drivers {net} {
         lappend inputs [$iterm getNet]
       }
     }
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
   }
   odb::dbNet_destroy $net
@@ -400,4 +402,196 @@ proc build_enable_tree {port sinks master fanout} {
     }
   }
   return $level
+}
+
+# CHAINS BEHIND THE TREE
+# The scan flops at the end of a chain, in chain order, traced back from its
+# scan output through flops, buffers and inverters to the scan input, a
+# lockup latch or a slice, where the top's own part of a chain begins
+proc chain_tail {bit} {
+  global scan_out_port
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "$scan_out_port\[$bit\]"] getNet]
+  set flops {}
+  while {[lsearch [lmap bterm [$net getBTerms] {$bterm getIoType}] INPUT] < 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[is_scan_flop $inst]} {
+      lappend flops $inst
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return [lreverse $flops]
+}
+
+# Payloads of entries {x y payload}, each next the nearest to the one before,
+# starting from (x y)
+proc nearest_first {entries x y} {
+  set ordered {}
+  while {[llength $entries] > 0} {
+    set nearest 0
+    set best 1e30
+    for {set index 0} {$index < [llength $entries]} {incr index} {
+      lassign [lindex $entries $index] entry_x entry_y
+      set distance [expr {abs($entry_x - $x) + abs($entry_y - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $index
+      }
+    }
+    lassign [lindex $entries $nearest] x y payload
+    lappend ordered $payload
+    set entries [lreplace $entries $nearest $nearest]
+  }
+  return $ordered
+}
+
+# Each chain's flops are put in a new order in which the flops of one leaf
+# net follow one another, nearest first. The leaf nets follow the chain's
+# own path, east along the upper half of its band and back west along the
+# lower half. A chain keeps its flops, its first net and its last unit, so
+# that its length, its ports and its end stay. Where the chain then
+# crosses to another leaf net and the shift hold slack there is below the
+# margin, a lockup latch on the launching flop's leaf net holds the bit for
+# half a cycle. The slack decides rather than the arrivals: at the fast
+# corner the leaf nets' arrivals lie within 16 ps of each other, under a
+# flop's clock-to-output, while the derating of the branches that two flops
+# do not share takes such pairs below the margin.
+proc order_chains_by_leaf {bits margin} {
+  global lockup_latch sync_first_stage_pattern
+  set block [ord::get_db_block]
+  set flops {}
+  set domains {}
+  foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst]} {
+      lappend flops $inst
+      dict set domains $inst [clock_port_of [$inst findITerm CLK]]
+    }
+  }
+  set first {}
+  foreach flop [first_stages $flops $domains $sync_first_stage_pattern] {
+    dict set first $flop 1
+  }
+
+  # NEW ORDER
+  set crossings {}
+  foreach bit $bits {
+    set tail [chain_tail $bit]
+    if {[llength $tail] < 3} {
+      continue
+    }
+    set units {}
+    set unit {}
+    foreach flop $tail {
+      lappend unit $flop
+      if {![dict exists $first $flop]} {
+        lappend units $unit
+        set unit {}
+      }
+    }
+    if {[llength $unit] > 0} {
+      lappend units $unit
+    }
+    set last_unit [lindex $units end]
+    set leaves {}
+    foreach unit [lrange $units 0 end-1] {
+      lassign [[lindex $unit 0] getLocation] x y
+      dict lappend leaves [[[lindex $unit 0] findITerm CLK] getNet] [list $x $y $unit]
+    }
+    set last_leaf [[[lindex $last_unit 0] findITerm CLK] getNet]
+
+    set groups {}
+    set heights {}
+    dict for {leaf members} $leaves {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach member $members {
+        set sum_x [expr {$sum_x + [lindex $member 0]}]
+        set sum_y [expr {$sum_y + [lindex $member 1]}]
+        lappend heights [lindex $member 1]
+      }
+      lappend groups [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $leaf]
+    }
+    set middle [lindex [lsort -real $heights] [expr {[llength $heights] / 2}]]
+    set upper {}
+    set lower {}
+    set closing {}
+    foreach group $groups {
+      if {[lindex $group 2] eq $last_leaf} {
+        set closing [list $group]
+      } elseif {[lindex $group 1] >= $middle} {
+        lappend upper $group
+      } else {
+        lappend lower $group
+      }
+    }
+    set order {}
+    lassign [[lindex $tail 0] getLocation] x y
+    foreach group [concat [lsort -real -index 0 $upper] [lsort -real -decreasing -index 0 $lower] $closing] {
+      foreach unit [nearest_first [dict get $leaves [lindex $group 2]] $x $y] {
+        lappend order {*}$unit
+        lassign [[lindex $unit end] getLocation] x y
+      }
+    }
+    lappend order {*}$last_unit
+
+    # RECONNECTION
+    set net [[[lindex $tail 0] findITerm SI] getNet]
+    set dropped {}
+    set previous ""
+    foreach flop $order {
+      set input [$flop findITerm SI]
+      if {[$input getNet] ne $net} {
+        lappend dropped [[$input getNet] getName]
+        $input disconnect
+        $input connect $net
+      }
+      # A synchronizer's first stage feeds its own second stage and nothing else
+      if {$previous ne "" && ![dict exists $first $previous]
+          && [[$previous findITerm CLK] getNet] ne [[$flop findITerm CLK] getNet]} {
+        lappend crossings [list $previous $flop]
+      }
+      set previous $flop
+      set net [[output_of $flop] getNet]
+    }
+    foreach name [lsort -unique $dropped] {
+      set old [$block findNet $name]
+      if {$old ne "NULL"} {
+        remove_dead_drivers $old
+      }
+    }
+  }
+  estimate_parasitics -placement
+
+  # LOCKUP LATCHES
+  set master [[ord::get_db] findMaster $lockup_latch]
+  set latches 0
+  foreach crossing $crossings {
+    lassign $crossing launch capture
+    set slack [get_property [get_pins [$capture getName]/SI] slack_min]
+    if {$slack >= $margin} {
+      continue
+    }
+    set input [$capture findITerm SI]
+    set name scan_lockup_leaf_$latches
+    set latch [odb::dbInst_create $block $master $name]
+    [$latch findITerm D] connect [$input getNet]
+    [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+    set net [odb::dbNet_create $block ${name}_q]
+    [$latch findITerm Q] connect $net
+    $input disconnect
+    $input connect $net
+    $latch setLocation {*}[$launch getLocation]
+    $latch setPlacementStatus PLACED
+    incr latches
+  }
+  estimate_parasitics -placement
+  return [list [llength $crossings] $latches]
 }

@@ -43,6 +43,9 @@ proc sinks_of {net} {
         set inst [$iterm getInst]
         if {[is_buffer $inst]} {
           lappend next [[$inst findITerm Y] getNet]
+        } elseif {[string match scan_lockup* [$inst getName]]} {
+          # A lockup latch stands in the chain, so its data pin counts as a scan input
+          lappend found SI
         } else {
           lappend found [[$iterm getMTerm] getName]
         }

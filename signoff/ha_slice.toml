@@ -89,6 +89,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain crosses between leaf nets of the clock tree and its shift hold slack was under the repair margin, inserted behind the tree"
+
 # CLOCK CROSSINGS
 # The ring node and the core's configuration unit meet through two request
 # and acknowledge handshakes (ring commands, core status), each bit into a

@@ -73,7 +73,7 @@ macro_mw.ha_slice = 63.5
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain leaves a slice or a clock branch, inserted by the stitching stage"
+reason = "lockup latches where a scan chain leaves a slice, inserted by the stitching stage, or crosses between leaf nets of the clock tree with its shift hold slack under the repair margin, inserted behind the tree"
 
 [[allow]]
 what = "constant_output"

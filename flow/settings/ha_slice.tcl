@@ -50,6 +50,7 @@ set scan_chains {
   ring_clk {8}
 }
 set sync_first_stage_pattern {*first_stage*}
+set lockup_latch DLLx1_ASAP7_75t_L
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_fanout 24
 set port_buffer BUFx6f_ASAP7_75t_L  ;# fixed beside every signal pin at stitching
