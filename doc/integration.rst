@@ -280,7 +280,7 @@ The block has full scan with mux-D scan flops (``SDFHx1`` and larger, LVT). Its 
 
 The scan shift check on the routed levels of run handoff-01 loaded and unloaded every chain with no bit wrong. It found 18 chains with 69,390 flops and 72 lockup latches, from 961 flops on a ring chain to 4,218 on a core chain. A slice core chain holds 952 or 953 flops and a slice ring chain 230. One load of the longest chain takes 42.2 us at 100 MHz.
 
-A lockup latch (``DLLx1``, transparent while its clock is low) follows every exit of a chain from a slice, 4 on each chain and 72 in all. ``scan_out`` leaves from the last scan flop of its chain on the rising edge, so where the parent joins a chain to flops on another clock tree it must add its own lockup latch.
+A lockup latch (``DLLx1``, transparent while its clock is low) follows every exit of a chain from a slice, 4 on each chain and 72 in all. Latches of the same kind also stand inside each slice and among the top's own flops, where a chain crosses between leaf nets of the clock tree (557 in a slice and 357 at the top in runs chain-06 and chain-07). ``scan_out`` leaves from the last scan flop of its chain on the rising edge, so where the parent joins a chain to flops on another clock tree it must add its own lockup latch.
 
 In the shift mode both ``clk`` and ``ring_clk`` run at 100 MHz, ``scan_en`` is high, and ``test_mode`` is high so that the resets follow their pins. Clock gates take ``scan_en`` on their test pin and are open during shift. The scan ports take 40% of their clock's period from the tester.
 

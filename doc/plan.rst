@@ -461,6 +461,7 @@ Clocks, resets and test
 - The clock-gate wrapper uses ``ICGx1_ASAP7_75t_L``, opens its gate while reset is asserted so that every gated register sees the reset, and takes ``scan_en`` on the cell's test pin.
 - Full scan uses mux-D scan flops (``SDFHx1`` and up, LVT). Chains never mix the clock domains. Each slice has eight core chains and one ring chain. The top joins them into 16 core chains and 2 ring chains. Core chain j runs through chain j mod 8 of slices 0 to 3 for j below 8 and of slices 4 to 7 otherwise, then through the top's own core flops near its end. Ring chain 16 runs through slices 0 to 3 and ring chain 17 through slices 4 to 7.
 - A lockup latch (``DLLx1``, transparent while its clock is low) follows every exit of a chain from a slice, 4 on each chain and 72 in all. They belong to the top and sit in the column beside each slice's ``scan_out`` pins.
+- Once the clock tree is built, each level reorders the flops of every chain so that flops on one leaf net of the tree follow one another, and puts a lockup latch of the same kind, clocked from the launching flop's leaf net, where the chain crosses to another leaf net with its shift hold slack under the repair margin. A chain keeps its flops and its ends (record *Scan chains ordered on the clock tree*).
 - With ``test_mode`` high both reset synchronizers are bypassed, so scan controls the resets from the pins.
 
 We estimated about 720 flops a slice core chain and 3,100 a top core chain. The slice holds more flops than planned (see Sizes set by the first synthesis), and the scan shift check on the placed levels (run checks-01, record *Project checks on the placed levels*) found these lengths:

@@ -224,3 +224,14 @@ taps-02,2026-12-21,86e6391,home_agent,final,47.5,0.0,6.9,0,0,6039.3,40928,"slice
 tree-07,2026-12-21,c76f141,ha_slice,final,6.6,0.0,4.3,,0,5355.2,32954,"tree built with M5 wire values as the signal wire values: register skew 24.8 ps at the tree, 40.4/25.2 ps routed, 69.1 ps with SRAMs at SS; rejected; record slice_clock_balance"
 eco-hold-03,2026-12-21,3024e50,home_agent,final,19.8,0.0,1.8,,0,,37449,"first ECO hold repair on missed ends only: 13 hold buffers for 807, hold +1.8 ps at final on mf_rsp_data[898] into slice 7; not taken; record layout_eco_route_hold"
 eco-hold-04,2026-12-21,3024e50,home_agent,final,19.1,0.0,2.0,,0,,37468,"as eco-hold-03 with an 8 ps margin in the rounds: hold +2.0 ps at final on the same path; not taken; record layout_eco_route_hold"
+chain-00,2026-12-21,c76f141,ha_slice,cts,-15.8,-17.3,8.6,0,,5233.5,31652,"release 1.0 databases measured: shift pairs after the tree 2,170 on one leaf net (none under the 10 ps margin), 601 on one gate (59 under), 5,073 across gates (2,919 under); hold buffers port/shift/functional 796/3,061/187 at the tree stage, 797/3,156/194 at final; record scan_chain_order"
+chain-01,2026-12-21,8e8a21d,ha_slice,grt,-7.0,-9.4,9.4,881,,5066.9,29868,"trial stitch grouping units by clock gate, uncommitted and not kept: 182 shift path hold buffers at the tree stage, but 507,768 um of global route wire against 444,365 and 881 tracks of overflow; tree-stage figures; record scan_chain_order"
+chain-02,2026-12-21,8e8a21d,ha_slice,final,39.3,0.0,5.1,,0,5163.3,29429,"uncommitted trial of the order behind the tree: 1,246 crossings, 596 latches, shift path hold buffers 43 at the tree stage and 51 at final; a latch behind a synchronizer's first stage fails sign-off's crossing check; record scan_chain_order"
+chain-03,2026-12-21,8e8a21d,home_agent,final,-18.5,-35.3,7.7,,0,5746.2,37687,"top around chain-02 at four threads, flow of that trial: 739 crossings, 432 latches, shift path hold buffers 47 at the tree stage and 91 at final; setup misses on cl_ack_valid[0] to the acknowledgment queue's clock gates; record scan_chain_order"
+chain-04,2026-12-21,8e8a21d,home_agent,final,-38.2,-74.2,9.3,,0,6104.7,42549,"top of release 1.0's flow and slice views at four threads, no reorder: shift path hold buffers 3,905 at the tree stage and 4,737 at final, the same cl_ack_valid[0] miss; placement leaves the release's at four threads; record scan_chain_order"
+chain-05,2026-12-21,8e8a21d,both,checks,,,,,,,,"scan shift check on chain-02 and chain-03: pass, 596 latches in each slice and 5,272 in the block, chain lengths as release 1.0"
+chain-06,2026-12-21,628388d,ha_slice,final,26.0,0.0,5.9,,0,5167.2,29489,"order behind the tree, no latch behind a first stage: 1,206 crossings, 557 latches; hold buffers port/shift/functional 795/59/145 at the tree stage, 878/79/191 at final; record scan_chain_order"
+signoff-chain-06,2026-12-21,628388d,ha_slice,signoff,25.5,,5.9,,,5167.2,29489,"signoff --only slack,electrical,structure,crossings: all pass; setup lost 8.6 ps on slice_id[0] to ring_slice_id[0]; record scan_chain_order"
+chain-07,2026-12-21,628388d,home_agent,eco,68.3,0.0,9.6,0,,5525.3,33770,"top around chain-06 at four threads: 630 crossings, 357 latches, hold buffers port/shift/functional 1,068/34/644 at the tree stage (tree-stage figures); the ECO route left 376 shorts and extraction stopped (RCX-0577); record scan_chain_order"
+chain-08,2026-12-21,628388d,ha_slice,checks,,,,,,,,"scan shift check on chain-06: pass, 9 chains, 557 lockup latches, none wrong"
+chain-09,2026-12-21,deba1fa,ha_slice,cts,17.4,0.0,8.9,,,,29430,"order behind the tree on main after the port buffer and ECO changes, tree stage only: 1,174 crossings, 485 latches, hold buffers port/shift/functional 524/49/210; record scan_chain_order"
