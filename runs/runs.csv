@@ -235,3 +235,5 @@ signoff-chain-06,2026-12-21,628388d,ha_slice,signoff,25.5,,5.9,,,5167.2,29489,"s
 chain-07,2026-12-21,628388d,home_agent,eco,68.3,0.0,9.6,0,,5525.3,33770,"top around chain-06 at four threads: 630 crossings, 357 latches, hold buffers port/shift/functional 1,068/34/644 at the tree stage (tree-stage figures); the ECO route left 376 shorts and extraction stopped (RCX-0577); record scan_chain_order"
 chain-08,2026-12-21,628388d,ha_slice,checks,,,,,,,,"scan shift check on chain-06: pass, 9 chains, 557 lockup latches, none wrong"
 chain-09,2026-12-21,deba1fa,ha_slice,cts,17.4,0.0,8.9,,,,29430,"order behind the tree on main after the port buffer and ECO changes, tree stage only: 1,174 crossings, 485 latches, hold buffers port/shift/functional 524/49/210; record scan_chain_order"
+integ-01,2026-12-21,3269b57,ha_slice,route,-14.0,-22.3,1.3,0,10,5231.8,29695,"every release 1.1 change together at 8 threads: 485 lockup latches, 6_cts +17.4/+8.9 ps with 524/49/210 hold buffers (port/shift/functional); detailed route leaves 10 violations above filter macro 2 after 19 minutes; grt figures"
+integ-02,2026-12-21,3269b57,ha_slice,route,-14.0,-22.3,1.3,0,19,5231.8,29695,"integ-01 with two more calls that route the violations' nets afresh from their guides: 19 violations left; the change was not kept"
