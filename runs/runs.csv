@@ -237,3 +237,7 @@ chain-08,2026-12-21,628388d,ha_slice,checks,,,,,,,,"scan shift check on chain-06
 chain-09,2026-12-21,deba1fa,ha_slice,cts,17.4,0.0,8.9,,,,29430,"order behind the tree on main after the port buffer and ECO changes, tree stage only: 1,174 crossings, 485 latches, hold buffers port/shift/functional 524/49/210; record scan_chain_order"
 integ-01,2026-12-21,3269b57,ha_slice,route,-14.0,-22.3,1.3,0,10,5231.8,29695,"every release 1.1 change together at 8 threads: 485 lockup latches, 6_cts +17.4/+8.9 ps with 524/49/210 hold buffers (port/shift/functional); detailed route leaves 10 violations above filter macro 2 after 19 minutes; grt figures"
 integ-02,2026-12-21,3269b57,ha_slice,route,-14.0,-22.3,1.3,0,19,5231.8,29695,"integ-01 with two more calls that route the violations' nets afresh from their guides: 19 violations left; the change was not kept"
+topeco-01,2026-12-21,3269b57,home_agent,cts,64.2,0.0,9.9,0,,5554.1,33905,"main's top around the slice of portbuf-01 at 8 threads, slice not rebuilt: 671 crossings, 338 lockup latches; hold buffers port/shift/functional 1,098/57/1,058; record layout_top_eco_route"
+topeco-01,2026-12-21,3269b57,home_agent,final,56.3,0.0,9.6,,0,5806.4,36980,"ECO route with no violation and no round; hold buffers port/shift/functional 2,269/99/1,329, repair buffers 8,920, 4,459 repeaters and taps, 410 lockup latches; scan shift check passes, 18 chains; record layout_top_eco_route"
+topeco-01,2026-12-21,3269b57,home_agent,signoff,56.3,,9.6,,,,,"signoff --only slack,electrical: both pass, 36 of 36 and 13 of 13 items"
+topeco-02,2026-12-21,3269b57,home_agent,eco,,,,,29,,,"main's ECO stage on chain-07's routes and slice views at four threads: the first ECO route leaves 29 violations in front of slice 5's pins and extraction stops (RCX-0577, 27 faults); record layout_top_eco_route"
