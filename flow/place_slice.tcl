@@ -11,7 +11,7 @@ apply_cell_list
 # Goes on from the placement that ordered the chains, so that the chains keep
 # their short hops.
 global_placement -timing_driven -incremental -keep_resize_below_overflow $place_resize \
-  -density $place_density
+  -density $place_density -routability_target_rc_metric $place_routing_target
 
 # REPAIR
 estimate_parasitics -placement

@@ -138,3 +138,7 @@ set place_density 0.62
 set place_resize 1                  ;# the placer buffers and sizes as it goes
 set place_repair_timing 0
 set place_pad 1                     ;# sites each side of every cell in detailed placement
+# The placer spreads cells where its routing estimate passes this share of
+# the tracks. At 1.0 it left the rows above filter macros 1 and 2 full, and
+# detailed routing stopped there with 10 violations (run slroute-01).
+set place_routing_target 0.9
