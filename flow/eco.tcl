@@ -270,6 +270,9 @@ set violations [route_new_cells $before 8_eco_drc]
 # and then hold in both modes, which the setup repair and the new routes
 # move as well (top hold fell from +8.0 to +4.4 ps at FF in signoff-make-02).
 # The stage fails if the last extraction still misses setup or hold.
+# A route left with violations is not extracted. Its shorts stopped the
+# extraction in chain-07 and hid the router's own count, so the stage now
+# ends on that count.
 set tech [ord::get_db_tech]
 foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
   [$tech findLayer $cut] setResistance $ohms
@@ -277,7 +280,8 @@ foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
 define_process_corner -ext_model_index 0 X
 set eco_spef $::env(LAYOUT_OUT)/8_eco_slew.spef
 set slew_rounds 0
-while {1} {
+set slew_misses ""
+while {$violations == 0} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $eco_spef
   foreach corner $level_corners {
@@ -294,7 +298,7 @@ while {1} {
   puts [format "ECO: %d slew and capacitance misses, setup %.1f ps, hold %.1f ps (shift %.1f ps) after %d rounds, %d detour buffers" \
     $slew_misses $routed_setup $routed_hold $routed_shift_hold $slew_rounds $detour_buffers]
   set timing_met [expr {$routed_setup >= 0 && min($routed_hold, $routed_shift_hold) >= $eco_route_hold_margin}]
-  if {($slew_misses == 0 && $timing_met) || $slew_rounds == $eco_route_rounds || $violations > 0} {
+  if {($slew_misses == 0 && $timing_met) || $slew_rounds == $eco_route_rounds} {
     break
   }
   incr slew_rounds
@@ -326,13 +330,16 @@ write_stage 8_eco
 # REPORTS
 # The slack that the repairs left, with the changed nets estimated, is kept
 # apart from the stage's own. That of the new routes is the final stage's.
-write_summary 8_eco [list drc $violations port_buffers $port_buffers clock_buffers $clock_buffers \
+set summary [list drc $violations port_buffers $port_buffers clock_buffers $clock_buffers \
   repaired_wns_ps [format %.1f $repaired_setup] repaired_hold_ps [format %.1f $repaired_hold] \
-  detour_buffers $detour_buffers slew_rounds $slew_rounds slew_misses $slew_misses \
-  routed_wns_ps [format %.1f $routed_setup] routed_hold_ps [format %.1f $routed_hold] \
-  routed_shift_hold_ps [format %.1f $routed_shift_hold]] 0
+  detour_buffers $detour_buffers slew_rounds $slew_rounds]
+if {$slew_misses ne ""} {
+  lappend summary slew_misses $slew_misses routed_wns_ps [format %.1f $routed_setup] \
+    routed_hold_ps [format %.1f $routed_hold] routed_shift_hold_ps [format %.1f $routed_shift_hold]
+}
+write_summary 8_eco $summary 0
 if {$violations > 0} {
-  error "the ECO route leaves $violations violations"
+  error "the ECO route leaves $violations violations after $slew_rounds rounds"
 }
 if {$routed_setup < 0 || min($routed_hold, $routed_shift_hold) < 0} {
   error [format "the ECO routes miss timing after %d rounds: setup %.1f ps, hold %.1f ps, shift hold %.1f ps" \

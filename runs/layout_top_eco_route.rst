@@ -1,5 +1,5 @@
-The top of main's flow and the ECO route (topeco-01, topeco-02)
-===============================================================
+The top of main's flow and the ECO route (topeco-01 to topeco-05)
+==================================================================
 
 Run chain-07 built the top around the slice with reordered chains and stopped in the ECO stage, whose route left 376 shorts that extraction refused (record *Scan chains ordered on the clock tree*). We built the top with the flow of main around the slice with fixed port buffers, and ran the ECO stage of main again on chain-07's own routes to find where the shorts come from.
 
@@ -91,9 +91,42 @@ Run topeco-02 ran the ECO stage of main (3269b57) on chain-07's routes and slice
 
 Chain-07's flow had no repeater taps: its top holds 2,168 column repeaters against 4,459 repeaters and taps in topeco-01. In a 10 by 9 um window around the place, chain-07's routes hold 131 repair buffers, 26 top registers and 10 repeaters, and topeco-01's 37 repair buffers, 12 registers and 92 repeaters and taps. The shorts therefore come from the repair buffer strings that the request bus stubs needed without taps, at the lane in front of slice 5, together with the ECO's hold buffers on that slice's inputs. They do not come from the port net renaming, which renamed the same 1,380 nets in every run, nor from the lockup latches, of which one stands in the window in each run.
 
+Fix
+---
+
+The taps on main already took the crowding away, and topeco-01 routed its ECO with no violation. What main's ECO script still did wrong was to extract a route that the router had left with violations, so the stage stopped on the extraction's fault count and kept neither its database nor its report. The rounds after the ECO route now extract only a route with no violation. Otherwise the stage writes its database and report with the router's count and fails on that count.
+
+We also tried a second router call on the wires left, as the route stage makes under ``drt_retry_below`` violations (topeco-03). On chain-07's routes it left the same 29 violations after 30 more iterations and six more minutes, so it was not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - routes and ECO script
+     - ECO route
+     - end of the stage
+   * - topeco-02
+     - chain-07's, main's script
+     - 29 violations after 46 iterations
+     - extraction stops (27 faults), no database
+   * - topeco-03
+     - chain-07's, with a second router call
+     - 29, and 29 again after 30 more iterations
+     - fails on the router's 29 violations, database and report written
+   * - topeco-05
+     - topeco-01's, this change, by ``make layout-top-final``
+     - no violation
+     - the same ``8_eco.odb`` as topeco-01 byte for byte, so the final stage was not redone
+
+::
+
+   [WARNING DRT-9910] 29 violations are left after 30 rounds; this call does not close the route.
+   Error: eco.tcl, 352 the ECO route leaves 29 violations after 0 rounds
+
 What went unchecked
 -------------------
 
 - The slice of portbuf-01 predates the reorder of the slice's chains, so topeco-01 is not the top of release 1.1's slice. The whole flow's slice does not route yet (run integ-01).
 - Only the slack and electrical groups of sign-off and the scan shift check ran on topeco-01. Flat timing, the clock check, DRC, LVS and the hand-off views did not.
 - We did not trace why chain-07's slice views brought 711 hold misses at the ECO's start against 31 around portbuf-01.
+- The change was not run on a route whose rounds leave violations, only on a first ECO route that does. Main's top with taps was not built around a slice with reordered chains, so whether it routes there is open.
