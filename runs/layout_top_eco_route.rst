@@ -113,20 +113,26 @@ We also tried a second router call on the wires left, as the route stage makes u
      - chain-07's, with a second router call
      - 29, and 29 again after 30 more iterations
      - fails on the router's 29 violations, database and report written
+   * - topeco-04
+     - chain-07's, this change
+     - 29 violations after 46 iterations
+     - fails on the router's 29 violations, database and report written
    * - topeco-05
      - topeco-01's, this change, by ``make layout-top-final``
      - no violation
      - the same ``8_eco.odb`` as topeco-01 byte for byte, so the final stage was not redone
 
+The stage now ends on the router's count (topeco-04):
+
 ::
 
-   [WARNING DRT-9910] 29 violations are left after 30 rounds; this call does not close the route.
-   Error: eco.tcl, 352 the ECO route leaves 29 violations after 0 rounds
+   [WARNING DRT-9910] 29 violations are left after 46 rounds; this call does not close the route.
+   Error: eco.tcl, 343 the ECO route leaves 29 violations after 0 rounds
 
 What went unchecked
 -------------------
 
-- The slice of portbuf-01 predates the reorder of the slice's chains, so topeco-01 is not the top of release 1.1's slice. The whole flow's slice does not route yet (run integ-01).
+- The slice of portbuf-01 predates the reorder of the slice's chains, so topeco-01 is not the top of release 1.1's slice. The top was not built around the slice of slroute-04, the first of the whole flow to route.
 - Only the slack and electrical groups of sign-off and the scan shift check ran on topeco-01. Flat timing, the clock check, DRC, LVS and the hand-off views did not.
 - We did not trace why chain-07's slice views brought 711 hold misses at the ECO's start against 31 around portbuf-01.
 - The change was not run on a route whose rounds leave violations, only on a first ECO route that does. Main's top with taps was not built around a slice with reordered chains, so whether it routes there is open.
