@@ -123,21 +123,6 @@ proc read_routed_mode {mode spef} {
   }
 }
 
-# The router's timer gives a net that case analysis holds constant no slew,
-# while sign-off times its slew all the same: an INVx1 that placement repair
-# hung on a scan enable branch read 0 ps here and 334 ps at sign-off
-# (portbuf-01). Slew and load are therefore counted and repaired with the
-# functional mode's test controls free.
-proc test_controls {state} {
-  global test_control_ports
-  set ports [get_ports $test_control_ports]
-  if {$state eq "free"} {
-    unset_case_analysis $ports
-  } else {
-    set_case_analysis 0 $ports
-  }
-}
-
 proc instance_set {} {
   set insts {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -173,7 +158,14 @@ global_route -start_incremental
 # SLEW AND CAPACITANCE
 # A few nets exceed the library's limits only on their extracted wires (a
 # top net at 0.42 ns against 0.32 in run layout-37, a slice buffer input at
-# 0.34 in layout-35); they are repaired before timing.
+# 0.34 in layout-35); they are repaired before timing, with the test
+# controls free (see test_controls). The top's test control trees are kept
+# from repair until here, but a clock gate that the tree builder moves far
+# from its trunk buffer leaves a long branch (330 um and 620 ps in run
+# integ-04), so the ECO may buffer them.
+foreach port $test_control_ports {
+  unset_dont_touch [get_nets -quiet [list ${port}_trunk_* ${port}_branch_*]]
+}
 test_controls free
 set detour_buffers [buffer_detours $eco_detour_buffer $eco_detour_ratio]
 repair_design -slew_margin 5 -cap_margin 5 -match_cell_footprint

@@ -573,3 +573,19 @@ proc fix_port_buffers {master padding {skip {}}} {
   }
   return $count
 }
+
+# TEST CONTROLS
+# The router's timer gives a net that case analysis holds constant no slew,
+# while sign-off times its slew all the same: an INVx1 that placement repair
+# hung on a scan enable branch read 0 ps here and 334 ps at sign-off
+# (portbuf-01). Slew and load are therefore counted and repaired with the
+# functional mode's test controls free, at placement and in the ECO.
+proc test_controls {state} {
+  global test_control_ports
+  set ports [get_ports $test_control_ports]
+  if {$state eq "free"} {
+    unset_case_analysis $ports
+  } else {
+    set_case_analysis 0 $ports
+  }
+}

@@ -250,7 +250,7 @@ foreach port [list $scan_enable_port] {
   puts $report "$port: $sinks pins under $buffers buffers"
 
   # Repairs and area recovery resize or rebuild buffers on a held net, so
-  # the trees are kept as built
+  # the trees are kept as built until the ECO
   set_dont_touch [get_cells [list ${port}_trunk_* ${port}_branch_*]]
   set_dont_touch [get_nets [list $port ${port}_trunk_* ${port}_branch_*]]
 }
@@ -512,7 +512,9 @@ close $report
 
 # REPAIR
 estimate_parasitics -placement
+test_controls free
 repair_design
+test_controls held
 if {$place_repair_timing} {
   repair_timing -setup -setup_margin 0
 }
