@@ -1,5 +1,5 @@
 Column repeaters and the merge flag registers (topcol-01 to topcol-05)
-=====================================================================
+======================================================================
 
 The top of layout-39 missed setup on the response merge: sign-off read -37.5 ps and the flow's extracted timing -61.5 ps, on ``u_slice2/rsp_two`` into ``u_merge.reserved[1]``. The flag left the slice pin at 616 ps, crossed the column through five x2 buffers and one x3 at up to 163 ps of slew (405 ps), and the arbitration took 493 ps more. The same kind of chain carried the recall messages from slice 0 and the request bus into slice 7, which were the next worst paths. ``repair_design`` sizes each repeater to the load of its own segment, so a long net gets a string of the smallest buffer.
 
