@@ -296,11 +296,19 @@ while {$violations == 0} {
   incr slew_rounds
   set before [instance_set]
   global_route -start_incremental
-  test_controls free
-  report_check_types -max_slew -max_capacitance -violators
-  incr detour_buffers [buffer_detours $eco_detour_buffer $eco_detour_ratio]
-  repair_design -slew_margin 5 -cap_margin 5 -match_cell_footprint
-  test_controls held
+
+  # Slew and load only where the extraction misses them. Repair with no miss
+  # to mend still buffers long wires and nets into the slices by its own
+  # estimate: in run integ-05 it put 279 buffers in front of slice 5's pins
+  # for a round that only needed 2 resized cells for setup, and the route
+  # then left 73 violations there.
+  if {$slew_misses > 0} {
+    test_controls free
+    report_check_types -max_slew -max_capacitance -violators
+    incr detour_buffers [buffer_detours $eco_detour_buffer $eco_detour_ratio]
+    repair_design -slew_margin 5 -cap_margin 5 -match_cell_footprint
+    test_controls held
+  }
 
   # Setup first, then hold of both modes on what the setup repair left
   if {$routed_setup < 0} {
