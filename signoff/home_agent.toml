@@ -62,12 +62,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement, which rewires the slices' scan inputs; with scan_en low the slices ignore them"
 
-# Each slice counts at 63.5 mW, its own workload power of 63.28 mW in the
-# slice's whole sign-off of release 1.0 (signoff-make-02), rounded up to the
-# half milliwatt. The feed points under the pads are generated into
-# signoff/home_agent_power.toml.
+# Each slice counts at 64.0 mW: the release 1.1 slice's own workload power,
+# 63.58 mW in its power check of run integ-03, rounded up to the half
+# milliwatt (63.28 mW in release 1.0). The feed points under the pads are
+# generated into signoff/home_agent_power.toml.
 [power]
-macro_mw.ha_slice = 63.5
+macro_mw.ha_slice = 64.0
 
 # STRUCTURE
 [[allow]]
