@@ -284,10 +284,12 @@ check-entries: $(foreach count,$(ENTRY_COUNTS),$(foreach test,$(ENTRY_TESTS),che
 
 # RELEASE FIGURES
 # Hold buffers by class on each routed level, then the figures that a
-# release records, from the sign-off reports and the checks above
+# release records, from the sign-off reports and the checks above, and the
+# workload power of each level by cell class from sign-off's power runs
 .PHONY: release-figures
 RELEASE_RUN ?= $(error give RELEASE_RUN, the name of the run that made the layouts)
 RELEASE_FIGURES ?= $(CHECKS_DIR)/release_figures.json
+RELEASE_POWER ?= $(CHECKS_DIR)/power_by_class.csv
 
 release-figures:
 	@mkdir -p $(CHECKS_DIR)/hold_buffers
@@ -297,3 +299,5 @@ release-figures:
 	  grep -h '^hold_buffers ' $(CHECKS_DIR)/hold_buffers/$$level.log || exit 1; \
 	done
 	$(PYTHON) scripts/release_figures.py collect build --run $(RELEASE_RUN) --out $(RELEASE_FIGURES)
+	$(PYTHON) scripts/power_by_class.py $(foreach level,ha_slice home_agent,$(level)=build/signoff/$(level)/power/instances.tsv) \
+	  > $(RELEASE_POWER)
