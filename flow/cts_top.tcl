@@ -109,6 +109,40 @@ foreach root $root_buffers {
   set_dont_touch [get_cells [$root getName]]
 }
 
+# TOP REGISTERS AT FF
+# The tree builder balances the top's registers against the slices at SS
+# only. Their branches are buffers, which speed up more from SS to FF than
+# the trunk's wires and the slices' own paths, so at FF they stand early: in
+# run signoff-make-03 at 237.8 to 256.9 ps against the slices' sinks from
+# 250.6 ps, while at SS they stood at 418.5 to 448.5 ps inside the slices'
+# 392.9 to 471.3 ps. One buffer on the tree's root net delays every top
+# register by the same amount, about 12 ps at FF and 22 ps at SS for a
+# BUFx3 at the root net's 2.4 fF, which puts them inside the slices' span
+# at both corners.
+if {$clock_register_delay_buffer ne ""} {
+  set tree_root ""
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match ${clock_trunk_prefix}_* [$inst getName]] && [$iterm isInputSignal]} {
+      lappend tree_root $inst
+    }
+  }
+  if {[llength $tree_root] != 1} {
+    error "the clk net drives [llength $tree_root] cells besides the trunk, not the tree builder's one root buffer"
+  }
+  set root_net [[$tree_root findITerm Y] getNet]
+  set root_loads {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend root_loads $iterm
+    }
+  }
+  lassign [$tree_root getLocation] root_x root_y
+  drive_pins $root_net $root_loads $clock_register_delay_buffer clock_register_delay \
+    [microns $root_x] [microns $root_y]
+  puts "clock register delay: $clock_register_delay_buffer after [$tree_root getName], [llength $root_loads] loads"
+}
+
 # TRUNK WIRES
 # The detailed router wrote every M6 and M7 segment of the trunk at the
 # default width in runs trunk-01 to trunk-05, so this rule has not yet

@@ -105,6 +105,9 @@ set cts_hold_margin 10
 # Slice pin trunk
 set clock_trunk_prefix clk_trunk
 set clock_trunk_buffer BUFx12_ASAP7_75t_L
+# Delays the top's registers behind the tree builder's root, so that they
+# fall inside the slices' span at FF as well as SS (flow/cts_top.tcl)
+set clock_register_delay_buffer BUFx3_ASAP7_75t_L
 set clock_trunk_layers M6-M7
 set clock_trunk_ndr_layers M6:M7
 set clock_trunk_inset 8.0            ;# um west of the slices' edge
