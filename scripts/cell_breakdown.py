@@ -8,7 +8,7 @@ import sys
 # First match wins; names that none of these prefixes match came from synthesis.
 CLASSES = [
     ("hold buffers", ("hold",)),
-    ("clock tree", ("clkbuf", "clkload", "clk_trunk", "eco_clock_buffer")),
+    ("clock tree", ("clkbuf", "clkload", "clk_trunk", "eco_clock_buffer", "clock_register_delay")),
     ("port buffers", ("port_buffer",)),
     ("column repeaters", ("column_repeater",)),
     ("repair buffers", ("rebuffer", "load_slew", "max_length", "split", "wire", "detour")),
