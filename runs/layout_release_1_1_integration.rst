@@ -153,4 +153,4 @@ Not done
 
 - The block's sign-off, flat timing and clock check of release 1.1 come from the whole run of record *Release 1.1*, not from this build.
 - The 30 ps of hold that the fabric inputs into the slices lose between the top's tree and its route was not traced.
-- The slice's power rise was not split by change.
+- The slice's power rise was not split by change here; record *Release 1.1*, section "Power by change", shares it out by cell class on the release's layouts: the fixed port buffers add 0.36 mW a slice.
