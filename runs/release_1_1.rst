@@ -522,7 +522,16 @@ Release runs
 
 The slice's release ran from 13:17 to 14:00 UTC. The lock check found 0 of 16 locked files missing or changed and 0 pending rows off the locked list. The mutants caught 27 of 30 by the block's bench alone: slice mutant 2, which only the slice's own bench catches, survives there, as at release 1.0.
 
-The top's release run on the same layouts was under way at this commit.
+The top's release followed on the same layouts, from 14:01 to 15:42 UTC, and read the slice's level from the slice's release run:
+
+::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS home_agent: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its record check matched all 18 recorded figures, the lock check found 0 of 16 locked files changed, and the mutants caught 27 of 30 and 20 of 20. The top's release took about 101 minutes, its DRC deck last.
 
 Gate level and equivalence
 --------------------------
