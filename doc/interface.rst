@@ -3,7 +3,7 @@ Home agent interface
 
 The home agent connects one host link to the accelerator's memory fabric and to the four device cache clusters. The host reads and writes lines of 64 bytes. Each line is owned by one of eight slices, chosen by a hash of its address. A slice keeps a snoop filter of the lines that the clusters hold, recalls cluster copies where a host access needs it, and then reads or writes memory over its own fabric port. The clusters ask for lines over fill channels and are answered with grants. A configuration ring on its own clock reaches every slice.
 
-Every port in this document is sampled on the rising edge of ``clk`` unless it is a ring port, which uses ``ring_clk``. A valid/ready transfer happens in a cycle where both are high. A credit is a one-cycle pulse that returns one buffer place to the sender.
+Every port in this document is sampled on the rising edge of ``clk`` unless it is a ring port, which uses ``ring_clk``. A valid/ready transfer happens in a cycle where both are high. The sender holds valid and the beat unchanged until the beat is taken. A credit is a one-cycle pulse that returns one buffer place to the sender.
 
 The RTL that this document describes is frozen at commit 2359bd9, with ``TRACKER_ENTRIES`` at 15. A later change of the RTL needs a reason from a report, a review or a failing test, and its commit message gives that reason.
 
@@ -118,7 +118,7 @@ Widths are per instance of an interface. The fabric ports are packed vectors ind
    * - ``cl_rcl_slice``, ``cl_rcl_entry``
      - out
      - 3, 5
-     - slice and tracker entry to name in the acknowledgment
+     - slice and tracker entry to name in the acknowledgment; on a grant, the slice and tracker entry that served the fill
    * - ``cl_rcl_credit``
      - in
      - 1
@@ -196,7 +196,7 @@ Host link
 Request
 ~~~~~~~
 
-A read is one beat. A write is two beats, each with ``link_req_valid``. The header is taken from the first beat, and ``link_req_hdr`` is ignored on the second. A write's first beat carries bytes 0 to 31 of the line and its second beat bytes 32 to 63, with byte ``i`` of a beat in bits ``8i+7:8i``. ``link_req_data`` is ignored on a read.
+A read is one beat. A write is two beats, each with ``link_req_valid``. Idle cycles may separate them. The header is taken from the first beat, and ``link_req_hdr`` is ignored on the second. A write's first beat carries bytes 0 to 31 of the line and its second beat bytes 32 to 63, with byte ``i`` of a beat in bits ``8i+7:8i``. ``link_req_data`` is ignored on a read.
 
 .. list-table:: Request header
    :header-rows: 1
@@ -367,7 +367,7 @@ A fill from cluster ``c`` is handled by the slice that owns its line.
 
 A fill that misses takes a way of its set. It takes the lowest-numbered invalid way whose parity is good. When there is none, it evicts a victim: the lowest-numbered valid way with its not-recently-used bit set, or the lowest-numbered valid way if no such bit is set. Ways with a parity error are never chosen while another way is eligible. Eviction sends ``RECALL_INV`` for the victim's line to every holder of the victim, and the new entry is written after all acknowledgments. A host request to the victim's line that arrives meanwhile waits for the eviction to finish.
 
-Every fill writes its entry's not-recently-used bit to 0 and the bit of the other way in the same filter macro to 1, unless that way is bad, which is left as it is. Host requests do not change these bits.
+Every fill writes its entry's not-recently-used bit to 0 and the bit of the other way in the same filter macro (ways 2m and 2m+1 share a macro) to 1, unless that way is bad, which is left as it is. Host requests do not change these bits.
 
 The filter is written before the grant is sent, so a grant always describes the filter as it stands.
 
@@ -391,7 +391,7 @@ Tracker and buffers
 
 Each slice has ``TRACKER_ENTRIES`` tracker entries (the ``ID`` register gives the number) and 32 line slots. A new request waits in the slice's input queue while every entry is busy, or, for a host request, while fewer than three line slots are free. Up to two requests already past the input queue may still take a slot, so a slice holds at most 30 host responses while the link is not ready. Responses wait in the slice when the link is not ready. None of this changes any outcome, only when it is seen.
 
-Without contention and without a recall, a host request reaches its slice's fabric port at most 9 cycles after it was accepted at ``link_req_*``. With one slice kept busy by reads that need no recall, the slice issues a line at least every ``99 / TRACKER_ENTRIES`` cycles on average, given the fabric's 96-cycle round trip from the acceptance of a read to its last response beat.
+Without contention and without a recall, a host request reaches its slice's fabric port at most 9 cycles after the cycle in which the request's first beat is taken at ``link_req_*``, with a write's second beat in the next cycle. With one slice kept busy by reads that need no recall, the slice issues a line at least every ``99 / TRACKER_ENTRIES`` cycles on average, given the fabric's 96-cycle round trip from the acceptance of a read to its last response beat.
 
 Filter parity
 ~~~~~~~~~~~~~
@@ -415,6 +415,8 @@ Each filter entry is 32 bits.
      - reserved, written as zero
    * - 31
      - parity: even parity over bits 30:0, so the exclusive OR of all 32 bits is 0
+
+A freed entry's tag and presence are free.
 
 When any way of the set that a request reads has a parity error, the request treats its line as held by all four clusters. A host read sends ``RECALL_SHR`` to all four, a host write ``RECALL_INV`` to all four, a shared fill ``RECALL_SHR`` and an exclusive fill ``RECALL_INV`` to the three other clusters, and ``snoop`` is 2.
 
@@ -457,7 +459,7 @@ A frame is six bytes with ``ring_in_valid`` high in six consecutive cycles. Idle
      - register address
    * - 2 to 5
      - 
-     - 32-bit data, least significant byte first; a read returns the register in these bytes
+     - 32-bit data, least significant byte first; a read returns the register in these bytes, and every other frame leaves with them unchanged
 
 A node passes on unchanged every frame that is not addressed to it. A frame addressed to a node that does not exist leaves with done and error both zero.
 
@@ -482,11 +484,11 @@ Slice registers
    * - 0x02
      - ``STATUS``
      - read
-     - 0 ``INIT_DONE``, 1 ``STOPPED`` (``STOP`` is applied and the tracker is empty), 2 ``PARITY`` (a parity error was logged), 3 ``DEBUG_BUSY``
+     - 0 ``INIT_DONE``, 1 ``STOPPED`` (``STOP`` is applied and the tracker is empty), 2 ``PARITY``, a copy of ``PARITY_LOG`` valid, 3 ``DEBUG_BUSY``
    * - 0x03
      - ``PARITY_LOG``
      - read
-     - 0 valid, 3:1 way, 11:4 set of the lowest-numbered bad way in the first lookup that found one since the log was last cleared; cleared when a debug write rewrites that set and way
+     - 0 valid, 3:1 way, 11:4 set of the lowest-numbered bad way in the first lookup that found one since the log was last cleared; cleared when a debug write rewrites that set and way; way and set are free while valid is 0
    * - 0x04
      - ``DEBUG_INDEX``
      - read, write
@@ -500,7 +502,9 @@ Slice registers
      - read, write
      - write 1 reads the entry at ``DEBUG_INDEX`` into ``DEBUG_DATA``, write 2 writes ``DEBUG_DATA`` to it; read gives 0 busy, 1 the last command was refused
 
-A debug write is carried out only while ``STATUS.STOPPED`` is set, and is refused otherwise. A debug read may run at any time and takes the macro port between requests. The entry is written as given, parity bit included, which is how a parity error is injected for test. Software polls ``DEBUG_COMMAND`` until busy is clear before it reads ``DEBUG_DATA``.
+Bits outside the fields read as zero.
+
+A debug write is carried out only while ``STATUS.STOPPED`` is set, and is refused otherwise. A ``CONTROL`` write and a ``DEBUG_COMMAND`` write in the frames right after it may reach the core in either order, so software reads ``STATUS`` after writing ``CONTROL`` and before it writes a debug command. A debug read may run at any time and takes the macro port between requests. The entry is written as given, parity bit included, which is how a parity error is injected for test. Software polls ``DEBUG_COMMAND`` until busy is clear before it reads ``DEBUG_DATA``.
 
 ``STATUS``, ``PARITY_LOG`` and a debug read's result are copied from the core domain, so they can be a few ring cycles old.
 
@@ -536,7 +540,7 @@ Reset
 Core reset
 ~~~~~~~~~~
 
-A core reset drops every request in flight, empties every queue, and resets the tracker, the credit counters and ``CONTROL.STOP`` on the core side. The link's transaction layer, the memory fabric and the clusters must be reset together with the core, because the home agent forgets what it had issued to them. The clusters must also give up every line that this block homes, because the cleared filter no longer records them. Since a cluster reset also drops the messages of any other home agent that shares the clusters, every home agent on those clusters is reset with them. After reset each slice clears its filter by writing all 256 sets invalid, which takes about 260 cycles. Until every slice has finished, ``link_req_ready`` is low, no credit is returned to the clusters and no fabric request is issued. The first credits may be sent in the cycle in which ``link_req_ready`` rises, never earlier. The first request offered in the cycle after ``link_req_ready`` rises is accepted. The ring side keeps its register values through a core reset, so ``CONTROL`` may read 1 while the core runs with ``STOP`` at 0 until ``CONTROL`` is written again.
+A core reset drops every request in flight, empties every queue, and resets the tracker, the credit counters, ``PARITY_LOG`` and ``CONTROL.STOP`` on the core side. The link's transaction layer, the memory fabric and the clusters must be reset together with the core, because the home agent forgets what it had issued to them. The clusters must also give up every line that this block homes, because the cleared filter no longer records them. Since a cluster reset also drops the messages of any other home agent that shares the clusters, every home agent on those clusters is reset with them. After reset each slice clears its filter by writing all 256 sets invalid, which takes about 260 cycles. Until every slice has finished, ``link_req_ready`` is low, no credit is returned to the clusters and no fabric request is issued. The first credits may be sent in the cycle in which ``link_req_ready`` rises, never earlier. The first request offered in the cycle after ``link_req_ready`` rises is accepted. The ring side keeps its register values through a core reset, so ``CONTROL`` may read 1 while the core runs with ``STOP`` at 0 until ``CONTROL`` is written again.
 
 Ring reset
 ~~~~~~~~~~
@@ -546,4 +550,4 @@ A ring reset alone does not disturb traffic. Frames on the ring are lost, the ri
 Test
 ~~~~
 
-With ``test_mode`` high, both reset synchronizers are bypassed so that the resets follow their pins directly. ``scan_en`` shifts every chain. Chains never mix the two clocks.
+With ``test_mode`` high, both reset synchronizers are bypassed so that the resets follow their pins directly, through the three registers behind the synchronizers, and the outputs hold their reset values from the fourth edge after the pin is asserted. ``scan_en`` shifts every chain. Chains never mix the two clocks.
