@@ -103,17 +103,17 @@ module ha_response
   // FETCH
   // A line is fetched in three cycles: row 0 is read, then row 1 is read
   // while row 0 goes to the output register, then row 1 goes to the second
-  // beat register. The line is offered from the third cycle on, because a
-  // grant in that cycle needs the second beat only one cycle later.
+  // beat register. The next line is popped as soon as the grant of the
+  // current one is seen, or at once when no line is offered.
   logic grant_seen;
-  logic armed;
+  logic offered;                            // copy of rsp_avail for use inside
   logic fetch_first;
   logic fetch_second;
   logic [4:0] fetch_slot;
   logic fetch_two;
   logic [LINK_DATA_W-1:0] second_data;
 
-  assign order_pop = order_tail != order_head && ((!armed && !fetch_first && !fetch_second) || grant_seen);
+  assign order_pop = order_tail != order_head && (!offered || grant_seen);
   assign buffer_read = order_pop || (fetch_first && fetch_two);
   assign buffer_read_row = fetch_first ? {fetch_slot, 1'b1} : {head_slot, 1'b0};
 
@@ -149,13 +149,11 @@ module ha_response
   end
 
   // OFFER AND GRANT
-  // rsp_avail is dropped for two cycles after each cycle it was high, so a
-  // grant for it is seen before the line is offered again, whether the
-  // grant comes in that cycle or the next.
-  logic armed_next;
-  logic offered;                            // copy of rsp_avail for use inside
-  logic two;                                // copy of rsp_two for use inside
-  logic avail_before;
+  // rsp_avail is raised in the cycle after the pop and held until the grant
+  // is seen, while the line may still be in the fetch. A grant needs the
+  // offer seen one cycle earlier, so it comes with beat 0 already in rsp_data
+  // and the second beat in its register one cycle before it is driven.
+  logic offer_next;
   logic second_beat;
   logic [31:0] line_header;
 
@@ -167,34 +165,24 @@ module ha_response
     end
   end
 
-  assign armed_next = fetch_first || (armed && !grant_seen);
-  assign second_beat = grant_seen && two;
+  assign offer_next = order_pop || (offered && !grant_seen);
+  assign second_beat = grant_seen && fetch_two;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      armed <= 1'b0;
       rsp_avail <= 1'b0;
       offered <= 1'b0;
-      avail_before <= 1'b0;
+      rsp_two <= 1'b0;
       rsp_valid <= 1'b0;
       slot_release <= 1'b0;
     end else begin
-      armed <= armed_next;
-      rsp_avail <= armed_next && !offered && !avail_before;
-      offered <= armed_next && !offered && !avail_before;
-      avail_before <= offered;
+      rsp_avail <= offer_next;
+      offered <= offer_next;
+      if (order_pop) begin
+        rsp_two <= !slot_write[head_slot];
+      end
       rsp_valid <= rsp_grant || second_beat;
       slot_release <= grant_seen;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rsp_two <= 1'b0;
-      two <= 1'b0;
-    end else if (fetch_first) begin
-      rsp_two <= fetch_two;
-      two <= fetch_two;
     end
   end
 
@@ -236,8 +224,10 @@ module ha_response
   end
 
   // CHECKS
+  // A grant finds its line offered and past the first fetch cycle, and
+  // never follows another grant in the next cycle.
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    $past(rst_n, RESET_DEPTH) !== 1'b1 || !rsp_grant || armed);
+    $past(rst_n, RESET_DEPTH) !== 1'b1 || !rsp_grant || (offered && !fetch_first && !grant_seen));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $past(rst_n, RESET_DEPTH) !== 1'b1 || !(grant_seen && fetch_first));
 

@@ -4,6 +4,7 @@ module ha_slice_tb;
   import ha_pkg::*;
 
   localparam int LINES = 48;
+  localparam int BURST = 16;               // last lines, granted as fast as offered
   localparam int FABRIC_LATENCY = 40;
   localparam longint MAX_CYCLES = 40000;
 
@@ -236,46 +237,72 @@ module ha_slice_tb;
   end
 
   // RESPONSE OFFERS
-  // A line is offered for one cycle, and no line is offered in the two
-  // cycles after it. The bench grants one or two cycles after an offer, only
-  // on offers from the second cycle after its last grant, and lets about a
-  // third of the offers pass.
-  logic [1:0] avail_history = '0;
+  // A line is offered from the cycle after its pop until two cycles after
+  // its grant, and its rsp_two holds for as long. The bench grants one or
+  // two cycles after an offer, only on offers from the second cycle after
+  // its last grant, and holds back about a third of the offers. In a burst
+  // it grants every offer at once, and the next line must then be offered
+  // two cycles after each grant.
+  logic avail_before = 0;
+  logic two_before = 0;
   int grant_delay = 0;
   int grants_late = 0;
-  int offers_passed = 0;
+  int offers_held = 0;
+  int granted = 0;
+  int burst_grants = 0;
+  longint burst_first = -1;
+  longint burst_last = -1;
+  bit hold_grants = 0;
+  bit burst = 0;
   bit expect_two;
   longint last_grant = -10;
+  bit granted_in[longint];                  // cycles with rsp_grant high
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      avail_history <= '0;
+      avail_before <= 0;
       rsp_grant <= 0;
       grant_delay = 0;
     end else begin
       if (rsp_avail) checks++;
-      if (rsp_avail && avail_history != 2'b00) begin
-        fail($sformatf("rsp_avail high %0d cycles after an earlier offer", avail_history[0] ? 1 : 2));
+      if (avail_before && !rsp_avail && cycle != last_grant + 2)
+        fail($sformatf("rsp_avail fell without a grant two cycles before (last grant in cycle %0d)", last_grant));
+      if (avail_before && rsp_avail && rsp_two != two_before && cycle != last_grant + 2)
+        fail($sformatf("rsp_two changed under a held offer (last grant in cycle %0d)", last_grant));
+      if (burst && granted < LINES && cycle == last_grant + 2) begin
+        checks++;
+        if (!rsp_avail) fail($sformatf("no offer two cycles after the grant in cycle %0d, with %0d lines still held", last_grant, LINES - granted));
       end
-      avail_history <= {avail_history[0], rsp_avail};
+      avail_before <= rsp_avail;
+      two_before <= rsp_two;
 
       rsp_grant <= 0;
       if (grant_delay > 0) begin
         rsp_grant <= 1;
         last_grant = cycle + 1;
+        granted_in[last_grant] = 1;
+        granted++;
         grant_delay = 0;
-      end else if (rsp_avail && cycle >= last_grant + 2) begin
-        if ($urandom_range(0, 2) == 0) begin
-          offers_passed++;
+      end else if (rsp_avail && cycle >= last_grant + 2 && !hold_grants) begin
+        expect_two = rsp_two;
+        if (burst) begin
+          rsp_grant <= 1;
+          last_grant = cycle + 1;
+          granted_in[last_grant] = 1;
+          granted++;
+          burst_grants++;
+          if (burst_first < 0) burst_first = last_grant;
+          burst_last = last_grant;
+        end else if ($urandom_range(0, 2) == 0) begin
+          offers_held++;
+        end else if ($urandom_range(0, 1) == 0) begin
+          rsp_grant <= 1;
+          last_grant = cycle + 1;
+          granted_in[last_grant] = 1;
+          granted++;
         end else begin
-          expect_two = rsp_two;
-          if ($urandom_range(0, 1) == 0) begin
-            rsp_grant <= 1;
-            last_grant = cycle + 1;
-          end else begin
-            grant_delay = 1;
-            grants_late++;
-          end
+          grant_delay = 1;
+          grants_late++;
         end
       end
     end
@@ -288,7 +315,7 @@ module ha_slice_tb;
   always @(posedge clk) begin
     if (rst_n && rsp_valid) begin
       checks++;
-      if (cycle != last_grant + 1 + line_beat) fail($sformatf("response beat %0d in cycle %0d after a grant in cycle %0d", line_beat, cycle, last_grant));
+      if (!granted_in.exists(cycle - 1 - line_beat)) fail($sformatf("response beat %0d in cycle %0d without a grant in cycle %0d", line_beat, cycle, cycle - 1 - line_beat));
       if (line_beat == 0) begin
         current = -1;
         foreach (requests[index])
@@ -351,14 +378,26 @@ module ha_slice_tb;
     end
     @(posedge clk);
 
-    for (int index = 0; index < LINES; index++) begin
+    // Random grants over the first lines
+    for (int index = 0; index < LINES - BURST; index++) begin
       send(index);
       repeat ($urandom_range(0, 12)) @(posedge clk);
     end
+    while (answered < LINES - BURST) @(posedge clk);
 
+    // The rest held in the slice, then granted as fast as it offers
+    hold_grants = 1;
+    for (int index = LINES - BURST; index < LINES; index++) send(index);
+    repeat (FABRIC_LATENCY + 200) @(posedge clk);
+    burst = 1;
+    hold_grants = 0;
     while (answered < LINES) @(posedge clk);
-    $display("BENCH note: %0d lines, %0d offers passed without a grant, %0d grants two cycles after the offer",
-             LINES, offers_passed, grants_late);
+    checks++;
+    if (burst_grants != BURST || burst_last - burst_first != 3 * (BURST - 1))
+      fail($sformatf("burst of %0d grants over %0d cycles, where %0d lines take %0d", burst_grants, burst_last - burst_first,
+                     BURST, 3 * (BURST - 1)));
+    $display("BENCH note: %0d lines, %0d offers held without a grant, %0d grants two cycles after the offer, a burst of %0d lines in %0d cycles",
+             LINES, offers_held, grants_late, burst_grants, burst_last - burst_first + 3);
     finish_run();
   end
 
