@@ -26,20 +26,18 @@ module ha_top_merge
   localparam int HEADER_W = RSP_BEAT_BIT + 1;
   localparam int BEAT_W = HEADER_W + LINK_DATA_W;
 
-  // The arbiter reserves a place for every beat it grants. A line granted
-  // in cycle d leaves the link register in d+5 and d+6 (grant, slice, pair,
+  // The arbiter reserves a place for every beat it grants. A line picked in
+  // cycle d leaves the link register in d+5 and d+6 (grant, slice, pair,
   // half, link), and each departure is counted one cycle later, so at most
-  // five beats are counted in a cycle where the arbiter may grant. Seven
-  // places let it grant a two-beat line in every such cycle, and the link
-  // sees no gap while lines are waiting. The count runs from the pick, so
-  // the column flag registers ahead of the arbiter do not change it.
+  // five beats are counted in a cycle where the arbiter may pick. Seven
+  // places let it pick a two-beat line in every such cycle while the link
+  // is ready.
   localparam int CAPACITY = 7;
   localparam int RESERVED_W = $clog2(CAPACITY + 1);
 
   // COLUMN FLAGS
-  // Each slice's rsp_avail and rsp_two are registered beside its own pins
-  // before they travel the column, so the arbiter decides on flags one
-  // cycle old.
+  // Each slice's rsp_avail and rsp_two are registered in the column, so the
+  // arbiter decides on flags one cycle old.
   logic [SLICES-1:0] column_avail;
   logic [SLICES-1:0] column_two;
 
@@ -58,24 +56,25 @@ module ha_top_merge
   logic [SLICES-1:0] grant_before_last;
   logic second_beat;                  // the line granted last cycle has two beats
   logic [SLICES-1:0] blocked;
-  logic [SLICES-1:0] fits;
+  logic fits;
   logic [SLICES-1:0] eligible;
   logic [SLICES-1:0] pick;
   logic pick_two;
   logic [RESERVED_W-1:0] reserved;
   logic link_pop;
 
-  // A slice's flags reflect a grant in cycle t from t+2, and the column
-  // register shows them here in t+3. The slice sits out the decisions in
-  // t, t+1 and t+2, because it may offer the granted line once more in t+1.
+  // A slice holds rsp_avail high for a line until it has seen the grant, so
+  // after a grant in cycle t its flags describe the next line from t+2, and
+  // the column register shows them here in t+3. The slice sits out the
+  // decisions in t, t+1 and t+2, where its flags still offer the granted
+  // line, and can be picked again in t+3.
   assign blocked = rsp_grant | grant_last | grant_before_last;
 
-  for (genvar slice = 0; slice < SLICES; slice++) begin : g_fits
-    assign fits[slice] = column_two[slice] ? reserved <= RESERVED_W'(CAPACITY - 2)
-                                           : reserved <= RESERVED_W'(CAPACITY - 1);
-  end
-
-  assign eligible = second_beat ? '0 : column_avail & ~blocked & fits;
+  // Any line is picked only with room for two beats, so that under link
+  // stalls a read line is not passed over by write completions that would
+  // fit in the last place.
+  assign fits = reserved <= RESERVED_W'(CAPACITY - 2);
+  assign eligible = second_beat || !fits ? '0 : column_avail & ~blocked;
 
   ha_top_round_robin #(
     .WIDTH(SLICES)
