@@ -371,27 +371,58 @@ The request bus is registered once after the hash, in cycle 1 of the latency bud
 Response merge
 ~~~~~~~~~~~~~~
 
-The merge gives the link to one slice for a whole line, round-robin over the slices that have a line ready. The arbiter sits at the middle of the column beside the link register. Each slice's ``rsp_avail`` and ``rsp_two`` are registered in the column (``column_avail`` and ``column_two`` in ``u_merge``), and the arbiter works from these copies. The registers are placed beside the arbiter logic (see Column repeaters). It grants ahead, so the next line is granted while the current one is still in flight and back-to-back lines leave without a gap.
+The merge gives the link to one slice for a whole line, round-robin over the slices that offer a line. The arbiter sits at the middle of the column beside the link register. Each slice's ``rsp_avail`` and ``rsp_two`` are registered in the column (``column_avail`` and ``column_two`` in ``u_merge``), and the arbiter picks from these copies, so the wire up the column has one cycle and the arbitration the next (see Column repeaters). The arbiter picks ahead, so the next line is granted while the current one is still in flight.
 
-The flags are registered because the arbiter once read them straight from the slice pins, up to 230 um away, and decided in the same cycle. Those paths missed setup by 37.5 ps in signoff-top-39. In the routed top of layout-39 the worst path left the slice pin at 616 ps, spent 405 ps in the column repeaters and 493 ps in the arbitration and the count, and missed by 61.5 ps in the flow's own extracted timing. A top register in that layout is clocked at about 440 ps and has its output about 72 ps later, so a column register beside the slice pins gains about 100 ps on the same wire and logic. The wire and the arbitration still share one cycle. A register beside the arbiter would split them, and each part would keep more than 400 ps of slack.
+A slice offers its next line as a level. It pops the line from its order of completion in cycle p, raises ``rsp_avail`` with the line's ``rsp_two`` in p+1, and holds both until it has seen the grant. The line buffer fetch needs three cycles (row 0, row 1, the second beat register), so the offer goes up while the line is still being fetched. A grant can come no earlier than p+2, because the top registers it from an offer it saw, and in p+2 beat 0 is already in ``rsp_data`` and row 1 is being written to the second beat register one cycle before it is driven.
 
-A line offered in cycle c is picked no earlier than c+1 and reaches the link register in c+6, one cycle later than before.
+.. list-table:: One slice's line, picked as early as it can be
+   :header-rows: 1
 
-The data travel through a registered mux tree: a register for each pair of slices, one for each half, then the link register. Every slice is the same number of registers from the link, so a line whose ``rsp_grant`` pulse is in cycle t reaches the link register in cycle t+4 whichever slice sent it, and the arbiter can place lines one after another. Only the 22 defined header bits travel through the tree, so a beat is 278 bits.
+   * - Cycle
+     - Slice
+     - Merge
+   * - p
+     - pops the line and reads row 0
+     -
+   * - p+1
+     - ``rsp_avail`` and ``rsp_two`` rise, row 0 goes to ``rsp_data``, row 1 is read
+     - column registers take the flags
+   * - p+2
+     - row 1 goes to the second beat register
+     - picks the slice (cycle d)
+   * - t = d+1
+     - sees ``rsp_grant``
+     - masks the slice
+   * - t+1
+     - drives beat 0, pops its next line (its new p)
+     - masks the slice
+   * - t+2
+     - drives beat 1, offers the next line
+     - masks the slice
+   * - t+3
+     -
+     - may pick the slice again, on its next line
 
-The tree never stalls. A skid queue at the link absorbs ``link_rsp_ready``, and the arbiter holds a count of the places its granted beats hold, adding a line's beats when it picks the line and taking each back one cycle after the beat leaves on the link. The queue can then never overflow, whatever the tree's depth. This is credit-based flow control as described in *Investigating Switch Scheduling Algorithms to Support QoS in the Multimedia Router*, section 2 (Flow Control), where the buffer needed is set by the loop and not by the length of the path.
+The flags at the slice pins describe the granted line until t+1, and the column register shows them until t+2. The arbiter therefore masks a slice in the three cycles after it picked it (``rsp_grant``, ``grant_last`` and ``grant_before_last``), and the slice is picked at most once every four cycles. That is 4.0 cycles a line, against the 99 / 24 = 4.125 that the largest entry count needs (*Home agent interface*, section "Tracker and buffers"), so the tracker loop stays the limit at every entry count (see Throughput and latency). Run ``test=workload`` gives 6.600 cycles a line at 15 entries and 4.125 at 24 (the RTL built with 24 entries as the entry-count check builds it), a ratio of 1.031 at both. Three cycles would need the slice to drop its offer in the cycle after the grant, from the ``rsp_grant`` pin through logic into ``rsp_avail`` and the line buffer's read. We keep that pin going straight into flops, because four cycles cover 24 entries.
 
-The built queue has 7 places, the link register and six behind it, where the plan had eight. A line picked in cycle d leaves the link register in d+5 and d+6 (grant, slice, pair, half and link registers), and its two places count as free from d+6 and d+7. Lines of different slices can be picked every other cycle, so in a cycle where the arbiter may pick, the lines picked in d-2, d-4 and d-6 hold at most five places. Seven places let it pick a two-beat line in every such cycle, and the link then carries lines of different slices with no idle cycle. The count starts at the pick, so the column registers ahead of the arbiter do not change it.
+The data travel through a registered mux tree: a register for each pair of slices, one for each half, then the link register. Every slice is the same number of registers from the link, so a line whose ``rsp_grant`` pulse is in cycle t reaches the link register in t+4 whichever slice sent it, and a line picked in d is there in d+5. Only the 22 defined header bits travel through the tree, so a beat is 278 bits.
 
-A slice's flags reflect a grant in cycle t from t+2 (see Ports), and the arbiter sees them through the column register from t+3. The slice therefore sits out the decisions in t, t+1 and t+2. The slice offers a line for one cycle and then waits two cycles before it offers again, and with the grant now two cycles after the offer, it offers the granted line once more in t+1. That stale copy reaches the arbiter in t+2 and is masked. It also holds back the slice's next offer, so one slice is granted at most once every six cycles, where it was once every four. This is still faster than the 6.6 cycles a line that one slice sustains under reads (``FIGURE slice_cycles_per_line`` of run ``test=workload``). Two-beat lines from a single slice leave with four idle link cycles each when no other slice has a line.
+The tree never stalls. A skid queue at the link absorbs ``link_rsp_ready``, and the arbiter holds a count of the places its granted beats hold. It adds a line's beats when it picks the line and takes each back one cycle after the beat leaves on the link, so the queue can never overflow, whatever the tree's depth. This is credit-based flow control as described in *Investigating Switch Scheduling Algorithms to Support QoS in the Multimedia Router*, section 2 (Flow Control), where the buffer needed is set by the loop and not by the length of the path.
 
-A slice that is not picked offers its line again three cycles later, because of the same rhythm. With only two or three slices busy the link can therefore idle for a cycle while a line waits in a slice that the arbiter cannot see.
+The queue has 7 places, the link register and six behind it. The link carries one beat a cycle, so the arbiter picks nothing in the cycle after a two-beat line. A line picked in d leaves the link register in d+5 and d+6 while the link is ready, and its places count as free from d+6 and d+7. In a cycle d where the arbiter may pick, the line picked in d-1 has at most one beat, so the beats still counted are those that reach the link register in d to d+4, at most five. Seven places let the arbiter pick a two-beat line in every such cycle. It picks any line only when two places are free. A write completion would fit in the last place, but taking it there would let a stream of write completions pass over a read line for as long as the link stalls every other cycle.
+
+With the offers held, every slice that holds a line is eligible except in the three cycles after its own pick, and the priority moves past each winner. Every slice that holds a line therefore gets one line in each round, whatever the phase of its offers. The arbiter can pick in every cycle except the one after a two-beat line. In a cycle where it may pick, at most three slices are masked, and only one when every line has two beats. The link therefore carries a beat in every cycle while four slices hold lines, or two hold read lines. It idles only in these cases:
+
+- Fewer slices hold lines. A single slice with read lines fills two link cycles in four, with write completions one in four.
+- A line popped in p reaches the link register in p+7 at the earliest, so the link idles ahead of the first line after a quiet spell.
 
 The merge asserts the rules that this argument rests on:
 
 - Every slice's beats follow its grant by one cycle, and a second beat comes exactly when the arbiter read ``column_two`` high, so no stale flag was used.
 - Grants to one slice are at least four cycles apart.
-- When some slice is unmasked with ``column_avail`` high in cycle d, the link register holds a beat in d+5. Either that slice is picked, or the six or more places that stop it belong to beats that are in the link queue by d+5, of which at most five can leave in cycles d to d+4.
+- When some slice is unmasked with ``column_avail`` high in cycle d, the link register holds a beat in d+5. Either a line is picked in d, or the line picked in d-1 has a second beat that reaches the link register in d+5, or fewer than two places are free. In the last case six or more places belong to beats that are in the link queue by d+5, of which at most five can leave in d to d+4.
+
+The slice asserts that a grant finds its line offered and out of the first fetch cycle, and never comes in the cycle after another grant.
 
 Recall crossbar
 ~~~~~~~~~~~~~~~
