@@ -8,6 +8,7 @@
     "rtl/ha_fabric.sv",
     "rtl/ha_fill_queue.sv",
     "rtl/ha_first_one.sv",
+    "rtl/ha_round_robin.sv",
     "rtl/ha_sf_ram.sv",
     "rtl/ha_filter.sv",
     "rtl/ha_line_ram.sv",

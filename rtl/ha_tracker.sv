@@ -426,31 +426,60 @@ module ha_tracker
   logic [ENTRY_W-1:0] send_entry;
   logic [INDEX_W-1:0] send_entry_index;
   logic send_load;
-  logic send_grant;
-  logic send_own;
 
   for (genvar entry = 0; entry < N; entry++) begin : g_send
     assign send_ready[entry] = state[entry] == RECALL || state[entry] == GRANT;
   end
 
-  ha_first_one #(.WIDTH(N)) u_send_first (.request(send_ready), .found(send_found), .index(send_entry_index));
+  ha_round_robin #(.WIDTH(N)) u_send_pick (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(send_ready),
+    .advance(send_load),
+    .found(send_found),
+    .index(send_entry_index)
+  );
 
   assign send_entry = ENTRY_W'(send_entry_index);
 
   // The message register loads only while empty, so rcl_ready reaches
   // nothing but the valid flop.
   assign send_load = send_found && !message_valid;
-  assign send_grant = state[send_entry_index] == GRANT;
-  assign send_own = own_pending[send_entry_index];
 
-  logic [LOCAL_LINE_W-1:0] send_line;
-  logic [2:0] send_fold;
-  logic [LINE_W-1:0] send_full_line;
+  // Every entry's message is formed beside the entry, so that the pick
+  // selects finished fields and nothing waits for the picked entry's state.
+  logic [N-1:0][1:0] message_type;
+  logic [N-1:0][CLUSTERS-1:0] message_dest;
+  logic [N-1:0][TAG_W-1:0] message_tag;
+  logic [N-1:0][2:0] message_fold;
 
-  assign send_line = (send_grant || send_own) ? line[send_entry_index]
-                                              : {victim_tag[send_entry_index], line[send_entry_index][SET_W-1:0]};
-  assign send_fold = (send_grant || send_own) ? line_fold[send_entry_index] : victim_fold[send_entry_index];
-  assign send_full_line = {send_line, slice_id ^ send_fold};
+  for (genvar entry = 0; entry < N; entry++) begin : g_message
+    logic grant;
+    logic own_line;
+    logic [1:0] type_value;
+    logic [CLUSTERS-1:0] dest_value;
+
+    assign grant = state[entry] == GRANT;
+    assign own_line = grant || own_pending[entry];
+
+    always_comb begin
+      if (grant) begin
+        type_value = excl[entry] ? GRANT_E : GRANT_S;
+        dest_value = CLUSTERS'(1) << cluster[entry];
+      end else if (own_pending[entry]) begin
+        type_value = own_shared[entry] ? RECALL_SHR : RECALL_INV;
+        dest_value = own_dest[entry];
+      end else begin
+        type_value = RECALL_INV;
+        dest_value = victim_dest[entry];
+      end
+    end
+
+    assign message_type[entry] = type_value;
+    assign message_dest[entry] = dest_value;
+    assign message_tag[entry] = own_line ? line[entry][LOCAL_LINE_W-1:SET_W] : victim_tag[entry];
+    assign message_fold[entry] = own_line ? line_fold[entry] : victim_fold[entry];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -477,17 +506,10 @@ module ha_tracker
 
   always_ff @(posedge message_clk) begin
     rcl_entry <= send_entry;
-    rcl_line <= send_full_line;
-    if (send_grant) begin
-      rcl_type <= excl[send_entry_index] ? GRANT_E : GRANT_S;
-      rcl_dest <= CLUSTERS'(1) << cluster[send_entry_index];
-    end else if (send_own) begin
-      rcl_type <= own_shared[send_entry_index] ? RECALL_SHR : RECALL_INV;
-      rcl_dest <= own_dest[send_entry_index];
-    end else begin
-      rcl_type <= RECALL_INV;
-      rcl_dest <= victim_dest[send_entry_index];
-    end
+    rcl_line <= {message_tag[send_entry_index], line[send_entry_index][SET_W-1:0],
+                 slice_id ^ message_fold[send_entry_index]};
+    rcl_type <= message_type[send_entry_index];
+    rcl_dest <= message_dest[send_entry_index];
   end
 
   // REPLAY CANDIDATE
@@ -501,7 +523,14 @@ module ha_tracker
     assign replay_ready[entry] = state[entry] == REPLAY;
   end
 
-  ha_first_one #(.WIDTH(N)) u_replay_first (.request(replay_ready), .found(replay_found), .index(replay_pick_index));
+  ha_round_robin #(.WIDTH(N)) u_replay_pick (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(replay_ready),
+    .advance(replay_load),
+    .found(replay_found),
+    .index(replay_pick_index)
+  );
 
   assign replay_pick = ENTRY_W'(replay_pick_index);
 
@@ -547,7 +576,14 @@ module ha_tracker
     assign update_ready[entry] = state[entry] == UPDATE;
   end
 
-  ha_first_one #(.WIDTH(N)) u_update_first (.request(update_ready), .found(update_found), .index(update_pick_index));
+  ha_round_robin #(.WIDTH(N)) u_update_pick (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(update_ready),
+    .advance(update_load),
+    .found(update_found),
+    .index(update_pick_index)
+  );
 
   assign update_pick = ENTRY_W'(update_pick_index);
 
@@ -623,7 +659,14 @@ module ha_tracker
                                 && !(fast_valid && fast_entry == ENTRY_W'(entry));
   end
 
-  ha_first_one #(.WIDTH(N)) u_issue_first (.request(issue_ready), .found(waiting_found), .index(waiting_entry_index));
+  ha_round_robin #(.WIDTH(N)) u_issue_pick (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(issue_ready),
+    .advance(issue_take && waiting_found),
+    .found(waiting_found),
+    .index(waiting_entry_index)
+  );
 
   assign waiting_entry = ENTRY_W'(waiting_entry_index);
 
