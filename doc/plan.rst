@@ -101,7 +101,7 @@ The resets, the slice number and ``mf_req_ready`` needed more care than the firs
    * - ``rsp_avail``
      - out
      - 1
-     - a whole response line is ready at the head of the response queue
+     - a response line is offered, from the cycle after the slice takes it from its response queue until the slice sees its grant
    * - ``rsp_two``
      - out
      - 1
@@ -201,7 +201,7 @@ The resets, the slice number and ``mf_req_ready`` needed more care than the firs
 
 The top starts each slice with ``REQ_CREDITS`` (4) request credits and ``FILL_CREDITS`` (2) fill credits after reset. A write is two beats on the request bus. The header beat has ``req_beat`` at 0, the header fields, and the line's first 32 bytes on ``req_data``. The data beat has ``req_beat`` at 1 and the second 32 bytes. A read is one header beat, and its ``req_data`` is ignored. Beats of different requests to one slice never interleave, but a write's two beats may have idle cycles between them.
 
-After a grant in cycle t, ``rsp_avail`` and ``rsp_two`` describe the slice's next line from cycle t+2. In cycle t+1 they may still offer the granted line, so the top grants the slice again only on flags from t+2 or later.
+``rsp_avail`` and ``rsp_two`` are held while a line is offered. After a grant in cycle t, they describe the slice's next line from cycle t+2. In cycle t+1 they still offer the granted line, so the top grants the slice again only on flags from t+2 or later.
 
 The fabric ports are on the slice's east edge. Every other pin, ``clk`` included, is on the west edge, where the column reaches it. Pins on both edges are on M4 and M6. The clock pin sits at the middle of the west edge.
 
