@@ -532,7 +532,7 @@ Top registers
 Crossing to the core
 ~~~~~~~~~~~~~~~~~~~~
 
-A register write that the core must see, and every status value that the ring reads, crosses between the clocks through a request and acknowledge handshake on synchronizers with the data held still. A crossing interrupted by a reset of either side completes or is dropped cleanly, never half done.
+A register write that the core must see, and every status value that the ring reads, crosses between the clocks through a request and acknowledge handshake on synchronizers with the data held still. A crossing interrupted by a reset of either side completes or is dropped cleanly, never half done. The status crossing keeps running through a core reset, so the ring reads the core's reset values while the core is held (see Core reset). A command that the ring has sent is carried out after a core reset once the clear walk has ended, unless the ring has already seen it acknowledged. A command cut off by a ring reset is either carried out whole by the core or not at all.
 
 Reset
 -----
@@ -542,7 +542,7 @@ Reset
 Core reset
 ~~~~~~~~~~
 
-A core reset drops every request in flight, empties every queue, and resets the tracker, the credit counters, ``PARITY_LOG`` and ``CONTROL.STOP`` on the core side. The link's transaction layer, the memory fabric and the clusters must be reset together with the core, because the home agent forgets what it had issued to them. The clusters must also give up every line that this block homes, because the cleared filter no longer records them. Since a cluster reset also drops the messages of any other home agent that shares the clusters, every home agent on those clusters is reset with them. After reset each slice clears its filter by writing all 256 sets invalid, which takes about 260 cycles. Until every slice has finished, ``link_req_ready`` is low, no credit is returned to the clusters and no fabric request is issued. The first credits may be sent in the cycle in which ``link_req_ready`` rises, never earlier. The first request offered in the cycle after ``link_req_ready`` rises is accepted. The ring side keeps its register values through a core reset, so ``CONTROL`` may read 1 while the core runs with ``STOP`` at 0 until ``CONTROL`` is written again.
+A core reset drops every request in flight, empties every queue, and resets the tracker, the credit counters, ``PARITY_LOG`` and ``CONTROL.STOP`` on the core side. The link's transaction layer, the memory fabric and the clusters must be reset together with the core, because the home agent forgets what it had issued to them. The clusters must also give up every line that this block homes, because the cleared filter no longer records them. Since a cluster reset also drops the messages of any other home agent that shares the clusters, every home agent on those clusters is reset with them. After reset each slice clears its filter by writing all 256 sets invalid, which takes about 260 cycles. Until every slice has finished, ``link_req_ready`` is low, no credit is returned to the clusters and no fabric request is issued. The first credits may be sent in the cycle in which ``link_req_ready`` rises, never earlier. The first request offered in the cycle after ``link_req_ready`` rises is accepted. The ring side keeps its register values through a core reset, so ``CONTROL`` may read 1 while the core runs with ``STOP`` at 0 until ``CONTROL`` is written again. From 16 ring cycles after ``rst_n`` is asserted until it is released, every slice's ``STATUS`` reads ``INIT_DONE``, ``STOPPED`` and ``PARITY`` as 0 and its ``PARITY_LOG`` reads not valid.
 
 Ring reset
 ~~~~~~~~~~

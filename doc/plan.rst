@@ -488,8 +488,10 @@ Clocks, resets and test
 
 - Every data path is on ``clk``, 900 MHz (1111 ps). The ring nodes are on ``ring_clk``, 100 MHz and asynchronous to ``clk``. In the shift mode both clocks run at 100 MHz and keep their names.
 - Configuration reaches the core through a synchronized request and acknowledge with the data held still, and status returns the same way. Synchronizers (``ha_sync``), clock gates (``ha_clock_gate``) and SRAMs (``ha_sf_ram``, ``ha_line_ram``) sit behind wrappers, so crossing and scan checks see one structure for each.
+- The core's side of the status handshake is reset by the ring node's reset through a synchronizer of its own, and not by the core reset. It keeps running through a core reset and carries the reset values of the status bits to the ring. The core loads the status word only while its request and the synchronized acknowledgment are both low. That happens outside a ring reset only once the ring node has seen the request low, and inside one only while the node is itself held, because the core sees the node's reset and its release after the node does. After ``rst_n`` is asserted, the ring node holds the reset values within 14 ring cycles. The reset takes six core cycles to the status bits. A word loaded just before then is still carried, and the reset values follow in the next handshake, so at most three legs on the ring side and two on the core side pass. A leg takes up to four edges of its clock (two synchronizer flops, one more if the first flop goes metastable, and the edge that acts). *Home agent interface* gives 16 ring cycles.
+- The held registers of the command crossing (the ring node's command fields, the core's result and refusal) have no reset, and their clock gates stay shut in reset, so a reset of either side leaves them still for the other side to take. A command that the core takes again after a core reset waits for the clear walk, hundreds of core cycles after the ring node has taken any acknowledgment from before the reset.
 - A core reset drops every request in flight, so the link's transaction layer, the memory fabric and the clusters must be reset with the core. A ring reset alone does not disturb traffic, and the core keeps its configuration until the ring writes it again. *Home agent interface*, section "Reset", gives what each reset does at the ports.
-- The clock-gate wrapper uses ``ICGx1_ASAP7_75t_L``, opens its gate while reset is asserted so that every gated register sees the reset, and takes ``scan_en`` on the cell's test pin.
+- The clock-gate wrapper uses ``ICGx1_ASAP7_75t_L``, opens its gate while reset is asserted so that every gated register sees the reset, and takes ``scan_en`` on the cell's test pin. The gates of the crossing's held registers are tied out of reset.
 - Full scan uses mux-D scan flops (``SDFHx1`` and up, LVT). Chains never mix the clock domains. Each slice has eight core chains and one ring chain. The top joins them into 16 core chains and 2 ring chains. Core chain j runs through chain j mod 8 of slices 0 to 3 for j below 8 and of slices 4 to 7 otherwise, then through the top's own core flops near its end. Ring chain 16 runs through slices 0 to 3 and ring chain 17 through slices 4 to 7.
 - A lockup latch (``DLLx1``, transparent while its clock is low) follows every exit of a chain from a slice, 4 on each chain and 72 in all. They belong to the top and sit in the column beside each slice's ``scan_out`` pins.
 - Once the clock tree is built, each level reorders the flops of every chain so that flops on one leaf net of the tree follow one another, and puts a lockup latch of the same kind, clocked from the launching flop's leaf net, where the chain crosses to another leaf net with its shift hold slack under the repair margin. A chain keeps its flops and its ends (record *Scan chains ordered on the clock tree*).

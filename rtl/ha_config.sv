@@ -4,6 +4,7 @@ module ha_config
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic ring_rst_n,                  // the ring node's own reset, from the ring clock
   input  logic scan_en,
   input  logic init_done,
   input  logic tracker_idle,                // tracker empty and nothing on its way in
@@ -97,9 +98,13 @@ module ha_config
   logic command_clk;
   logic result_clk;
 
+  // These gates stay shut in reset. Their registers have no reset, and the
+  // ring node may still take command_result and command_refused on an
+  // acknowledgment from before a core reset. After the reset the clear walk
+  // holds off the next command for far longer than the node needs.
   ha_clock_gate u_command_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .enable(take_command),
     .scan_en(scan_en),
     .gated_clk(command_clk)
@@ -107,7 +112,7 @@ module ha_config
 
   ha_clock_gate u_result_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .enable(waiting && debug_done),
     .scan_en(scan_en),
     .gated_clk(result_clk)
@@ -160,17 +165,31 @@ module ha_config
   end
 
   // STATUS CROSSING
+  // The handshake takes the ring node's reset, not the core's, so it runs on
+  // through a core reset and brings the reset values of the status bits to
+  // the ring. status_data loads only while request and acknowledgment are
+  // both low, when the ring node has seen the request low and takes nothing.
+  // A ring reset forces both low here only while the node itself is held,
+  // because this side sees the reset and its release after the node does.
+  logic status_reset_n;
   logic acknowledge_sync;
+
+  ha_sync u_ring_reset_sync (
+    .clk(clk),
+    .rst_n(1'b1),
+    .async_in(ring_rst_n),
+    .sync_out(status_reset_n)
+  );
 
   ha_sync u_acknowledge_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(status_reset_n),
     .async_in(status_acknowledge),
     .sync_out(acknowledge_sync)
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!status_reset_n) begin
       status_request <= 1'b0;
     end else if (!status_request && !acknowledge_sync) begin
       status_request <= 1'b1;

@@ -177,7 +177,8 @@ module ha_ring_node
   // COMMAND CROSSING
   // Four-phase handshake: the held fields stay still from the rise of the
   // request until the acknowledgment has dropped again. They have no reset,
-  // so a ring reset in mid-transfer leaves them still as well.
+  // and their gate stays shut in reset, so a ring reset in mid-transfer
+  // leaves them still for the core to take.
   logic acknowledge_sync;
   logic send_pending;
   logic [1:0] pending_op;
@@ -201,7 +202,7 @@ module ha_ring_node
 
   ha_clock_gate u_hold_gate (
     .clk(ring_clk),
-    .rst_n(ring_rst_n),
+    .rst_n(1'b1),
     .enable(send),
     .scan_en(scan_en),
     .gated_clk(hold_clk)

@@ -575,6 +575,7 @@ module ha_slice
   ha_config u_config (
     .clk(clk),
     .rst_n(config_reset_n),
+    .ring_rst_n(ring_reset_n),
     .scan_en(scan_en),
     .init_done(filter_init_done),
     .tracker_idle(tracker_empty && !lookup_new && !result_new),

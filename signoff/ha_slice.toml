@@ -97,21 +97,34 @@ reason = "lockup latches where a scan chain crosses between leaf nets of the clo
 # CLOCK CROSSINGS
 # The ring node and the core's configuration unit meet through two request
 # and acknowledge handshakes (ring commands, core status), each bit into a
-# two-flop synchronizer, with the data held still on the sending side.
+# two-flop synchronizer, with the data held still on the sending side. The
+# core's side of the status handshake takes the ring node's reset through a
+# synchronizer of its own.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.command_request", "u_ring_node.status_acknowledge", "u_config.command_acknowledge", "u_config.status_request"]
 reason = "request and acknowledge of the two handshakes between the ring node and the configuration unit"
 
 [[crossing]]
-scheme = "qualified"
-from = ["u_ring_node.command_data", "u_ring_node.command_index", "u_ring_node.command_op", "u_ring_node.command_stop"]
-reason = "a ring command is held from its request until the acknowledgment, and the core takes it on the synchronized request"
+scheme = "synchroniser"
+from = ["ring_reset_n"]
+to = ["u_config.u_ring_reset_sync.first_stage"]
+reason = "the ring node's reset into the core, where it resets the status handshake so that a core reset leaves that handshake running"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config.command_result", "u_config.command_refused", "u_config.status_data"]
-reason = "a command's result and the status are held from the acknowledgment or status request until the ring node has taken them on the synchronized edge"
+from = ["u_ring_node.command_data", "u_ring_node.command_index", "u_ring_node.command_op", "u_ring_node.command_stop"]
+reason = "a ring command is held from its request until the acknowledgment, behind a gate that stays shut in a ring reset, and the core takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.command_result", "u_config.command_refused"]
+reason = "a command's result is held from the acknowledgment until the ring node has taken it on the synchronized edge; its gates stay shut in a core reset, and the clear walk after the reset holds off the next command"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.status_data"]
+reason = "the status loads only while the request and the synchronized acknowledgment are both low, in a handshake that takes the ring node's reset and runs on through a core reset, so it is held from the request until the ring node has taken it"
 
 [[crossing]]
 scheme = "static"
