@@ -42,9 +42,7 @@ module ha_ring_node
   logic [7:0] last_data;
   logic [2:0] last_position;
 
-  // The input stage has no reset. The node's reset comes one ring cycle
-  // after the top's, so a frame sent in the first ring cycle after release
-  // must already be taken in while the rest of the node is still in reset.
+  // The input stage has no reset, like the byte stages of the top's node.
   // A byte caught here during reset is dropped by the next stage.
   always_ff @(posedge ring_clk) begin
     in_valid <= ring_in_valid;

@@ -47,11 +47,23 @@ module ha_top_ring
     .sync_out(core_running_sync)
   );
 
-  // INPUT AND HOLD STAGES
+  // INPUT DELAY
   // A frame may start in the first ring cycle after the reset pin is
   // released, while the synchronized reset is still held for a few cycles.
   // The node therefore runs without reset. It keeps nothing from one frame
   // to the next, and it fills from ring_in_valid, which is low during reset.
+  // Two extra stages bring the first byte into slice 0's node one ring cycle
+  // after that node leaves reset, even when the reset synchronizer takes the
+  // release one edge late.
+  logic [1:0] delay_valid;
+  logic [1:0][7:0] delay_data;
+
+  always_ff @(posedge ring_clk) begin
+    delay_valid <= {delay_valid[0], ring_in_valid};
+    delay_data <= {delay_data[0], ring_in_data};
+  end
+
+  // INPUT AND HOLD STAGES
   logic in_valid;
   logic [7:0] in_data;
   logic [2:0] in_position;            // byte number within the frame
@@ -63,9 +75,9 @@ module ha_top_ring
   assign position_next = (in_valid && in_position != LAST_BYTE) ? in_position + 3'd1 : 3'd0;
 
   always_ff @(posedge ring_clk) begin
-    in_valid <= ring_in_valid;
-    in_data <= ring_in_data;
-    in_position <= ring_in_valid ? position_next : 3'd0;
+    in_valid <= delay_valid[1];
+    in_data <= delay_data[1];
+    in_position <= delay_valid[1] ? position_next : 3'd0;
     hold_valid <= in_valid;
     hold_data <= in_data;
     hold_position <= in_position;
