@@ -49,6 +49,8 @@ Each run is one ``+test=NAME`` of ``tb/ha_tb.sv``. All of them run at both level
      - every slice busy, then one slice saturated with recall-free reads
      - ``FIGURE slice_cycles_per_line`` and ``FIGURE tracker_entries`` for the throughput goal, and the activity for power
 
+``make check-entries`` repeats ``hot_line``, ``same_line`` and ``workload`` on copies of the RTL at 12 and 24 tracker entries, so that the workload run holds each count to its own line rate of ``99 / TRACKER_ENTRIES`` cycles.
+
 Directed cases from the plan reviews
 ------------------------------------
 

@@ -252,13 +252,14 @@ check-cases: build/celllist/dont_use.txt
 	$(call expect_failure,$(PYTHON) scripts/check_cells.py tests/cases/layout_hold_buffer.def --dont-use $<,$(CASES_DIR)/layout_hold_buffer.log,1 instances of 1 banned cells)
 
 # ENTRY COUNTS
-# The bench cannot change a parameter, so the hot-line and same-line runs
-# are repeated here on copies of the RTL at the smallest and largest entry
-# counts that the plan allows.
+# The bench cannot change a parameter, so the hot-line, same-line and
+# workload runs are repeated here on copies of the RTL at the smallest and
+# largest entry counts that the plan allows. The workload run holds each
+# count to its own line rate.
 ENTRY_BENCH := tb/ha_tb_pkg.sv tb/ha_ref_model.sv tb/ha_tb_tests.sv tb/ha_fabric_model.sv tb/ha_cluster_model.sv \
   tb/ha_tb.sv
 ENTRY_COUNTS := 12 24
-ENTRY_TESTS := hot_line same_line
+ENTRY_TESTS := hot_line same_line workload
 
 # $(call entry_run,ENTRIES,TEST)
 define entry_run
