@@ -82,7 +82,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=first_cycle",
-      "+test=workload"
+      "+test=workload",
+      "+test=sustained"
     ]
   },
   "spec": "doc/interface.rst",

@@ -48,6 +48,9 @@ Each run is one ``+test=NAME`` of ``tb/ha_tb.sv``. All of them run at both level
    * - ``workload``
      - every slice busy, then one slice saturated with recall-free reads
      - ``FIGURE slice_cycles_per_line`` and ``FIGURE tracker_entries`` for the throughput goal, and the activity for power
+   * - ``sustained``
+     - for 2,500 cycles, a host request to one slice offered in every cycle (70% reads, over 300 lines, at most six outstanding a set) and a fill of its lines from every cluster holding a credit (at most two a set), with the fabric's first response beat 1 to 4 cycles after it takes a request and the clusters answering at once
+     - no host request or fill waits more than 1,000 cycles, which is about twice what serving the slice's work in turn takes, and the load reached the slice
 
 ``make check-entries`` repeats ``hot_line``, ``same_line`` and ``workload`` on copies of the RTL at 12 and 24 tracker entries, so that the workload run holds each count to its own line rate of ``99 / TRACKER_ENTRIES`` cycles.
 

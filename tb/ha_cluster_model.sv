@@ -58,6 +58,7 @@ module ha_cluster_model #(
   logic [511:0] copy[logic [33:0]];
   bit dirty[logic [33:0]];
   logic [33:0] held_lines[$];               // may hold lines no longer held
+  bit random_fill[logic [33:0]];            // outstanding fills drawn from the pool
 
   function automatic void clear_all();
     queue.delete();
@@ -79,6 +80,16 @@ module ha_cluster_model #(
     copy.delete();
     dirty.delete();
     held_lines.delete();
+    foreach (random_fill[line]) fills_in_set[set_key(line)]--;
+    random_fill.delete();
+  endfunction
+
+  function automatic int set_key(logic [33:0] line);
+    return 256 * int'(slice_of(line)) + set_of(line);
+  endfunction
+
+  function automatic int set_load(logic [33:0] line);
+    return fills_in_set.exists(set_key(line)) ? fills_in_set[set_key(line)] : 0;
   endfunction
 
   function automatic void write_back(logic [33:0] line);
@@ -189,6 +200,10 @@ module ha_cluster_model #(
             error($sformatf("cluster %0d granted line %h while a host write of it waits for the fabric", CLUSTER, rcl_addr));
           coherence.grant(CLUSTER, rcl_addr, rcl_type == GRANT_E);
           fills_outstanding--;
+          if (random_fill.exists(rcl_addr)) begin
+            random_fill.delete(rcl_addr);
+            fills_in_set[set_key(rcl_addr)]--;
+          end
           holding[rcl_addr] = rcl_type == GRANT_E ? 2 : 1;
           copy[rcl_addr] = fabric_line(rcl_addr);
           dirty.delete(rcl_addr);
@@ -297,9 +312,19 @@ module ha_cluster_model #(
           line = fill_pool[random_range(0, fill_pool.size() - 1)];
           excl = chance(fill_excl_percent);
           sent_fill = home_of(line) == AGENT && !coherence.fill_pending(CLUSTER, line);
+
+          // With a limit a set, a few more lines are tried before the cycle is given up
+          if (fill_set_limit > 0)
+            for (int attempt = 0; attempt < 8 && !(sent_fill && set_load(line) < fill_set_limit); attempt++) begin
+              line = fill_pool[random_range(0, fill_pool.size() - 1)];
+              sent_fill = home_of(line) == AGENT && !coherence.fill_pending(CLUSTER, line);
+            end
+          if (fill_set_limit > 0 && set_load(line) >= fill_set_limit) sent_fill = 0;
+          if (sent_fill) random_fill[line] = 1;
         end
       end
       if (sent_fill) begin
+        if (random_fill.exists(line)) fills_in_set[set_key(line)]++;
         coherence.fill_sent(CLUSTER, line, excl);
         fills_outstanding++;
         fills_sent++;

@@ -21,8 +21,6 @@ module ha_fabric_model #(
   import ha_tb_pkg::*;
   import ha_ref::*;
 
-  localparam int ROUND_TRIP = 96;
-
   typedef struct {
     bit valid;
     logic [4:0] id;
@@ -52,8 +50,10 @@ module ha_fabric_model #(
   host_request write_request;
 
   // PLANNED READ SPAN
-  // The beat cycles, as offsets before the last beat, of a read accepted in the next cycle.
+  // The beat cycles, as offsets before the last beat, and the round trip of
+  // a read accepted in the next cycle.
   int plan_offset[4];
+  int plan_latency;
 
   int reads;
   int writes;
@@ -66,6 +66,8 @@ module ha_fabric_model #(
       gap = (fabric_gap_percent > 0 && chance(fabric_gap_percent)) ? random_range(1, 2) : 0;
       plan_offset[beat] = plan_offset[beat + 1] + 1 + gap;
     end
+    plan_latency = random_range(fabric_read_latency_min, fabric_read_latency_max);
+    if (plan_latency < plan_offset[0] + 1) plan_latency = plan_offset[0] + 1;
   endfunction
 
   function automatic bit span_free(longint last);
@@ -143,7 +145,7 @@ module ha_fabric_model #(
           request = reference.fabric_start(SLICE, req_addr, req_write, now);
           if (request != null) request.holder_at_fabric = coherence.fabric_access(req_addr, req_write, request.tag);
           if (!req_write) begin
-            // Read: one beat, answered by four with the last exactly a round trip later.
+            // Read: one beat, answered by four with the last the planned round trip later.
             reads++;
             if (record_fabric_reads) fabric_read_cycles[SLICE].push_back(now);
             if (!check(req_last)) error($sformatf("slice %0d fabric read id %0d without last", SLICE, req_id));
@@ -155,7 +157,7 @@ module ha_fabric_model #(
               fabric_error_beat.delete(req_addr);
             end
             mask = error_flag ? error_mask(req_addr) : '0;
-            last = now + ROUND_TRIP;
+            last = now + plan_latency;
             for (int index = 0; index < 4; index++) begin
               slot = last - plan_offset[index];
               beat.valid = 1;
@@ -241,9 +243,9 @@ module ha_fabric_model #(
       occupied.delete(now - 8);
 
       // READY FOR THE NEXT CYCLE
-      // Offered only when a read taken then can be answered exactly one round trip later.
+      // Offered only when a read taken then can be answered exactly its planned round trip later.
       plan_read();
-      req_ready <= (in_write || span_free(now + 1 + ROUND_TRIP)) && (fabric_ready_percent >= 100 || chance(fabric_ready_percent));
+      req_ready <= (in_write || span_free(now + 1 + plan_latency)) && (fabric_ready_percent >= 100 || chance(fabric_ready_percent));
     end
     fabric_idle[SLICE] = busy_count == 0 && !in_write;
     fabric_write_beats[SLICE] = in_write ? write_beats : 0;

@@ -22,6 +22,7 @@ package ha_ref;
     int status = -1;                        // status of the last response beat
     bit accepted;
     bit answered;
+    longint answer_cycle = -1;              // cycle of the last response beat
   endclass
 
   // Memory as the fabric holds it, shared by the fabric models of all slices.
@@ -176,6 +177,7 @@ package ha_ref;
     function void retire(host_request request);
       by_tag.delete(request.tag);
       request.answered = 1;
+      request.answer_cycle = cycle;
       answered++;
     endfunction
 
@@ -200,6 +202,8 @@ package ha_ref;
   class ha_coherence;
     int state[logic [35:0]];                // {cluster, line}: 1 shared, 2 exclusive
     int pending_fill[logic [35:0]];         // 0 shared, 1 exclusive
+    longint fill_port_cycle[logic [35:0]];  // cycle in which the pending fill was on the port
+    longint longest_fill_wait;              // fill on the port to its grant, since the last reset
     int home[logic [33:0]];                 // home agent that has acted on the line since the last reset
     int fills;
     int grants;
@@ -223,6 +227,7 @@ package ha_ref;
       if (!check(!pending_fill.exists(key(cluster, line))))
         error($sformatf("cluster %0d sent a second fill for line %h", cluster, line));
       pending_fill[key(cluster, line)] = excl;
+      fill_port_cycle[key(cluster, line)] = cycle + 1;
       fills++;
     endfunction
 
@@ -234,7 +239,10 @@ package ha_ref;
         if (!check(pending_fill[key(cluster, line)] == excl))
           error($sformatf("cluster %0d line %h: %s for a %s fill", cluster, line, excl ? "GRANT_E" : "GRANT_S",
                           pending_fill[key(cluster, line)] ? "exclusive" : "shared"));
+        if (cycle - fill_port_cycle[key(cluster, line)] > longest_fill_wait)
+          longest_fill_wait = cycle - fill_port_cycle[key(cluster, line)];
         pending_fill.delete(key(cluster, line));
+        fill_port_cycle.delete(key(cluster, line));
       end
       for (int other = 0; other < CLUSTERS; other++) begin
         if (other == cluster) continue;
@@ -279,6 +287,19 @@ package ha_ref;
       return pending_fill.size();
     endfunction
 
+    // Cycles that the oldest fill without a grant has waited, and its key
+    function longint oldest_fill(output logic [35:0] oldest);
+      longint age;
+      age = -1;
+      oldest = '0;
+      foreach (fill_port_cycle[index])
+        if (cycle - fill_port_cycle[index] > age) begin
+          age = cycle - fill_port_cycle[index];
+          oldest = index;
+        end
+      return age;
+    endfunction
+
     // A line has exactly one home agent. Neither agent can tell when a host
     // request or fill of a line reaches it that the other agent homes, so
     // the model fails a line that is seen at two agents between resets.
@@ -292,6 +313,8 @@ package ha_ref;
     function void reset();
       state.delete();
       pending_fill.delete();
+      fill_port_cycle.delete();
+      longest_fill_wait = 0;
       home.delete();
     endfunction
   endclass

@@ -115,6 +115,8 @@ package ha_tb_pkg;
   int fabric_error_percent = 0;
   int fabric_write_latency_min = 30;
   int fabric_write_latency_max = 30;
+  int fabric_read_latency_min = 96;         // read acceptance to its last beat
+  int fabric_read_latency_max = 96;
   bit fabric_error_line[logic [33:0]];      // the next access to each listed line gets an error
   int fabric_error_beat[logic [33:0]];      // read beat that carries it, random where not listed
   int fabric_write_delay[logic [33:0]];     // write response latency for listed lines
@@ -130,6 +132,8 @@ package ha_tb_pkg;
   int drop_exclusive_percent = 0;           // share of those drops that take an exclusive copy
   int write_percent = 0;                    // chance per cycle of writing an exclusive copy
   int max_fills_outstanding = 4;
+  int fill_set_limit = 0;                   // random fills outstanding in one set, over all clusters; 0 for no limit
+  int fills_in_set[int];                    // random fills outstanding, by slice and set
   int cluster_slow[4] = '{default: 0};     // extra cycles before each cluster handles a message
   bit recall_queue_hold[4] = '{default: 0}; // the cluster takes nothing from its recall queue, so returns no credit
   int recall_delay_line[logic [33:0]];

@@ -68,6 +68,8 @@ package ha_tb_tests;
   bit traffic_halt = 0;
   int marks[CLUSTERS];
   int offset_seen[int];
+  host_request sustained_sent[$];           // host requests of the sustained load
+  bit sustained_failed = 0;
   logic [33:0] reset_fill_line;             // fill queued before a core reset ends
 
   class bench;
@@ -2787,6 +2789,157 @@ package ha_tb_tests;
       end
     endtask
 
+    // SUSTAINED LOAD ON ONE SLICE
+    // A host request offered in every cycle and a fill from every cluster
+    // whenever it holds a credit, all to one slice, with a fabric that answers
+    // within a few cycles. Served in turn, a request waits at most for the
+    // requests that reached the slice before it, so a wait of thousands of
+    // cycles shows a request passed over while the load goes on.
+    static function automatic int answered_after(longint from);
+      int count;
+      count = 0;
+      foreach (sustained_sent[index]) if (sustained_sent[index].answered && sustained_sent[index].accept_cycle > from) count++;
+      return count;
+    endfunction
+
+    static task automatic sustained_watch(longint limit);
+      host_request oldest;
+      logic [35:0] fill_key;
+      longint fill_age;
+      while (traffic_running > 0 && !sustained_failed) begin
+        repeat (16) @(posedge core_clock);
+        oldest = null;
+        foreach (reference.by_tag[tag])
+          if (oldest == null || reference.by_tag[tag].accept_cycle < oldest.accept_cycle) oldest = reference.by_tag[tag];
+        if (oldest != null && cycle - oldest.accept_cycle > limit) begin
+          error($sformatf("sustained: host %s tag %h line %h (set %0d) has waited %0d cycles since the link took it, limit %0d, while %0d host requests taken after it were answered",
+                          oldest.write ? "write" : "read", oldest.tag, oldest.line, set_of(oldest.line), cycle - oldest.accept_cycle,
+                          limit, answered_after(oldest.accept_cycle)));
+          sustained_failed = 1;
+        end
+        if (link_stalled_cycles > limit) begin
+          error($sformatf("sustained: a host request has waited %0d cycles for link_req_ready, limit %0d", link_stalled_cycles, limit));
+          sustained_failed = 1;
+        end
+        fill_age = coherence.oldest_fill(fill_key);
+        if (fill_age > limit) begin
+          error($sformatf("sustained: cluster %0d %s fill of line %h (set %0d) has waited %0d cycles for its grant, limit %0d, while %0d host requests taken after it were answered",
+                          fill_key[35:34], coherence.pending_fill[fill_key] ? "exclusive" : "shared", fill_key[33:0],
+                          set_of(fill_key[33:0]), fill_age, limit, answered_after(cycle - fill_age)));
+          sustained_failed = 1;
+        end
+      end
+    endtask
+
+    // Served in turn, a request waits only for the work ahead of it in its
+    // slice: at most the tracker entries, the input and fill queues, and the
+    // six host requests and two fills that its set may hold, some 50
+    // requests. This load finishes one every 3 to 4 cycles, so a wait of more
+    // than a few hundred cycles means that the request was passed over. The
+    // limit of 1,000 cycles leaves room for chains on one line.
+    static task automatic test_sustained();
+      localparam int WAIT_LIMIT = 1000;
+      logic [33:0] pool[$];
+      logic [33:0] line;
+      host_request live[$];
+      host_request request;
+      int set_load[int];
+      int load_cycles;
+      int slice;
+      int tries;
+      int grants_before;
+      int recalls_before;
+      longint start;
+      longint longest;
+      int answered;
+      int writes;
+      if (!$value$plusargs("load=%d", load_cycles)) load_cycles = 2500;
+      if (load_cycles > 20000) max_cycles = load_cycles + 40000;
+      slice = random_range(0, SLICES - 1);
+
+      // Peers that answer at once
+      traffic_settings(0);
+      fabric_read_latency_min = 4;
+      fabric_read_latency_max = 7;
+      fabric_write_latency_min = 1;
+      fabric_write_latency_max = 4;
+      recall_delay_min = 0;
+      recall_delay_max = 0;
+      grant_delay_min = 0;
+      grant_delay_max = 0;
+      filter_known = 0;
+
+      // 300 lines of the slice over all of its sets, also the clusters' fill lines
+      for (int index = 0; index < 300; index++) pool.push_back(line_at(slice, (index * 167) % 256, 23'(23'h6c00 + index / 256)));
+      fill_pool = pool;
+      fill_percent = 100;
+      fill_excl_percent = 50;
+      max_fills_outstanding = CLUSTER_CREDITS;
+      fill_set_limit = 2;
+      grants_before = coherence.grants;
+      recalls_before = coherence.recalls;
+      note($sformatf("sustained: slice %0d for %0d cycles, waits limited to %0d cycles", slice, load_cycles, WAIT_LIMIT));
+
+      // Two requests queued, so that one is offered in every cycle; at most
+      // 256 outstanding and six a set
+      sustained_sent.delete();
+      sustained_failed = 0;
+      traffic_running++;
+      fork
+        sustained_watch(WAIT_LIMIT);
+      join_none
+      start = cycle;
+      while (cycle - start < load_cycles && !sustained_failed && !stop_request) begin
+        while (link_queue.size() >= 2 || live.size() >= 256) begin
+          @(posedge core_clock);
+          for (int index = live.size() - 1; index >= 0; index--) if (live[index].answered) live.delete(index);
+        end
+        set_load.delete();
+        foreach (live[index]) set_load[set_of(live[index].line)] = set_load.exists(set_of(live[index].line)) ? set_load[set_of(live[index].line)] + 1 : 1;
+        for (tries = 0; tries < 8; tries++) begin
+          line = pool[random_range(0, pool.size() - 1)];
+          if (!set_load.exists(set_of(line)) || set_load[set_of(line)] < 6) break;
+        end
+        if (tries == 8) begin
+          @(posedge core_clock);
+          continue;
+        end
+        request = make_request(chance(30), line);
+        sustained_sent.push_back(request);
+        live.push_back(request);
+        issue(request, 0, 0);
+      end
+      traffic_running--;
+      fill_percent = 0;
+      drain(20000);
+      fill_set_limit = 0;
+
+      // The load happened, and no request answered after the watch waited too long
+      longest = 0;
+      answered = 0;
+      writes = 0;
+      foreach (sustained_sent[index]) begin
+        if (sustained_sent[index].answered) begin
+          answered++;
+          if (sustained_sent[index].answer_cycle - sustained_sent[index].accept_cycle > longest)
+            longest = sustained_sent[index].answer_cycle - sustained_sent[index].accept_cycle;
+        end
+        if (sustained_sent[index].write) writes++;
+      end
+      note($sformatf("sustained: %0d host requests (%0d writes) answered, %0d fills granted, %0d recalls; longest waits %0d cycles for a host request, %0d for a fill",
+                     answered, writes, coherence.grants - grants_before, coherence.recalls - recalls_before, longest, coherence.longest_fill_wait));
+      if (!sustained_failed) begin
+        if (!check(longest <= WAIT_LIMIT))
+          error($sformatf("sustained: a host request waited %0d cycles for its response, limit %0d", longest, WAIT_LIMIT));
+        if (!check(coherence.longest_fill_wait <= WAIT_LIMIT))
+          error($sformatf("sustained: a fill waited %0d cycles for its grant, limit %0d", coherence.longest_fill_wait, WAIT_LIMIT));
+        if (!check(answered >= load_cycles / 10 && writes >= answered / 5 && coherence.grants - grants_before >= load_cycles / 10
+                   && coherence.recalls - recalls_before >= load_cycles / 20))
+          error($sformatf("sustained: the load fell short in %0d cycles: %0d host requests (%0d writes), %0d grants, %0d recalls",
+                          load_cycles, answered, writes, coherence.grants - grants_before, coherence.recalls - recalls_before));
+      end
+    endtask
+
     // RUN
     static task automatic run(string test);
       reference = new();
@@ -2805,6 +2958,7 @@ package ha_tb_tests;
         "ring_reset": max_cycles = 80000;
         "first_cycle": max_cycles = 40000;
         "workload": max_cycles = 60000;
+        "sustained": max_cycles = 60000;
         default: begin
           error($sformatf("unknown test %s", test));
           finish_run();
@@ -2838,6 +2992,7 @@ package ha_tb_tests;
         "ring_reset": test_ring_reset();
         "first_cycle": test_first_cycle();
         "workload": test_workload();
+        "sustained": test_sustained();
         default: ;
       endcase
       finish_run();
