@@ -34,8 +34,8 @@ Each run is one ``+test=NAME`` of ``tb/ha_tb.sv``. All of them run at both level
      - bad entries written through the ring debug path, a flipped tag bit, eight bad ways in one set, traffic on bad sets
      - recall from all clusters, bad ways never matched or written, ``PARITY_LOG``, refused debug writes while a slice runs
    * - ``credits``
-     - full recall queues, fills at their credit limit, link stalls, slow clusters
-     - credit limits at both ends, link backpressure, back-to-back lines of one slice
+     - full recall queues, fills at their credit limit, link stalls, slow clusters, and 24 reads to each of four to eight slices held at a stalled link until all are stored, then the link let go
+     - credit limits at both ends, link backpressure, back-to-back lines of one slice, and for the held reads, each slice served exactly one round after its last line from the second round until a slice runs out, and a beat in every cycle while four or more slices hold lines
    * - ``core_reset``
      - core reset with its peers in the middle of a fabric write burst, and at power-up
      - outcome after reset, ring state kept, credits after the clear walk

@@ -273,6 +273,10 @@ module ha_tb;
           error($sformatf("tag %h: no second read beat in a cycle with link_rsp_ready", rsp_second_tag));
       if (link_rsp_valid && link_rsp_ready) begin
         last_response_cycle = cycle;
+        if (record_link_beats) begin
+          link_beat_cycles.push_back(cycle);
+          link_beat_headers.push_back(link_rsp_hdr);
+        end
         reference.response_beat(link_rsp_hdr, link_rsp_data, rsp_second_due ? 1 : 0, rsp_second_tag);
         if (rsp_second_due) rsp_second_due = 0;
         else if (!link_rsp_hdr[20] && !link_rsp_hdr[21]) begin

@@ -181,5 +181,8 @@ package ha_tb_pkg;
   int link_beat_gap_percent = 0;            // chance of an idle cycle between a write's beats
   int rsp_ready_percent = 100;
   int rsp_stall_cycles = 0;                 // when set, link_rsp_ready is held low this long now and then
+  bit record_link_beats = 0;
+  longint link_beat_cycles[$];              // cycle and header of every response beat taken while recording
+  logic [31:0] link_beat_headers[$];
 
 endpackage

@@ -2348,6 +2348,126 @@ package ha_tb_tests;
       cluster_slow[0] = 0;
 
       writes_queued_behind_writes();
+
+      // Responses of four to eight slices held at the link, then let go
+      for (int loaded = 4; loaded <= SLICES; loaded++) merge_order(loaded);
+    endtask
+
+    // Reads to a number of slices answered by the fabric while the link is
+    // stalled, then the link let go. The merge must serve the slices that
+    // hold lines in turn, and send a beat in every cycle while four or more
+    // of them hold lines. Up to three lines leave the slices before the link
+    // is ready, in the order their data came back, so the order is judged
+    // from the second round on: from then until the first slice runs out,
+    // each line's slice must have been served exactly one round earlier.
+    static task automatic merge_order(int loaded);
+      localparam int LINES = 24;
+      int slices[$];
+      int pick;
+      int slice_of_tag[logic [15:0]];
+      host_request requests[$];
+      host_request request;
+      int order[$];
+      int remaining[SLICES];
+      int last_seen[SLICES];
+      int counts[SLICES];
+      int holding;
+      int first_out;
+      longint first_beat;
+      longint end_beat;
+      int beats;
+      bit done;
+      bit in_turn;
+      string slice_list;
+      string tally;
+
+      // Slices drawn at random, lines in sets of their own
+      for (int slice = 0; slice < SLICES; slice++) slices.push_back(slice);
+      slices.shuffle();
+      slices = slices[0:loaded - 1];
+      slices.sort();
+      rsp_ready_percent = 0;
+      repeat (2) @(posedge core_clock);
+      for (int index = 0; index < LINES; index++)
+        foreach (slices[position]) begin
+          request = make_request(0, line_at(slices[position], 40 + 8 * index + loaded, 23'(23'h6a00 + loaded)));
+          request.expected_snoop = SNOOP_NONE;
+          slice_of_tag[request.tag] = slices[position];
+          requests.push_back(request);
+          issue(request, 0, 0);
+        end
+
+      // Every line back from the fabric and stored in its slice
+      done = 0;
+      for (int waited = 0; waited < 2000 && !done; waited++) begin
+        @(posedge core_clock);
+        done = link_queue.size() == 0;
+        foreach (requests[index]) if (!requests[index].fabric_done) done = 0;
+      end
+      if (!check(done)) error($sformatf("merge order, %0d slices: reads not answered by the fabric", loaded));
+      repeat (30) @(posedge core_clock);
+      foreach (requests[index])
+        if (!check(!requests[index].answered)) error($sformatf("merge order, %0d slices: tag %h answered while link_rsp_ready was low", loaded, requests[index].tag));
+
+      link_beat_cycles.delete();
+      link_beat_headers.delete();
+      record_link_beats = 1;
+      rsp_ready_percent = 100;
+      foreach (requests[index]) wait_answer(requests[index], 2000);
+      record_link_beats = 0;
+
+      // Lines in link order; the last beat judged for rate is that of the
+      // line that leaves fewer than four slices holding lines
+      for (int slice = 0; slice < SLICES; slice++) begin
+        remaining[slice] = 0;
+        last_seen[slice] = -1;
+        counts[slice] = 0;
+      end
+      foreach (slices[position]) remaining[slices[position]] = LINES;
+      holding = loaded;
+      first_out = -1;
+      first_beat = -1;
+      end_beat = -1;
+      foreach (link_beat_headers[index]) begin
+        if (link_beat_headers[index][21] || !slice_of_tag.exists(link_beat_headers[index][15:0])) continue;
+        pick = slice_of_tag[link_beat_headers[index][15:0]];
+        order.push_back(pick);
+        if (first_beat < 0) first_beat = link_beat_cycles[index];
+        remaining[pick]--;
+        if (remaining[pick] == 0) begin
+          holding--;
+          if (first_out < 0) first_out = order.size() - 1;
+          if (holding == 3) end_beat = link_beat_cycles[index] + 2;
+        end
+      end
+      if (!check(order.size() == LINES * loaded && end_beat > first_beat)) begin
+        error($sformatf("merge order, %0d slices: %0d of %0d lines seen on the link", loaded, order.size(), LINES * loaded));
+        return;
+      end
+
+      // Round robin
+      in_turn = 1;
+      for (int index = 0; index <= first_out; index++) begin
+        if (index >= 2 * loaded && index - last_seen[order[index]] != loaded) in_turn = 0;
+        last_seen[order[index]] = index;
+        if (index < 5 * loaded) counts[order[index]]++;
+      end
+      slice_list = "";
+      for (int index = 0; index < 5 * loaded; index++) slice_list = {slice_list, $sformatf(" %0d", order[index])};
+      tally = "";
+      foreach (slices[position]) tally = {tally, $sformatf(" %0d:%0d", slices[position], counts[slices[position]])};
+      if (!check(in_turn))
+        error($sformatf("merge order, %0d slices loaded: not served in turn; the first %0d lines came from slices%s (lines a slice:%s)",
+                        loaded, 5 * loaded, slice_list, tally));
+
+      // Link rate
+      beats = 0;
+      foreach (link_beat_cycles[index]) if (link_beat_cycles[index] >= first_beat && link_beat_cycles[index] < end_beat) beats++;
+      if (!check(beats == end_beat - first_beat))
+        error($sformatf("merge order, %0d slices loaded: the link carried a beat in %0d of %0d cycles (%0.1f%%) while four or more slices held lines",
+                        loaded, beats, end_beat - first_beat, 100.0 * beats / (end_beat - first_beat)));
+      note($sformatf("merge order, %0d slices: %0d lines, order judged over lines %0d to %0d, beats in %0d of %0d cycles", loaded, order.size(),
+                     2 * loaded, first_out, beats, end_beat - first_beat));
     endtask
 
     // Four writes in a slice's input queue at once: three whose data can go
