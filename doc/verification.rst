@@ -37,8 +37,8 @@ Each run is one ``+test=NAME`` of ``tb/ha_tb.sv``. All of them run at both level
      - full recall queues, fills at their credit limit, link stalls, slow clusters, and 24 reads to each of four to eight slices held at a stalled link until all are stored, then the link let go
      - credit limits at both ends, link backpressure, back-to-back lines of one slice, and for the held reads, each slice served exactly one round after its last line from the second round until a slice runs out, and a beat in every cycle while four or more slices hold lines
    * - ``core_reset``
-     - core reset with its peers in the middle of a fabric write burst, and at power-up
-     - outcome after reset, ring state kept, credits after the clear walk
+     - core reset with its peers in the middle of a fabric write burst, and at power-up, then six more at random points with one slice stopped and, in two of them, a parity error logged
+     - outcome after reset, ring state kept, credits after the clear walk, and ``STATUS`` of every slice and the top at 0 and ``PARITY_LOG`` not valid when read 30 ring cycles into the reset
    * - ``ring_reset``
      - ring reset in mid-traffic, with a debug command in flight and a frame on its way
      - traffic undisturbed, ring registers at reset values, core configuration kept, a frame in the first ring cycle after release

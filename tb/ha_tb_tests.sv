@@ -2643,6 +2643,85 @@ package ha_tb_tests;
       random_traffic(300, 50, pool, 50, 8'hff, 48);
       drain(20000);
       ring_write(6, REG_CONTROL, 32'd0);
+      status_in_core_reset(6);
+    endtask
+
+    // A stopped slice, in some rounds with a parity error logged, then a
+    // core reset at a random point with the ring running. From 30 ring
+    // cycles after the pin falls, the status that the ring reads must show
+    // the core in reset: STATUS of every slice and of the top at 0 in their
+    // fields, and PARITY_LOG not valid. A status handshake caught by the
+    // reset may end with either value, so a round can pass by chance on a
+    // design that keeps a stale copy, and several rounds are run.
+    static task automatic status_in_core_reset(int rounds);
+      localparam int SETTLE = 30;             // ring cycles from the pin to the first read
+      int slice;
+      int set;
+      int way;
+      bit logged;
+      logic [31:0] want[SLICES + 1];
+      logic [31:0] values[$];
+      frame_t frames[$];
+      longint assert_ring;
+      longint held;
+      int wrong;
+      bit matched;
+      string seen;
+      for (int round = 0; round < rounds; round++) begin
+        slice = random_range(0, SLICES - 1);
+        set = random_range(200, 255);
+        way = random_range(0, 7);
+        frames.delete();
+        for (int other = 0; other < SLICES; other++) frames.push_back(frame_of(other, 0, REG_STATUS, 32'd0));
+        frames.push_back(frame_of(TOP_NODE, 0, REG_STATUS, 32'd0));
+        frames.push_back(frame_of(slice, 0, REG_PARITY_LOG, 32'd0));
+
+        // A bad way found by a host read
+        logged = round % 3 == 0;
+        if (logged) begin
+          stop_slice(slice, 1);
+          debug_write(slice, set, way, ha_filter::make(23'h6e7f, 4'b0010, STATE_SHARED, 1'b0) ^ 32'h8000_0000);
+          ring_write(slice, REG_CONTROL, 32'd0);
+          host(0, line_at(slice, set, 23'(23'h6e00 + round)));
+        end
+
+        // The slice stopped, and every field set that the reset must clear
+        ring_write(slice, REG_CONTROL, 32'd1);
+        for (int other = 0; other < SLICES; other++) want[other] = other == slice ? {29'd0, logged, 2'b11} : 32'h1;
+        want[SLICES] = 32'h1ff;
+        matched = 0;
+        for (int attempt = 0; attempt < 20 && !matched; attempt++) begin
+          ring_batch(frames, values);
+          matched = values.size() == SLICES + 2;
+          for (int other = 0; other <= SLICES && matched; other++) if ((values[other] & (other < SLICES ? 32'h7 : 32'h1ff)) !== want[other]) matched = 0;
+          if (matched) matched = logged ? values[SLICES + 1][11:0] === {set[7:0], way[2:0], 1'b1} : values[SLICES + 1][0] === 1'b0;
+        end
+        if (!check(matched))
+          error($sformatf("status in a core reset %0d: slice %0d not stopped%s before the reset", round, slice, logged ? " with its parity error logged" : ""));
+
+        // Reset at a random point, held for one round of status reads
+        repeat (random_range(0, 100)) @(posedge core_clock);
+        core_reset_assert();
+        assert_ring = ring_cycle;
+        while (ring_cycle < assert_ring + SETTLE) @(posedge ring_clock);
+        ring_batch(frames, values);
+        wrong = values.size() == SLICES + 2 ? 0 : SLICES + 2;
+        seen = "";
+        for (int index = 0; index < values.size(); index++) begin
+          if (index < SLICES && values[index][2:0] !== 3'd0 || index == SLICES && values[index][8:0] !== 9'd0
+              || index == SLICES + 1 && values[index][0] !== 1'b0) wrong++;
+          seen = {seen, $sformatf(" %h", values[index])};
+        end
+        if (!check(wrong == 0))
+          error($sformatf("status in a core reset %0d: %0d of %0d registers wrong when read from %0d ring cycles after rst_n fell; STATUS of slices 0 to 7, top STATUS and slice %0d PARITY_LOG read%s",
+                          round, wrong, SLICES + 2, SETTLE, slice, seen));
+        held = ring_cycle - assert_ring;
+        core_reset_release();
+        wait_ready(2000);
+        note($sformatf("status in a core reset %0d: slice %0d stopped%s, reset held %0d ring cycles", round, slice,
+                       logged ? $sformatf(", set %0d way %0d logged", set, way) : "", held));
+      end
+      ring_all_write(REG_CONTROL, '{default: 32'd0});
     endtask
 
     static task automatic ring_poller(int rounds);
