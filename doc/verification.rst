@@ -43,8 +43,8 @@ Each run is one ``+test=NAME`` of ``tb/ha_tb.sv``. All of them run at both level
      - ring reset in mid-traffic, with a debug command in flight and a frame on its way
      - traffic undisturbed, ring registers at reset values, core configuration kept, a frame in the first ring cycle after release
    * - ``first_cycle``
-     - a request offered from the release of reset, a fill in the first cycle after its credit, a request held through a core reset
-     - each is taken in the first cycle that the specification allows
+     - a request offered from the release of reset, a fill in the first cycle after its credit, a request held through a core reset, and two ring frames back to back from the first ring cycle after a ring reset released 1 ps before or 1 ps after a ring edge
+     - each is taken in the first cycle that the specification allows, and both frames are carried out whichever edge the synchronizer takes the release on
    * - ``workload``
      - every slice busy, then one slice saturated with recall-free reads
      - ``FIGURE slice_cycles_per_line`` and ``FIGURE tracker_entries`` for the throughput goal, and the activity for power

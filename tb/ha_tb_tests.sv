@@ -2804,6 +2804,53 @@ package ha_tb_tests;
       drain(5000);
     endtask
 
+    // Reads of slice 3's and slice 5's ID back to back from the first ring
+    // cycle after a ring reset, the first byte driven at ring edge E1 and
+    // sampled at the edge after it. The pin is released 1 ps before E1, or
+    // 1 ps after it, which is how a release that the synchronizer takes one
+    // edge late looks at the logic behind it.
+    static task automatic frames_after_ring_reset(bit late);
+      logic [47:0] want[2];
+      string seen;
+      string release_side;
+      release_side = "before";
+      if (late) release_side = "after";
+      @(posedge ring_clock);
+      #1;
+      ring_reset_n = 0;
+      repeat (5) @(posedge ring_clock);
+      ring_busy = 1;
+      foreach (want[index]) begin
+        want[index] = {16'd0, 8'(TRACKER_ENTRIES), 5'd0, 3'(3 + 2 * index), REG_ID[7:0], 4'b0010, 4'(3 + 2 * index)};
+        ring_tx.push_back({4'b0000, 4'(3 + 2 * index)});
+        ring_tx.push_back(REG_ID);
+        for (int byte_index = 0; byte_index < 4; byte_index++) ring_tx.push_back(8'h00);
+      end
+      if (!late) begin
+        #(9.999);
+        ring_reset_n = 1;
+      end else begin
+        // The sender drives the first byte at E1 while the pin is still
+        // low, and no ring edge samples it before the release.
+        #5;
+        ring_send_in_reset = 1;
+        @(posedge ring_clock);
+        #0.001;
+        ring_reset_n = 1;
+        ring_send_in_reset = 0;
+      end
+      for (int waited = 0; waited < RING_TIMEOUT && ring_rx.size() < 2; waited++) @(posedge ring_clock);
+      repeat (10) @(posedge ring_clock);
+      seen = "";
+      foreach (ring_rx[index]) seen = {seen, $sformatf(" %h", ring_rx[index])};
+      if (!check(ring_rx.size() == 2 && ring_rx[0] == want[0] && ring_rx[1] == want[1]))
+        error($sformatf("first_cycle: two ID reads of slices 3 and 5 from the first ring cycle after a ring reset released 1 ps %s edge E1 came back as %0d frames:%s, expected %h %h",
+                        release_side, ring_rx.size(), seen, want[0], want[1]));
+      else note($sformatf("first_cycle: ring reset released 1 ps %s a ring edge, both frames behind it carried out", release_side));
+      ring_rx.delete();
+      ring_busy = 0;
+    endtask
+
     static task automatic test_first_cycle();
       host_request request;
       logic [31:0] value;
@@ -2890,6 +2937,8 @@ package ha_tb_tests;
         error($sformatf("first_cycle: frame started in the first ring cycle came back as %h", ring_rx.size() > 0 ? ring_rx[0] : 48'd0));
       ring_rx.delete();
       ring_busy = 0;
+      frames_after_ring_reset(0);
+      frames_after_ring_reset(1);
       drain(4000);
     endtask
 
