@@ -306,9 +306,15 @@ module ha_tb;
   always @(negedge ring_rst_n) ring_tx.delete();
 
   always @(posedge ring_clk) begin : ring_send
-    if ((ring_rst_n || ring_send_in_reset) && ring_tx.size() > 0) begin
+    if ((ring_rst_n || ring_send_in_reset) && ring_tx.size() > 0 && ring_drive_late) begin
+      ring_in_valid <= #0.002 1;
+      ring_in_data <= #0.002 ring_tx.pop_front();
+    end else if ((ring_rst_n || ring_send_in_reset) && ring_tx.size() > 0) begin
       ring_in_valid <= 1;
       ring_in_data <= ring_tx.pop_front();
+    end else if (ring_drive_late) begin
+      ring_in_valid <= #0.002 0;
+      ring_in_data <= #0.002 $urandom;
     end else begin
       ring_in_valid <= 0;
       ring_in_data <= $urandom;

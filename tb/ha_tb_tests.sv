@@ -34,6 +34,7 @@ package ha_tb_tests;
   logic [47:0] ring_rx[$];
   bit ring_busy = 0;
   bit ring_send_in_reset = 0;               // drive frames while the ring reset is asserted
+  bit ring_drive_late = 0;                  // ring bytes change 2 ps after the edge
   int ring_frames = 0;
 
   // CORE RESET RECORD
@@ -2830,14 +2831,18 @@ package ha_tb_tests;
         #(9.999);
         ring_reset_n = 1;
       end else begin
-        // The sender drives the first byte at E1 while the pin is still
-        // low, and no ring edge samples it before the release.
+        // The sender takes the first byte at E1 and drives it 2 ps later,
+        // after the release, so valid is never high while the pin is low.
         #5;
         ring_send_in_reset = 1;
+        ring_drive_late = 1;
         @(posedge ring_clock);
         #0.001;
         ring_reset_n = 1;
         ring_send_in_reset = 0;
+        @(posedge ring_clock);
+        #1;
+        ring_drive_late = 0;
       end
       for (int waited = 0; waited < RING_TIMEOUT && ring_rx.size() < 2; waited++) @(posedge ring_clock);
       repeat (10) @(posedge ring_clock);
