@@ -185,3 +185,11 @@ The build changed the plan in the ways below (*Home agent plan*, section "Depart
      - grid, IR, routing, DRC and LVS of both levels (irgrid-01, irgrid-02, signoff-make-01); the slice fed at the top's vias misses its share (irgrid-03)
    * - ``BUFx6f`` repeaters every 100 um on the top's long column nets, and the column registers beside the arbiter
      - topcol-01 to topcol-07, sign-off slack of the top in signoff-top-make-01
+   * - rotating priority in the tracker's recall and grant sender and its replay, filter update and fabric issue picks, in place of the lowest entry first
+     - ``+test=sustained`` at both levels, which fails on the fixed priority with a fill waiting over 1,000 cycles
+   * - the slice's response offer held as a level from the cycle after the pop until the grant is seen, so that one slice can be picked every four cycles, and the merge picking only with two free places
+     - ``+test=credits`` (the merge order phase, which fails on the pulsed offer), the slice bench's ``+test=offers``, and ``+test=workload`` at 12, 15 and 24 entries, 4.125 cycles a line at 24 (``make check-entries``)
+   * - the core's side of the status handshake reset by the ring node's reset through its own synchronizer, and the clock gates of the held crossing registers shut in reset
+     - ``+test=core_reset`` (the status phase, which fails when the handshake stops in a core reset), the crossing check of sign-off
+   * - two delay stages ahead of the top's ring node, so that the first ring byte after a ring reset reaches slice 0's node a cycle after that node leaves reset
+     - ``+test=first_cycle`` (the late release phase, which fails without the stages)

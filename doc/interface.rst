@@ -5,7 +5,7 @@ The home agent connects one host link to the accelerator's memory fabric and to 
 
 Every port in this document is sampled on the rising edge of ``clk`` unless it is a ring port, which uses ``ring_clk``. A valid/ready transfer happens in a cycle where both are high. The sender holds valid and the beat unchanged until the beat is taken. A credit is a one-cycle pulse that returns one buffer place to the sender.
 
-The RTL that this document describes is frozen at commit 2359bd9, with ``TRACKER_ENTRIES`` at 15. A later change of the RTL needs a reason from a report, a review or a failing test, and its commit message gives that reason.
+The RTL that this document describes is that of commit 9041370, with ``TRACKER_ENTRIES`` at 15. A later change of the RTL needs a reason from a report, a review or a failing test, and its commit message gives that reason.
 
 Ports
 -----

@@ -276,19 +276,23 @@ One slice sustains ``TRACKER_ENTRIES`` lines per entry lifetime. The fabric roun
 
 The entry is busy for at most 99 cycles, which is 99 / 16 = 6.19 cycles a line at 16 entries and 99 / 15 = 6.6 at the 15 entries that were built (see Sizes set by the first synthesis). The specification's throughput goal holds the measured line interval times the entry count to at most 1.05 x 96 = 100.8 cycles. The loop gives 99 / 96 = 1.031 at any entry count. One more cycle (100, ratio 1.042) still passes, two more (101, ratio 1.052) fail. The testbench prints ``FIGURE slice_cycles_per_line`` from a run that saturates one slice with recall-free reads, and ``FIGURE tracker_entries``.
 
-.. list-table:: Throughput as measured by ``+test=workload`` in the landing checks' testbench, at both levels
+.. list-table:: Throughput as measured by ``+test=workload``, at 15 entries in the testbench of both levels and at 12 and 24 in the entry-count check (``make check-entries``)
    :header-rows: 1
 
-   * - Figure
-     - Value
-   * - ``slice_cycles_per_line``
-     - 6.6
    * - ``tracker_entries``
-     - 15
-   * - ratio, 6.6 x 15 / 96
-     - 1.031, against at most 1.05
+     - ``slice_cycles_per_line``
+     - ratio, against at most 1.05
+   * - 12
+     - 8.250
+     - 1.031
+   * - 15
+     - 6.6
+     - 1.031
+   * - 24
+     - 4.125
+     - 1.031
 
-The measured interval is exactly 99 / 15, so the built loop is the planned 99 cycles.
+The measured interval is exactly 99 / ``TRACKER_ENTRIES`` at every count, so the built loop is the planned 99 cycles and the response path keeps up with it (see Response merge).
 
 Without recall or contention, the 9-cycle limit from the link port to the fabric port is budgeted as follows.
 
