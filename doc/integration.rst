@@ -33,9 +33,9 @@ Resets
 
 A core reset drops every request in flight and clears the filters. The home agent forgets what it has issued to its peers, so the link's transaction layer and the memory fabric ports of that instance must be reset together with its core. The clusters must be reset as well, because they must give up every line that the cleared filters no longer record. A cluster reset in turn drops the recalls, acknowledgments and fills that the cluster had in flight with the other instance, whose tracker entries would then never be released. Both home agents are therefore reset together with the fabric and the clusters. A core reset applied alone in the middle of a fabric write burst would let the fabric take the next request as the old write's remaining beats, and let late read responses match reused identifiers.
 
-After a core reset every slice clears its filter by writing all 256 sets invalid. The clear walk ended 266 cycles after the release in the reset check of run checks-01 (record *Project checks on the placed levels*). Until every slice has finished, ``link_req_ready`` stays low, no credit is sent to the clusters and no fabric request is issued. The first credits may be sent in the cycle in which ``link_req_ready`` rises, and the first request offered in the cycle after it rises is accepted.
+After a core reset every slice clears its filter by writing all 256 sets invalid. The clear walk ended 266 cycles after the release in the reset check of run checks-01 (record *Project checks on the placed levels*). Until every slice has finished, ``link_req_ready`` stays low, no credit is sent to the clusters and no fabric request is issued. The first credits may be sent in the cycle in which ``link_req_ready`` rises, and the first request offered in the cycle after it rises is accepted. The ring keeps running through a core reset, and from 16 ring cycles after ``rst_n`` is asserted every slice's ``STATUS`` reads ``INIT_DONE``, ``STOPPED`` and ``PARITY`` as 0, so software can see the reset over the ring.
 
-A ring reset alone does not disturb traffic. Frames on the ring are lost and the ring-side registers return to their reset values, while the core keeps the configuration it last received until the ring writes it again. The parent may therefore reset the ring on its own. The ring's byte stages have no reset, so that a frame sent in the first ring cycle after the release is taken in whole, and the parent must hold ``ring_in_valid`` low for as long as ``ring_rst_n`` is asserted.
+A ring reset alone does not disturb traffic. Frames on the ring are lost and the ring-side registers return to their reset values, while the core keeps the configuration it last received until the ring writes it again. The parent may therefore reset the ring on its own. The ring's byte stages have no reset, so that a frame sent in the first ring cycle after the release is taken in whole, with a ring cycle to spare when the synchronizer takes the release one edge late, and the parent must hold ``ring_in_valid`` low for as long as ``ring_rst_n`` is asserted.
 
 In functional use ``test_mode`` and ``scan_en`` must be held low. With ``test_mode`` high the reset synchronizers are bypassed and the resets follow their pins directly.
 
