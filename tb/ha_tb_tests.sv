@@ -2655,7 +2655,7 @@ package ha_tb_tests;
     // reset may end with either value, so a round can pass by chance on a
     // design that keeps a stale copy, and several rounds are run.
     static task automatic status_in_core_reset(int rounds);
-      localparam int SETTLE = 30;             // ring cycles from the pin to the first read
+      localparam int SETTLE = 16;             // ring cycles from the pin to the first read
       int slice;
       int set;
       int way;
