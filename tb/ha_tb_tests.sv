@@ -3090,56 +3090,18 @@ package ha_tb_tests;
     // requests. This load finishes one every 3 to 4 cycles, so a wait of more
     // than a few hundred cycles means that the request was passed over. The
     // limit of 1,000 cycles leaves room for chains on one line.
-    static task automatic test_sustained();
-      localparam int WAIT_LIMIT = 1000;
-      logic [33:0] pool[$];
+    // Host requests to lines of the pool, one offered in every cycle while
+    // the link takes them, at most 256 outstanding and six a set
+    static task automatic sustained_load(logic [33:0] pool[$], int load_cycles);
       logic [33:0] line;
       host_request live[$];
       host_request request;
       int set_load[int];
-      int load_cycles;
-      int slice;
       int tries;
-      int grants_before;
-      int recalls_before;
       longint start;
-      longint longest;
-      int answered;
-      int writes;
-      if (!$value$plusargs("load=%d", load_cycles)) load_cycles = 2500;
-      if (load_cycles > 20000) max_cycles = load_cycles + 40000;
-      slice = random_range(0, SLICES - 1);
-
-      // Peers that answer at once
-      traffic_settings(0);
-      fabric_read_latency_min = 4;
-      fabric_read_latency_max = 7;
-      fabric_write_latency_min = 1;
-      fabric_write_latency_max = 4;
-      recall_delay_min = 0;
-      recall_delay_max = 0;
-      grant_delay_min = 0;
-      grant_delay_max = 0;
-      filter_known = 0;
-
-      // 300 lines of the slice over all of its sets, also the clusters' fill lines
-      for (int index = 0; index < 300; index++) pool.push_back(line_at(slice, (index * 167) % 256, 23'(23'h6c00 + index / 256)));
-      fill_pool = pool;
-      fill_percent = 100;
-      fill_excl_percent = 50;
-      max_fills_outstanding = CLUSTER_CREDITS;
-      fill_set_limit = 2;
-      grants_before = coherence.grants;
-      recalls_before = coherence.recalls;
-      note($sformatf("sustained: slice %0d for %0d cycles, waits limited to %0d cycles", slice, load_cycles, WAIT_LIMIT));
-
-      // Two requests queued, so that one is offered in every cycle; at most
-      // 256 outstanding and six a set
-      sustained_sent.delete();
-      sustained_failed = 0;
       traffic_running++;
       fork
-        sustained_watch(WAIT_LIMIT);
+        sustained_watch(1000);
       join_none
       start = cycle;
       while (cycle - start < load_cycles && !sustained_failed && !stop_request) begin
@@ -3165,6 +3127,67 @@ package ha_tb_tests;
       traffic_running--;
       fill_percent = 0;
       drain(20000);
+    endtask
+
+    // Served in turn, a request waits only for the work ahead of it in its
+    // slice: at most the tracker entries, the input and fill queues, and the
+    // six host requests and two fills that its set may hold, some 50
+    // requests. This load finishes one every 3 to 4 cycles, so a wait of more
+    // than a few hundred cycles means that the request was passed over. The
+    // limit of 1,000 cycles leaves room for chains on one line. A shorter
+    // load over every slice follows, so that every slice has several
+    // messages to send at once.
+    static task automatic test_sustained();
+      localparam int WAIT_LIMIT = 1000;
+      localparam int SPREAD_CYCLES = 800;
+      logic [33:0] pool[$];
+      int load_cycles;
+      int slice;
+      int grants_before;
+      int recalls_before;
+      longint longest;
+      int answered;
+      int writes;
+      if (!$value$plusargs("load=%d", load_cycles)) load_cycles = 2500;
+      if (load_cycles > 20000) max_cycles = load_cycles + 40000;
+      slice = random_range(0, SLICES - 1);
+
+      // Peers that answer at once
+      traffic_settings(0);
+      fabric_read_latency_min = 4;
+      fabric_read_latency_max = 7;
+      fabric_write_latency_min = 1;
+      fabric_write_latency_max = 4;
+      recall_delay_min = 0;
+      recall_delay_max = 0;
+      grant_delay_min = 0;
+      grant_delay_max = 0;
+      filter_known = 0;
+      grants_before = coherence.grants;
+      recalls_before = coherence.recalls;
+      sustained_sent.delete();
+      sustained_failed = 0;
+      max_fills_outstanding = CLUSTER_CREDITS;
+      fill_set_limit = 2;
+      fill_excl_percent = 50;
+
+      // 300 lines of one slice over all of its sets, also the clusters' fill lines
+      note($sformatf("sustained: slice %0d for %0d cycles, waits limited to %0d cycles", slice, load_cycles, WAIT_LIMIT));
+      for (int index = 0; index < 300; index++) pool.push_back(line_at(slice, (index * 167) % 256, 23'(23'h6c00 + index / 256)));
+      fill_pool = pool;
+      fill_percent = 100;
+      sustained_load(pool, load_cycles);
+
+      // 40 lines of every slice
+      if (!sustained_failed) begin
+        note($sformatf("sustained: every slice for %0d cycles", SPREAD_CYCLES));
+        pool.delete();
+        for (int index = 0; index < 40 * SLICES; index++)
+          pool.push_back(line_at(index % SLICES, ((index / SLICES) * 167) % 256, 23'(23'h6d00 + index % 3)));
+        fill_pool = pool;
+        fill_percent = 100;
+        sustained_load(pool, SPREAD_CYCLES);
+      end
       fill_set_limit = 0;
 
       // The load happened, and no request answered after the watch waited too long
