@@ -142,7 +142,7 @@ Sign-off's coverage check holds the runs to 90% of the RTL's lines and branches 
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-We ran the mutant check on both levels with the committed draw and with the draw of seed 3. The runs named below and their survivor lists before and after are in the record *Mutant survivors at both levels*. Each survivor was read in the mutated netlist and run in the bench. Where the specification fixes an outcome that the mutant changes, a check was added. Where it does not, the reason is given. "Timing only" means that the mutant moves a transfer within the freedom that *Home agent interface* leaves, so no check written from it can fail.
+We ran the mutant check on both levels with the committed draw and with the draw of seed 3, and again with the committed draw on the RTL of 9041370 (mutants-slice-6, mutants-top-6, mutants-top-7), which numbers some mutants anew. The runs named below and their survivor lists before and after are in the record *Mutant survivors at both levels*. Each survivor was read in the mutated netlist and run in the bench. Where the specification fixes an outcome that the mutant changes, a check was added. Where it does not, the reason is given. "Timing only" means that the mutant moves a transfer within the freedom that *Home agent interface* leaves, so no check written from it can fail.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +154,7 @@ We ran the mutant check on both levels with the committed draw and with the draw
    * - slice 9 (mutants-slice-1)
      - a fabric write response is also written into the line buffer, into row 0 of the write's own slot
      - equivalent. The slot holds only that write's data, which has left for the fabric before the response comes, a write completion carries zero data, and the next read in the slot writes both rows before either is read. A host write copy delayed by that cycle is waited for by the issue.
-   * - slice 12 (mutants-slice-1), top 17 (mutants-top-1)
+   * - slice 12 (mutants-slice-1), top 17 (mutants-top-1), slice 13 (mutants-slice-6), top 18 (mutants-top-6)
      - a line-buffer macro reads in every cycle
      - equivalent. The fabric write-beat register and the response beat registers each take the macro output only in the cycle after their own read, so the extra reads are never used. Sign-off's rule for unused RAM reads did not finish on these levels.
    * - slice 2 (mutants-slice-2)
@@ -163,7 +163,7 @@ We ran the mutant check on both levels with the committed draw and with the draw
    * - slice 26 (mutants-slice-2)
      - tracker entry 6's data-ready flag is inverted, so a write that takes its data through the line buffer issues before its copy or never
      - killed by ``smoke`` (``late_second_beat``), which sends a write with its second beat 12 cycles late from every tracker entry of every slice, so that the slice decides it before its data are whole (run mutants-slice-5)
-   * - slice 94 (mutants-slice-1), slice 8 (mutants-slice-s3-1)
+   * - slice 94 (mutants-slice-1, mutants-slice-6), slice 8 (mutants-slice-s3-1)
      - the status copy for the ring is renewed while its handshake is in flight
      - timing only. The ring receives a newer status. Every field is a level or a sticky flag, and a status may be a few ring cycles old, so a newer value is one the design could have shown. The held-data rule of the crossing is not visible at the ports.
    * - slice 104 (mutants-slice-1)
@@ -172,6 +172,12 @@ We ran the mutant check on both levels with the committed draw and with the draw
    * - slice 111 (mutants-slice-1)
      - host reads no longer take the fast issue path
      - timing only. A read with nothing to wait for still issues in the next cycle through the ordinary issue select, so the latency (7 cycles) and the throughput (6.6 cycles a line) are as before. Only the order between reads of different lines that are ready in one cycle changes.
+   * - slice 12 (mutants-slice-6)
+     - the filter update pick's priority mask keeps one entry four places too long, or drops it four places too early, after the entry last served
+     - timing only, as read from the RTL. The pick still falls back to the lowest waiting entry when no masked entry waits, so every waiting entry is served within two rounds of the pick, and only the order of updates within a round changes. No wait at the ports moves past what the ``sustained`` bound allows.
+   * - top 107 (mutants-top-6)
+     - tracker entry 0 of slice 1 takes every recall or grant that leaves as its own
+     - killed by ``sustained`` (its load over every slice), in which entry 0 of each slice waits to send while another entry's message leaves, and the lost recall or grant hangs the request (run mutants-top-7)
    * - top 4 (mutants-top-1)
      - cluster 3's acknowledgment credit counter spends an owed credit when a place is freed in the same cycle
      - equivalent under the protocol. The four credits leave in the four cycles after the clear walk, and a place is freed only by an acknowledgment, which needs a recall of a line that a granted fill has put in the filter. None can exist that soon after a reset.
