@@ -114,7 +114,7 @@ A run goes through the steps below, with both agents working at once.
    * - no tracker entry left busy after the reset
      - the drain: every request answered, every fill granted and every credit home at both agents
 
-``make system`` builds the bench in Verilator, with the RTL's assertions on, and in the team's simulator, and runs each with ``+seed=1`` and ``+seed=2``. All four runs passed on the frozen RTL of 2359bd9 and again on the RTL of 8b6e934, which registers the response arbiter's inputs. On the latter they answer 1,516 to 1,525 host requests and grant 859 to 894 fills in 7,844 to 8,306 cycles, and 48 to 56 requests are outstanding when the reset falls. The landing checks run it as ``ci-system``.
+``make system`` builds the bench in Verilator, with the RTL's assertions on, and in the team's simulator, and runs each with ``+seed=1`` and ``+seed=2``. All four runs passed on the frozen RTL of 2359bd9, on the RTL of 8b6e934, which registers the response arbiter's inputs, and on the RTL of 9041370 (the landing checks of c53c66f). On the last they answer 1,519 to 1,529 host requests and grant 853 to 925 fills in 7,781 to 8,155 cycles, and 48 to 53 requests are outstanding when the reset falls. The landing checks run it as ``ci-system``.
 
 The bench must fail on two bad cases in ``tests/cases``, and ``make system`` runs both.
 
