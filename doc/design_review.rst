@@ -60,7 +60,7 @@ Severity is high for a wrong outcome, a deadlock or a layout that cannot close, 
      - medium
      - The entry is released in the cycle its last fabric beat is captured at the port, C sees it free in that cycle, and issue may go straight from C. The loop is at most 99 cycles, a ratio of 1.031 against the goal's 1.05 at any entry count.
      - ``+test=workload``, which prints ``FIGURE slice_cycles_per_line`` and ``FIGURE tracker_entries`` for the goal
-     - passed, 6.6 cycles a line at 15 entries, ratio 1.031
+     - passed, 6.6 cycles a line at 15 entries and 4.125 at 24 (``make check-entries``), ratio 1.031 at both
    * - 8
      - A host read for ownership would give the host a writable copy that no filter bit records. A later cluster fill is then granted exclusive while the host still holds the line.
      - medium

@@ -159,7 +159,7 @@ We ran the mutant check on both levels with the committed draw and with the draw
      - equivalent. The fabric write-beat register and the response beat registers each take the macro output only in the cycle after their own read, so the extra reads are never used. Sign-off's rule for unused RAM reads did not finish on these levels.
    * - slice 2 (mutants-slice-2)
      - a slice's line stays offered to the response arbiter without the two-cycle pause after each offer
-     - killed by the slice bench, which fails an offer in either of the two cycles after another (run mutants-slice-5). The top's merge has hidden it at the block's ports since the response column of 8b6e934, which keeps a granted slice out of three decisions.
+     - killed by the slice bench, which fails an offer in either of the two cycles after another (run mutants-slice-5). The top's merge has hidden it at the block's ports since the response column of 8b6e934, which keeps a granted slice out of three decisions. Since 9041370 the offer is held until the grant by design, so this mutant is no longer drawn.
    * - slice 26 (mutants-slice-2)
      - tracker entry 6's data-ready flag is inverted, so a write that takes its data through the line buffer issues before its copy or never
      - killed by ``smoke`` (``late_second_beat``), which sends a write with its second beat 12 cycles late from every tracker entry of every slice, so that the slice decides it before its data are whole (run mutants-slice-5)
