@@ -3,6 +3,43 @@ source [file dirname [info script]]/clock.tcl
 source [file dirname [info script]]/scan.tcl
 source $::env(LAYOUT_SETTINGS)
 
+# TREE AIM
+# The tree builder aims the top's registers at the slices' latest sinks, by
+# the clock tree paths of the slice views, and that aim moved by 50 ps
+# between two outlines of one slice (runs signoff-make-06 and top-aim-01). The
+# tree is built on copies of the views whose clock tree paths are shorter by
+# cts_slice_aim, so that the registers land early, and the delay buffers on
+# the tree's root net bring them into the slices' span at both corners.
+proc write_aim_view {source target offset} {
+  set in [open $source]
+  set out [open $target w]
+  set left 0
+  set tables 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {timing_type : (min|max)_clock_tree_path;} $line]} {
+      set left 2
+      incr tables
+    } elseif {$left > 0 && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head numbers tail]} {
+      set shifted [lmap value [split $numbers ,] {format %.2f [expr {$value - $offset}]}]
+      set line "$head[join $shifted ,]$tail"
+      incr left -1
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {$left != 0 || $tables < 2} {
+    error "$source: $tables clock tree path tables, the last one cut short: $left"
+  }
+}
+
+set aim_views $::env(LAYOUT_OUT)/aim_views
+file mkdir $aim_views
+foreach corner $timing_corners {
+  write_aim_view $::env(LAYOUT_SLICE_VIEWS)/${slice_master}_$corner.lib $aim_views/${slice_master}_$corner.lib \
+    [dict get $cts_slice_aim $corner]
+}
+set ::env(LAYOUT_SLICE_VIEWS) $aim_views
 read_level_corners
 read_db $::env(LAYOUT_OUT)/5_place.odb
 read_flow_sdc
@@ -109,16 +146,14 @@ foreach root $root_buffers {
   set_dont_touch [get_cells [$root getName]]
 }
 
-# TOP REGISTERS AT FF
-# The tree builder balances the top's registers against the slices at SS
-# only. Their branches are buffers, which speed up more from SS to FF than
-# the trunk's wires and the slices' own paths, so at FF they stand early: in
-# run signoff-make-03 at 237.8 to 256.9 ps against the slices' sinks from
-# 250.6 ps, while at SS they stood at 418.5 to 448.5 ps inside the slices'
-# 392.9 to 471.3 ps. One buffer on the tree's root net delays every top
-# register by the same amount, about 12 ps at FF and 22 ps at SS for a
-# BUFx3 at the root net's 2.4 fF, which puts them inside the slices' span
-# at both corners.
+# TOP REGISTERS IN THE SLICES' SPAN
+# Their branches are buffers, which speed up more from SS to FF than the
+# trunk's wires and the slices' own paths, so a tree aimed at SS alone
+# leaves them early at FF. A chain of buffers on the tree's root net delays
+# every top register by the same amount. Behind the early aim above, two
+# BUFx4f added 37 ps at SS and 21 ps at FF at the tree stage of run
+# top-aim-06, which put the registers inside the slices' span at both
+# corners.
 if {$clock_register_delay_buffer ne ""} {
   set tree_root ""
   foreach iterm [$clock_net getITerms] {
@@ -138,9 +173,14 @@ if {$clock_register_delay_buffer ne ""} {
     }
   }
   lassign [$tree_root getLocation] root_x root_y
-  drive_pins $root_net $root_loads $clock_register_delay_buffer clock_register_delay \
-    [microns $root_x] [microns $root_y]
-  puts "clock register delay: $clock_register_delay_buffer after [$tree_root getName], [llength $root_loads] loads"
+  set index 0
+  foreach master $clock_register_delay_buffer {
+    set buffer [drive_pins $root_net $root_loads $master clock_register_delay_$index \
+      [microns $root_x] [microns $root_y]]
+    set root_loads [list [$buffer findITerm A]]
+    incr index
+  }
+  puts "clock register delay: $clock_register_delay_buffer after [$tree_root getName]"
 }
 
 # TRUNK WIRES

@@ -6,7 +6,7 @@ set slice_count 8
 set west_column 55.0
 set north_strip 30.0
 set south_strip 18.0
-set east_strip 6.5
+set east_strip 4.8                   ;# fabric port buffers, 2.64 um of rows
 set max_channel 12.0
 set core_margin 1.08                ;# room for edge pins clear of the straps
 set slice_halo {1.08 0.54}          ;# rows kept off the slices, x and y
@@ -105,9 +105,11 @@ set cts_hold_margin 10
 # Slice pin trunk
 set clock_trunk_prefix clk_trunk
 set clock_trunk_buffer BUFx12_ASAP7_75t_L
-# Delays the top's registers behind the tree builder's root, so that they
-# fall inside the slices' span at FF as well as SS (flow/cts_top.tcl)
-set clock_register_delay_buffer BUFx3_ASAP7_75t_L
+# Aim of the top's registers and their delay behind the tree builder's
+# root, so that they fall inside the slices' span at SS and FF
+# (flow/cts_top.tcl)
+set cts_slice_aim {SS 45 FF 25}      ;# ps off the slices' clock tree paths
+set clock_register_delay_buffer {BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_trunk_layers M6-M7
 set clock_trunk_ndr_layers M6:M7
 set clock_trunk_inset 8.0            ;# um west of the slices' edge
