@@ -778,6 +778,13 @@ The floorplan script computes the outline from the slice it reads. The width is 
      - 7.02 each, three
      - top power and M7 access
 
+The slice of the RTL of 9041370 is 211.73 um wide, 2.0 um wider than release 1.1's, because the tracker's rotating picks added about 54 um2 of cells at the same 53% starting utilization. With a 6.5 um east strip the die came out 273.24 um wide, over the die-area goal (run signoff-make-06). The strip holds only the fabric ports' buffers, 307 a slice along its 59.4 um, so it now is 4.8 um, which leaves 2.64 um of rows between the core margin and the slice halo:
+
+- width: 55 + 211.73 + 4.8 = 271.53 um, rounded up to 271.62 um
+- height: 2 x 271.62 = 543.24 um
+- channels: (543.24 - 30 - 18 - 8 x 59.4) / 3 = 6.68 um, rounded down to 6.48 um
+- die: 147,555 um2, the die-area goal exactly
+
 The specification holds channels to at most 12 um. Layout-08 was placed with slices from the 16-entry netlist. The 15-entry slice has less cell area (runs synth-entries15 and synth-slice), so the next top built from it will be narrower by whole 0.54 um steps, twice that shorter, with channels to match.
 
 In layout-08 the placer gathered the recall crossbar and the cluster credit counters around the link pins in the middle of the column rather than in the north strip, and timing met that way (record *Repair during placement at both levels*). A placement region for the north units will hold them to this floorplan if the cluster links down the column turn out to need it.
@@ -1052,12 +1059,12 @@ Departures from the first plan
      - nearest 24,000 cells, 23,851 against 24,564 at 16 (record *Tracker entry count from the first synthesis*). The slice issues a line every 6.6 cycles, ratio 1.031 (``+test=workload``).
    * - slice outline
      - 198.5 by 57 um, 211 rows
-     - 210.2 by 59.4 um, 220 rows
-     - more cell area than estimated, and room for the router (layout-01 against layout-04)
+     - 211.73 by 59.4 um, 220 rows
+     - more cell area than estimated, and room for the router (layout-01 against layout-04); 2.0 um more for the tracker's rotating picks (signoff-make-07)
    * - die outline and channels
      - 260 by 520 um, 5.4 um channels
-     - 272.16 by 544.32 um, 7.02 um channels
-     - follows from the slice (layout-08)
+     - 271.62 by 543.24 um, 6.48 um channels, 4.8 um east strip
+     - follows from the slice (layout-08), with the east strip narrowed to hold the die-area goal (signoff-make-07)
    * - upper slice of a pair
      - mirrored
      - unmirrored

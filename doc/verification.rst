@@ -38,7 +38,7 @@ Each run is one ``+test=NAME`` of ``tb/ha_tb.sv``. All of them run at both level
      - credit limits at both ends, link backpressure, back-to-back lines of one slice, and for the held reads, each slice served exactly one round after its last line from the second round until a slice runs out, and a beat in every cycle while four or more slices hold lines
    * - ``core_reset``
      - core reset with its peers in the middle of a fabric write burst, and at power-up, then six more at random points with one slice stopped and, in two of them, a parity error logged
-     - outcome after reset, ring state kept, credits after the clear walk, and ``STATUS`` of every slice and the top at 0 and ``PARITY_LOG`` not valid when read 30 ring cycles into the reset
+     - outcome after reset, ring state kept, credits after the clear walk, and ``STATUS`` of every slice and the top at 0 and ``PARITY_LOG`` not valid when read from 16 ring cycles into the reset
    * - ``ring_reset``
      - ring reset in mid-traffic, with a debug command in flight and a frame on its way
      - traffic undisturbed, ring registers at reset values, core configuration kept, a frame in the first ring cycle after release
@@ -49,7 +49,7 @@ Each run is one ``+test=NAME`` of ``tb/ha_tb.sv``. All of them run at both level
      - every slice busy, then one slice saturated with recall-free reads
      - ``FIGURE slice_cycles_per_line`` and ``FIGURE tracker_entries`` for the throughput goal, and the activity for power
    * - ``sustained``
-     - for 2,500 cycles, a host request to one slice offered in every cycle (70% reads, over 300 lines, at most six outstanding a set) and a fill of its lines from every cluster holding a credit (at most two a set), with the fabric's first response beat 1 to 4 cycles after it takes a request and the clusters answering at once
+     - for 2,500 cycles, a host request to one slice offered in every cycle (70% reads, over 300 lines, at most six outstanding a set) and a fill of its lines from every cluster holding a credit (at most two a set), with the fabric answering 4 to 7 cycles after it takes a read and 1 to 4 after a write and the clusters answering at once, then the same load for 800 cycles over 40 lines of every slice
      - no host request or fill waits more than 1,000 cycles, which is about twice what serving the slice's work in turn takes, and the load reached the slice
 
 ``make check-entries`` repeats ``hot_line``, ``same_line`` and ``workload`` on copies of the RTL at 12 and 24 tracker entries, so that the workload run holds each count to its own line rate of ``99 / TRACKER_ENTRIES`` cycles.
