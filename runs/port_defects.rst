@@ -157,3 +157,25 @@ On the narrower die the tree builder put the top's registers 48 ps later than in
      - the ECO stopped (ODB-0372, a slice clock pin on a trunk net)
 
 A -max_skew of 10 ps in place of 30 gave the same trees as top-aim-01 and top-aim-02 (top-aim-08 and -09). The trunk's skew comes from its routing: in top-aim-04 the two upper-half trunk nets were routed 148.3 and 144.1 um long against 133.8 and 131.0 um in the lower half, for buffers placed symmetrically, so the upper slices' pins stand about 20 ps later. We took top-aim-06 into fd2732d. The run below repeated it from a clean checkout, with the same ECO line.
+
+The whole run
+-------------
+
+signoff-make-07 is ``make signoff THREADS=10 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` on a clean checkout of fd2732d with an empty build folder, from 01:03 to 02:35 UTC. It wrote the figures of both levels to ``runs/signoff.csv``::
+
+  handoff PASS: 22 files in build/handoff, 6 Liberty views read back, 4 levels and modes equal to the routed databases
+  SIGNOFF PASS ha_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  SIGNOFF PASS home_agent: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  flat_timing PASS: SS: worst setup 11.3 ps, worst hold 18.4 ps over func/shift; FF: worst setup 242.5 ps, worst hold 3.0 ps over func/shift
+  clock_latency PASS: latency block 471 ps (limit 595), top trunk 225 (230), slice 246 (265) at SS; skew block 86 ps (100), top trunk 21 (22), slice 66 (76), top registers 0 (2) at SS; skew block 61 ps (100), top trunk 16 (22), slice 45 (76), top registers 0 (2) at FF
+  8 passed, 0 failed
+  signoff: 4 steps passed, 0 failed
+
+The top's goals read ``die_area_um2: 1.4755e+05 (at most 1.4756e+05)`` and ``slice_line_interval_ratio: 1.0312 (at most 1.05)``. Its worst setup is +8.3 ps (``mf_req_ready[1]`` into slice 1 at SS) and its worst hold +1.4 ps (``mf_rsp_data[929]`` into slice 7 at FF). The slice's worst setup is +4.9 ps, on ``scan_in[2]`` to ``u_request_queue.in_line[4]`` at SS in the functional mode, where release 1.1 had +42.8 ps. The slice's layouts are the same as in signoff-make-06. The README's tables compare the run with release 1.1.
+
+Not done
+--------
+
+- No ``signoff run --release`` on these layouts.
+- The mutant check's seed-3 draw was not run on the RTL of 9041370.
+- The slice's slack lost 38 ps between release 1.1 and this run, and its worst path now is a scan input into the request queue. We did not trace how the tracker's new picks moved the slice's placement onto that path.

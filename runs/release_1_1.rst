@@ -543,7 +543,7 @@ The landing checks (``.ci/run``) of commit e38dfe3, which carries the flow of d5
 Pictures
 --------
 
-``doc/images/ha_slice.png`` and ``doc/images/home_agent.png`` are drawn from signoff-make-05's final layouts (``make layout-images``), and ``doc/images/ha_slice_density.png`` and ``doc/images/ha_slice_clock.png`` show one slice's placement density after the tree and its clock tree (``make slice-pictures``). Release 1.0's four pictures, from signoff-make-02's layouts, are in ``doc/images/release_1_0``.
+The four pictures in ``doc/images/release_1_1`` are drawn from signoff-make-05's final layouts: ``ha_slice.png`` and ``home_agent.png`` by ``make layout-images``, and ``ha_slice_density.png`` and ``ha_slice_clock.png``, one slice's placement density after the tree and its clock tree, by ``make slice-pictures``. Release 1.0's four pictures, from signoff-make-02's layouts, are in ``doc/images/release_1_0``.
 
 Not done
 --------
