@@ -482,7 +482,7 @@ The ring enters at the south edge and passes the top's node (node 8) in the sout
 
 A frame may start in the first ring cycle after ``ring_rst_n`` is released, while the synchronized reset is still held for a few cycles. The top's node and its status synchronizers therefore run without reset, and so does the input byte stage of every slice node. They keep nothing from one frame to the next and fill from ``ring_in_valid``, which the sender must hold low while ``ring_rst_n`` is asserted (*Home agent interface*, section "Ring reset"). Only the exit register's valid is reset.
 
-The first node with a reset in the byte's way is slice 0's, and its framing registers (``middle_valid``, the byte position) are the first that the reset holds. We count ring edges from E1, the edge on which the synchronizer's first flop takes the release. The reset passes five registers, so the node runs normally from E6. The first byte is sampled at the ring input on the edge after the release, E2 at the earliest, and passes five stages without reset before slice 0's framing registers: two input delay stages and three node stages in the top, and the slice node's input stage. It reaches them on E8, two cycles after the node leaves reset. When the release falls just before an edge and the synchronizer takes it one edge late while the sender starts on time, the node leaves reset on E7 and one cycle of margin is left. The two delay stages exist only for this margin. Without them the byte met the reset on that late edge, slice 0 dropped the header and every node framed the stream from the address byte. Each later slice node sees the byte four cycles after the one before it, and the exit register leaves reset one cycle before the nodes.
+The first node with a reset in the byte's way is slice 0's, and its framing registers (``middle_valid``, the byte position) are the first that the reset holds. We count ring edges from E1, the edge on which the synchronizer's first flop takes the release. The reset passes five registers, so the node runs normally from E6. The first byte enters the first of six stages without reset on the edge after the release, E2 at the earliest. The six are two input delay stages and three node stages in the top, and the slice node's input stage, ahead of slice 0's framing registers. It reaches them on E8, two cycles after the node leaves reset. When the release falls just before an edge and the synchronizer takes it one edge late while the sender starts on time, the node leaves reset on E7 and one cycle of margin is left. The two delay stages exist only for this margin. Without them the byte met the reset on that late edge, slice 0 dropped the header and every node framed the stream from the address byte. Each later slice node sees the byte four cycles after the one before it, and the exit register leaves reset one cycle before the nodes.
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
