@@ -504,8 +504,6 @@ Slice registers
      - read, write
      - write 1 reads the entry at ``DEBUG_INDEX`` into ``DEBUG_DATA``, write 2 writes ``DEBUG_DATA`` to it; read gives 0 busy, 1 the last command was refused
 
-Bits outside the fields read as zero.
-
 A debug write is carried out only while ``STATUS.STOPPED`` is set, and is refused otherwise. A ``CONTROL`` write and a ``DEBUG_COMMAND`` write in the frames right after it may reach the core in either order, so software reads ``STATUS`` after writing ``CONTROL`` and before it writes a debug command. A debug read may run at any time and takes the macro port between requests. The entry is written as given, parity bit included, which is how a parity error is injected for test. Software polls ``DEBUG_COMMAND`` until busy is clear before it reads ``DEBUG_DATA``.
 
 ``STATUS``, ``PARITY_LOG`` and a debug read's result are copied from the core domain, so they can be a few ring cycles old.
@@ -528,6 +526,8 @@ Top registers
      - ``STATUS``
      - read
      - 7:0 ``INIT_DONE`` of each slice, 8 the core is out of reset
+
+In both tables, bits outside the fields read as zero.
 
 Crossing to the core
 ~~~~~~~~~~~~~~~~~~~~
