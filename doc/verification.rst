@@ -142,7 +142,7 @@ Sign-off's coverage check holds the runs to 90% of the RTL's lines and branches 
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-We ran the mutant check on both levels with the committed draw and with the draw of seed 3, and again with the committed draw on the RTL of 9041370 (mutants-slice-6, mutants-top-6, mutants-top-7), which numbers some mutants anew. The runs named below and their survivor lists before and after are in the record *Mutant survivors at both levels*. Each survivor was read in the mutated netlist and run in the bench. Where the specification fixes an outcome that the mutant changes, a check was added. Where it does not, the reason is given. "Timing only" means that the mutant moves a transfer within the freedom that *Home agent interface* leaves, so no check written from it can fail.
+We ran the mutant check on both levels with the committed draw and with the draw of seed 3, and again with both draws on the RTL of 9041370 (mutants-slice-6, mutants-top-6, mutants-top-7, mutants-slice-s3-4, mutants-top-s3-4), which numbers some mutants anew. The runs named below and their survivor lists before and after are in the record *Mutant survivors at both levels*. Each survivor was read in the mutated netlist and run in the bench. Where the specification fixes an outcome that the mutant changes, a check was added. Where it does not, the reason is given. "Timing only" means that the mutant moves a transfer within the freedom that *Home agent interface* leaves, so no check written from it can fail.
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +163,7 @@ We ran the mutant check on both levels with the committed draw and with the draw
    * - slice 26 (mutants-slice-2)
      - tracker entry 6's data-ready flag is inverted, so a write that takes its data through the line buffer issues before its copy or never
      - killed by ``smoke`` (``late_second_beat``), which sends a write with its second beat 12 cycles late from every tracker entry of every slice, so that the slice decides it before its data are whole (run mutants-slice-5)
-   * - slice 94 (mutants-slice-1, mutants-slice-6), slice 8 (mutants-slice-s3-1)
+   * - slice 94 (mutants-slice-1, mutants-slice-6), slice 8 (mutants-slice-s3-1, mutants-slice-s3-4)
      - the status copy for the ring is renewed while its handshake is in flight
      - timing only. The ring receives a newer status. Every field is a level or a sticky flag, and a status may be a few ring cycles old, so a newer value is one the design could have shown. The held-data rule of the crossing is not visible at the ports.
    * - slice 104 (mutants-slice-1)
@@ -172,7 +172,7 @@ We ran the mutant check on both levels with the committed draw and with the draw
    * - slice 111 (mutants-slice-1)
      - host reads no longer take the fast issue path
      - timing only. A read with nothing to wait for still issues in the next cycle through the ordinary issue select, so the latency (7 cycles) and the throughput (6.6 cycles a line) are as before. Only the order between reads of different lines that are ready in one cycle changes.
-   * - slice 12 (mutants-slice-6)
+   * - slice 12 (mutants-slice-6), top 9 (mutants-top-s3-4)
      - the filter update pick's priority mask keeps one entry four places too long, or drops it four places too early, after the entry last served
      - timing only, as read from the RTL. The pick still falls back to the lowest waiting entry when no masked entry waits, so every waiting entry is served within two rounds of the pick, and only the order of updates within a round changes. No wait at the ports moves past what the ``sustained`` bound allows.
    * - top 107 (mutants-top-6)
@@ -187,13 +187,13 @@ We ran the mutant check on both levels with the committed draw and with the draw
    * - top 7 (mutants-top-s3-1)
      - in slice 4, a write copied from the fourth place of the input queue is taken from the place two further on while the queue's head is at place 0 or 1
      - killed by ``credits`` (``writes_queued_behind_writes``). The wrong copy marks the place of a write that goes straight to the fabric as finished, and the place is freed and written again before that write has left. The check stalls each slice's fabric port behind three such writes and a late fourth at every head place, with four reads waiting to refill the freed places, then lets the fabric take one beat in four. (run mutants-top-s3-3)
-   * - top 13 (mutants-top-s3-1)
+   * - top 13 (mutants-top-s3-1), top 14 (mutants-top-s3-4)
      - grant bit 5 (place 1, cluster 1) is taken as set in the free-row and free-column terms of the later diagonals
      - timing only, as read from the RTL. Place 1 can then send only to cluster 1, and cluster 1 take only from place 1, in a cycle. The rows rotate by one place a cycle, so every slice reaches place 1 within eight cycles and no message waits for good.
-   * - top 16 (mutants-top-s3-1)
+   * - top 16 (mutants-top-s3-1), top 17 (mutants-top-s3-4)
      - entry 0 of cluster 1's acknowledgment queue is loaded whenever the write pointer rests on it, push or not
      - equivalent under the protocol. The entry still holds a waiting acknowledgment only when all four places are full, which with four credits takes four pushes in a row, and the round robin of each slice over four clusters takes the oldest of them no later than the cycle after the fourth push. ``acknowledgment_bursts`` in ``smoke`` drives this case, sixteen acknowledgments into one slice in four cycles.
-   * - top 20 (mutants-top-s3-1)
+   * - top 20 (mutants-top-s3-1), top 21 (mutants-top-s3-4)
      - slice 2's acknowledgment round robin never gives cluster 1 the priority
      - timing only. Cluster 1 is still served whenever no cluster with priority asks, and no cluster has more than four acknowledgments to send, so none waits for good.
    * - top 30 (mutants-top-s3-1)
@@ -201,19 +201,19 @@ We ran the mutant check on both levels with the committed draw and with the draw
      - killed by ``fill_evict`` (``eviction_from_every_entry``), which starts an eviction from every tracker entry of every slice behind 0 to 14 held writes, with victims held only by clusters 2 and 3 (run mutants-top-s3-2)
    * - top 90 (mutants-top-s3-1)
      - the snoop result of one line slot of slice 6 is also written in cycles without a decision
-     - not killed, and not worked out in full. The extra write takes the C-stage registers, which after the slot's own decision hold that decision until the next one, so in the cases read it repeats the same value. Whether a later decision can name the busy slot was not settled.
-   * - top 107 (mutants-top-s3-1)
+     - not killed, and not worked out in full. The extra write takes the C-stage registers, which after the slot's own decision hold that decision until the next one, so in the cases read it repeats the same value. Whether a later decision can name the busy slot was not settled. On the RTL of 9041370, ``random`` caught it (mutants-top-s3-4), though no check aims at it.
+   * - top 107 (mutants-top-s3-1), top 108 (mutants-top-s3-4)
      - one tracker entry of slice 6 leaves its filter-update wait when the update register is busy rather than when its update is loaded
      - not killed. The entry's update can then be loaded twice. The second write either repeats the first or fails its tag check and replays the request, so only timing changes, as read from the RTL and not proved.
-   * - slice 0 (mutants-slice-s3-1)
+   * - slice 0 (mutants-slice-s3-1, mutants-slice-s3-4)
      - a hit in a higher way no longer loses to a hit in a lower way
      - not killed. Two good ways of one set can hold the same tag only after a ring debug write, and the specification gives no outcome for such a set.
    * - slice 16 (mutants-slice-s3-1)
      - the victim search never reaches ways 6 and 7 by their not-recently-used bits
      - killed by ``parity`` (``victim_in_upper_ways``), which writes a full set with the bit clear in ways 0 to 5 and expects the next fill to evict way 6 (runs mutants-slice-s3-2 and mutants-slice-s3-3)
-   * - slice 21 (mutants-slice-s3-1)
-     - line slot 15 is never freed
-     - not killed. A host request enters only while three slots are free, so 31 slots serve as well as 32 and only the moment of a wait can change. With the link stalled, every slice sent 30 or 31 reads to the fabric with and without the mutant (``credits``).
+   * - slice 21 (mutants-slice-s3-1), slice 24 (mutants-slice-s3-4)
+     - one line slot is never freed (slot 15 in slice 21)
+     - not killed. A host request enters only while three slots are free, so 31 slots serve as well as 32 and only the moment of a wait can change. With the link stalled, every slice sent 30 or 31 reads to the fabric with and without slice 21 (``credits``).
    * - slice 22 (mutants-slice-s3-2)
      - a fill's filter lookup reads its set with bit 4 clear
      - killed by ``smoke`` (``filter_address_sweep``), in which every swept line is now taken over by the next cluster's exclusive fill, which must recall the first holder, for every set bit in both states (run mutants-slice-s3-3). ``random`` caught it by chance in mutants-slice-s3-1 but not in mutants-slice-s3-2.
@@ -223,10 +223,10 @@ We ran the mutant check on both levels with the committed draw and with the draw
    * - slice 91 (mutants-slice-s3-1)
      - the error flag of slot 21 is written by the completions of every other slot
      - killed by ``credits``, which fills every slice's slots with reads while the link is stalled, with a fabric error on about half of them (runs mutants-slice-s3-2 and mutants-slice-s3-3)
-   * - slice 99 (mutants-slice-s3-1)
+   * - slice 99 (mutants-slice-s3-1, mutants-slice-s3-4)
      - ``DEBUG_COMMAND`` busy is cleared when any ring command crossing ends, a ``CONTROL`` write's included
      - not killed. It needs a debug command written while a ``CONTROL`` write crosses. A ``CONTROL`` write made during a core reset stays in its crossing until the clear walk ends, and a debug read written behind it then waits, but busy reads clear too early only in the few ring cycles between the two acknowledgments, which a ring read every six ring cycles cannot aim at. No check was written. The refused flag, which the same crossing could clear, is checked after a ``CONTROL`` write in ``parity``.
-   * - slice 108 (mutants-slice-s3-1)
+   * - slice 108 (mutants-slice-s3-1, mutants-slice-s3-4)
      - a filter update may start during the clear walk
      - equivalent. No update can be pending then, because the tracker is reset and the ports stay closed until the walk ends.
    * - slice 109 (mutants-slice-s3-1)

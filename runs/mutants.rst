@@ -193,6 +193,59 @@ Slice 99 is not killed, and nothing was run for it. A ``CONTROL`` write made dur
 
 The slice bench counts for mutants and coverage only. Sign-off's bench and gate-level checks do not run it, and a release counts the design's own bench alone, which catches 27 of 30 in mutants-slice-5. Coverage of the slice in the same run is unchanged at 99.214% of lines and 99.072% of branches.
 
+The seed-3 draw on the RTL of 9041370
+-------------------------------------
+
+The RTL of 9041370 (record *Five defects at the ports after release 1.1*) numbers the seed-3 draw anew. We ran it on both levels at 2d02ad8, whose RTL and bench are those of 9041370, with ``-j 4`` and the options above. Both levels pass their bars::
+
+   PASS  mutants      2 of 2 items passed, 362 s     (mutants-slice-s3-4)
+           pass all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside)
+           pass control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+   PASS  mutants      2 of 2 items passed, 944 s     (mutants-top-s3-4)
+           pass all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+           pass control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+Every survivor makes a change of a kind that survived before, and the verification plan gives its reason under the earlier number:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change, as sign-off prints it
+     - Same change as
+   * - slice 0
+     - ``'!hit_below' stuck at 1`` in ``u_filter.hit_select``
+     - slice 0 (mutants-slice-s3-1)
+   * - slice 8
+     - ``u_config.status_request stuck at 0`` in ``u_config.status_data``
+     - slice 8 (mutants-slice-s3-1), slice 94
+   * - slice 24
+     - ``'host_alloc && free_slot == 5'(number)' stuck at 1`` in ``u_tracker.slot_busy``
+     - slice 21 (mutants-slice-s3-1), another line slot that is never freed
+   * - slice 99
+     - ``'command_op != DEBUG_NONE' stuck at 1`` in ``u_ring_node.debug_busy``
+     - slice 99 (mutants-slice-s3-1)
+   * - slice 108
+     - ``u_filter.clear_count[8] stuck at 1`` in ``u_filter.update_start``
+     - slice 108 (mutants-slice-s3-1)
+   * - top 9
+     - ``'bit_index > int'(index)' stuck at 1`` in slice 3's ``u_tracker.u_update_pick.priority_mask``
+     - slice 12 (mutants-slice-6), the filter update pick's mask
+   * - top 14
+     - ``u_recall.u_wavefront.grant[5] stuck at 1`` in the free-row and free-column terms
+     - top 13 (mutants-top-s3-1)
+   * - top 17
+     - ``u_ack.g_cluster[1].u_queue.push stuck at 1`` in the enable of entry 0
+     - top 16 (mutants-top-s3-1)
+   * - top 21
+     - ``u_ack.g_slice[2].u_arbiter.priority_mask[1] stuck at 0``
+     - top 20 (mutants-top-s3-1)
+   * - top 108
+     - ``u_slice6.u_tracker.update_load inverted`` in ``'update_load && update_pick == ENTRY_W'(entry)'``
+     - top 107 (mutants-top-s3-1)
+
+Top 90 of mutants-top-s3-1, a snoop result written in cycles without a decision, is drawn again as top 90 (``snoop_valid`` stuck at 1 in slice 6's ``slot_snoop``) and is now caught by ``random``. Slice 29 of mutants-slice-s3-1 is not in this draw. No check was added for these runs.
+
 What is open
 ------------
 
