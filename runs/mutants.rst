@@ -1,7 +1,7 @@
 Mutant survivors at both levels
 ===============================
 
-We ran sign-off's mutant check on both levels, with the committed draw and with the draw of seed 3, to find the mutants that the bench lets through and answer each with a check or a reason. Every run used ``--only lock,design,bench,mutants``, and the seed-3 runs added ``--seed 3`` on the command line only. The slice's RTL is the same in every run. The top's response column changed at 8b6e934, between runs mutants-top-s3-1 and mutants-top-s3-2.
+We ran sign-off's mutant check on both levels, with the committed draw and with the draw of seed 3, to find the mutants that the bench lets through and answer each with a check or a reason. Every run used ``--only lock,design,bench,mutants``, and the seed-3 runs added ``--seed 3`` on the command line only. The slice's RTL is the same in every run before the last section. The top's response column changed at 8b6e934, between runs mutants-top-s3-1 and mutants-top-s3-2.
 
 .. list-table::
    :header-rows: 1
