@@ -137,15 +137,20 @@ eq-slice-mutant: build/synth/ha_slice/ha_slice.v
 SIM_DESIGN ?= designs/home_agent.json
 SIM_SEED ?= 1
 SIM_ARGS ?= +test=smoke
-SIM_CELL_MODELS ?= $(wildcard tb/models/ICG*.sv)
+SIM_CELL_MODELS ?= build/checks/models/asap7_cells.v
 SIM_FILES = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(SIM_DESIGN)")); \
-  print(" ".join(d["files"] + [m["model"] for m in d["macros"]] + d["bench"]["files"]))')
+  print(" ".join(d["files"] + [m["model"] for m in d["macros"] if "model" in m] + d["bench"]["files"]))')
 SIM_TOP = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(SIM_DESIGN)"))["bench"]["top"])')
 
+# The bench ends a failed run with its summary line and no error, so the
+# simulator exits 0 and the line is read instead.
 .PHONY: sim
 sim:
+	$(MAKE) --no-print-directory $(SIM_CELL_MODELS)
+	@mkdir -p build/sim
 	$(POPPY) sim $(SIM_FILES) $(addprefix -v ,$(SIM_CELL_MODELS)) --top $(SIM_TOP) --timescale 1ns/1ps \
-	  --seed $(SIM_SEED) $(SIM_ARGS)
+	  --seed $(SIM_SEED) $(SIM_ARGS) 2>&1 | tee build/sim/run.log; test "$${PIPESTATUS[0]}" = 0
+	@grep -q '^BENCH PASS' build/sim/run.log || { echo "sim: the bench did not pass"; exit 1; }
 
 # TOOLS PRESENT
 # The team tools come with the machine image; CI stops at once without them.
