@@ -1,9 +1,9 @@
 Home agent integration
 ======================
 
-The home agent is a hard block of 271.62 um by 543.24 um with 64 SRAM macros, built as eight hardened slices (``ha_slice``, 211.734 um by 59.4 um) stacked under a top (``home_agent``). The signed-off layout of run signoff-make-07 holds 31,087 cells in each slice and 37,191 in the top, 285,887 in all, the 64 macros included. The accelerator carries two instances, one per host link. Each instance connects its link to eight fabric ports and to all four device cache clusters, and has its own configuration ring. These notes say what the parent must provide around each instance and what it receives from us. Port behaviour is specified in *Home agent interface*, and the build of the block in *Home agent plan*.
+The home agent is a hard block of 271.62 um by 543.24 um with 64 SRAM macros, built as eight hardened slices (``ha_slice``, 211.734 um by 59.4 um) stacked under a top (``home_agent``). The signed-off layout of release 1.2 (run signoff-make-08, tag ``release-1.2``) holds 31,087 cells in each slice and 37,191 in the top, 285,887 in all, the 64 macros included. The accelerator carries two instances, one per host link. Each instance connects its link to eight fabric ports and to all four device cache clusters, and has its own configuration ring. These notes say what the parent must provide around each instance and what it receives from us. Port behaviour is specified in *Home agent interface*, and the build of the block in *Home agent plan*.
 
-Every figure names the run that made it. Run signoff-make-07 is the signed-off build, whose ``make handoff`` set is the one to integrate. Figures that name an earlier run were not measured again on it. Run handoff-01 is the hand-off set that ``make handoff`` wrote from the routed databases of layout-39, rebuilt at commit 27f958c, and run clock-split-01 timed the same layouts flat. Run handoff-02 is the hand-off set of both levels laid out again at commit 0af25fa, with the slice's slew repair and the power grid of runs irgrid-01 and irgrid-02 in the flow.
+Every figure names the run that made it. Run signoff-make-08 is the signed-off build of release 1.2, whose ``make handoff`` set is the one to integrate. It gave the same layouts and figures as signoff-make-07, so figures that name either run hold for it. Figures that name an earlier run were not measured again on it. Run handoff-01 is the hand-off set that ``make handoff`` wrote from the routed databases of layout-39, rebuilt at commit 27f958c, and run clock-split-01 timed the same layouts flat. Run handoff-02 is the hand-off set of both levels laid out again at commit 0af25fa, with the slice's slew repair and the power grid of runs irgrid-01 and irgrid-02 in the flow.
 
 Two instances
 -------------

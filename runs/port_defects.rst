@@ -171,11 +171,11 @@ signoff-make-07 is ``make signoff THREADS=10 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--reco
   8 passed, 0 failed
   signoff: 4 steps passed, 0 failed
 
-The top's goals read ``die_area_um2: 1.4755e+05 (at most 1.4756e+05)`` and ``slice_line_interval_ratio: 1.0312 (at most 1.05)``. Its worst setup is +8.3 ps (``mf_req_ready[1]`` into slice 1 at SS) and its worst hold +1.4 ps (``mf_rsp_data[929]`` into slice 7 at FF). The slice's worst setup is +4.9 ps, on ``scan_in[2]`` to ``u_request_queue.in_line[4]`` at SS in the functional mode, where release 1.1 had +42.8 ps. The slice's layouts are the same as in signoff-make-06. The README's tables compare the run with release 1.1.
+The top's goals read ``die_area_um2: 1.4755e+05 (at most 1.4756e+05)`` and ``slice_line_interval_ratio: 1.0312 (at most 1.05)``. Its worst setup is +8.3 ps (``mf_req_ready[1]`` into slice 1 at SS) and its worst hold +1.4 ps (``mf_rsp_data[929]`` into slice 7 at FF). The slice's worst setup is +4.9 ps, on ``scan_in[2]`` to ``u_request_queue.in_line[4]`` at SS in the functional mode, where release 1.1 had +42.8 ps. The slice's layouts are the same as in signoff-make-06. Record *Release 1.2* compares these layouts with release 1.1.
 
 Not done
 --------
 
-- No ``signoff run --release`` on these layouts.
-- The mutant check's seed-3 draw was not run on the RTL of 9041370.
-- The slice's slack lost 38 ps between release 1.1 and this run, and its worst path now is a scan input into the request queue. We did not trace how the tracker's new picks moved the slice's placement onto that path.
+- No ``signoff run --release`` was made in this work. signoff-make-08 rebuilt the same layouts from 2d02ad8, and the release runs of release 1.2 were made on them (record *Release 1.2*).
+- The mutant check's seed-3 draw was not run in this work. It was run on the same RTL afterwards (record *Mutant survivors at both levels*, section "The seed-3 draw on the RTL of 9041370").
+- The slice's slack lost 38 ps between release 1.1 and this run, and its worst path now is a scan input into the request queue. Record *Release 1.2*, section "The slice's worst setup path", reads that path.
