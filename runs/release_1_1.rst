@@ -95,6 +95,45 @@ The project's checks on the same layouts:
   clock_latency PASS: latency block 468 ps (limit 595), top trunk 217 (230), slice 251 (265) at SS; skew block 84 ps (100), top trunk 13 (22), slice 71 (76), top registers 0 (2) at SS; skew block 55 ps (100), top trunk 10 (22), slice 45 (76), top registers 0 (2) at FF (on ha_slice final.odb home_agent final.odb)
   check_cells_layout PASS: 0 of 24 layout netlists fail
 
+Changes
+-------
+
+Each change was first measured on one level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Runs
+     - Record
+   * - scan chains reordered by leaf net after the tree, with a lockup latch where a crossing misses the shift hold margin
+     - chain-00 to chain-08
+     - *Scan chains ordered on the clock tree*
+   * - port buffers fixed beside the slice's pins at stitching
+     - portbuf-01
+     - *Slice port buffers fixed at their pins*
+   * - repeater taps beside each slice's pins on the request bus
+     - taps-01, taps-02
+     - *Slice taps on the column chains*
+   * - the rounds after the ECO route repair setup and then hold, and slew and load only where the extraction counts a miss
+     - eco-hold-01, eco-hold-02, integ-06
+     - *Hold in the rounds after the ECO route*, *The release 1.1 flow built whole*
+   * - the ECO repairs slew on the test controls' nets, and the top's placement repairs slew with them free
+     - eco-slew-01, integ-04, integ-05
+     - *Slew on the test controls' nets in the ECO*
+   * - the slice's placer spreads cells where the routing estimate passes 90% of the tracks
+     - slroute-01 to slroute-07
+     - *Crowded rows above the filter macros*
+   * - one buffer on the top's clock root delays the top's registers into the slices' span at FF
+     - signoff-make-03, integ-07
+     - *Release 1.1*, section "Top registers at FF"
+   * - each slice counted at 64.0 mW in the top's power check, the release 1.1 slice's figure rounded up
+     - integ-03, signoff-make-05
+     - *Release 1.1*, section "Finding 6"
+   * - the slice's gated clock branches against the free ones: six tree variants routed, none taken
+     - tree-00 to tree-07
+     - *Balancing the slice's gated clock branches*
+
 Release table
 -------------
 
