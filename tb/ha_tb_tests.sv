@@ -1826,6 +1826,9 @@ package ha_tb_tests;
           if (reads[index].status == STATUS_FABRIC_ERROR) errors_seen++;
         end
       end
+      // In Verilator 5.046 a variable written after a wait in an inner loop
+      // reads as its value before the outer loop until the task waits again.
+      #0;
       note($sformatf("fabric error on one of eight reads in slice 0: %0d of 8 rounds answered with status 1", errors_seen));
     endtask
 
