@@ -229,7 +229,7 @@ Response
 
 A read returns two beats with the line's bytes 0 to 31 and then 32 to 63. A write returns one beat, the write completion, with zero data. The beats of one response are sent in consecutive cycles in which ``link_rsp_ready`` is high, and no other response's beat is placed between them. Responses to different requests may return in any order.
 
-The slices that hold a response are served round-robin, one whole response from each in turn. While ``link_rsp_ready`` is high, a response beat leaves in every cycle in which at least four slices hold responses, or at least two hold read responses and no write completions. Otherwise the link may idle between responses, because one slice sends at most one response every four cycles.
+The slices that hold a response are served round-robin, one whole response from each in turn. While ``link_rsp_ready`` is high, a response beat leaves in every cycle in which at least four slices hold responses, or at least two hold read responses and sent no write completion in the three cycles before. A slice holds a response from the tenth cycle after the last beat of its fabric access until the response has left. Otherwise the link may idle between responses, because one slice sends at most one response every four cycles.
 
 .. list-table:: Response header
    :header-rows: 1

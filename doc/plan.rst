@@ -415,9 +415,9 @@ The tree never stalls. A skid queue at the link absorbs ``link_rsp_ready``, and 
 
 The queue has 7 places, the link register and six behind it. The link carries one beat a cycle, so the arbiter picks nothing in the cycle after a two-beat line. A line picked in d leaves the link register in d+5 and d+6 while the link is ready, and its places count as free from d+6 and d+7. In a cycle d where the arbiter may pick, the line picked in d-1 has at most one beat, so the beats still counted are those that reach the link register in d to d+4, at most five. Seven places let the arbiter pick a two-beat line in every such cycle. It picks any line only when two places are free. A write completion would fit in the last place, but taking it there would let a stream of write completions pass over a read line for as long as the link stalls every other cycle.
 
-With the offers held, every slice that holds a line is eligible except in the three cycles after its own pick, and the priority moves past each winner. Every slice that holds a line therefore gets one line in each round, whatever the phase of its offers. The arbiter can pick in every cycle except the one after a two-beat line. In a cycle where it may pick, at most three slices are masked, and only one when every line has two beats. The link therefore carries a beat in every cycle while four slices hold lines, or two hold only read lines. It idles only in these cases:
+With the offers held, every slice that holds a line is eligible except in the three cycles after its own pick, and the priority moves past each winner. Every slice that holds a line therefore gets one line in each round, whatever the phase of its offers. The arbiter can pick in every cycle except the one after a two-beat line. In a cycle where it may pick, at most three slices are masked, and only one when every line has two beats. The link therefore carries a beat in every cycle while four slices hold lines, or two hold read lines and sent no write completion in the three cycles before. It idles only in these cases:
 
-- Fewer slices hold lines, or fewer than four do and write completions are among them. A slice fills two link cycles in four with a read line and one with a write completion.
+- Fewer than four slices hold lines, and fewer than two of them hold read lines and sent no write completion in the three cycles before. A slice fills two link cycles in four with a read line and one with a write completion.
 - A line popped in p reaches the link register in p+7 at the earliest, so the link idles ahead of the first line after a quiet spell.
 
 The merge asserts the rules that this argument rests on:
